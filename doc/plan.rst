@@ -1,0 +1,456 @@
+Mattole-GRS design plan
+=======================
+
+Mattole-GRS resamples a binary layout bitmap, drawn at twice the exposure grid,
+into 4-bit exposure levels for one optical head of a laser direct imaging
+controller. Each output pixel takes the area coverage of its footprint in the
+bitmap as an 8-bit gray value, adds the error diffused from its neighbours, and
+is requantized to 16 levels. The residual is diffused to the right and to the
+line below with the Floyd-Steinberg weights. The controller has one instance
+of the block for each of its two heads.
+
+The block is implemented in ASAP7 at a core clock of 1.47 GHz (680 ps) as a
+two-level hierarchy. The top level ``grs_top`` holds four instances of the
+hardened lane partition ``grs_lane`` (``u_lane_0`` to ``u_lane_3``) and one
+instance of the hardened tile fetch partition ``grs_tile_fetch``
+(``u_tile_fetch``). The hub that holds the frame store and the head link abuts
+the whole south edge.
+
+This document is the specification. Ports, registers and the protocols seen
+at them are in the interface description. Integration rules for the parent
+chip are in the integration notes.
+
+Sizes and names
+---------------
+
+The sizing parameter ``LINE_UNITS`` (written U) is the number of line units in
+each lane. It is 8 in this implementation and accepted from 3 to 12. Every
+figure below follows from U and from the fixed line width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - at U = 8
+   * - output line width
+     - 4,096 pixels
+     - 4,096
+   * - source columns per line
+     - 8,192
+     - 8,192
+   * - tiles per band
+     - 32 tiles of 256 source columns (128 pixels)
+     - 32
+   * - lines per band
+     - 4U
+     - 32
+   * - source rows per band
+     - 8U + 1
+     - 65
+   * - lines per lane
+     - U
+     - 8
+   * - source rows per lane and tile
+     - 2U + 1
+     - 17
+   * - steps per band, P
+     - 4096 + 8U + 4
+     - 4,164
+   * - pixels per step
+     - 4U
+     - 32
+   * - throughput, 4U x 4096 / P
+     - pixels per cycle
+     - 31.48
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - level
+     - use
+     - macro
+     - count
+     - wrapper
+   * - top
+     - error row
+     - ``fakeram_256x128``
+     - 2
+     - ``sram_256x128``
+   * - lane
+     - row store
+     - ``fakeregfile_128x64``
+     - 2 per lane
+     - ``regfile_128x64``
+   * - tile fetch
+     - copy table
+     - ``fakeram_256x64``
+     - 1
+     - ``sram_256x64``
+   * - tile fetch
+     - staging banks
+     - ``fakeram_256x64``
+     - 8
+     - ``sram_256x64``
+
+The kit's simulation models of these macros are not used, because the
+``fakeram`` models OR a write into the old word and the ``fakeregfile`` model
+lacks the LEF's pins. The project's own models in ``rtl/macros`` have the
+LEF's pins, overwrite on a write, and give read data after the clock edge.
+Every clock gate is instantiated through ``clock_gate`` and every synchronizer
+through ``sync_cell``.
+
+Resampling
+----------
+
+Source bitmap
+~~~~~~~~~~~~~
+
+The bitmap of band b is the 8U + 1 source rows that the hub sends for that
+band, numbered 0 to 8U within the band. Source row r of band b lies at
+bitmap row 8Ub + r, so the last row of a band is the first row of the next,
+and the hub sends it again. The design uses the rows of each band as sent.
+Source column c lies in tile c / 256, bit c mod 256 of a beat. Column 8192,
+which lies past the end of the line, reads as 0.
+
+Gray value
+~~~~~~~~~~
+
+Line y of band b (y = 4Ub + l, l from 0 to 4U - 1) is computed from source rows
+2l, 2l + 1 and 2l + 2 of the band. Pixel x takes columns 2x, 2x + 1 and
+2x + 2. With the copy's phases px and py in eighths of a source pixel, the
+column weights are (8 - px, 8, px) and the row weights (8 - py, 8, py), so
+that full coverage sums to 256::
+
+    g = min(255, sum over i, j of wx[i] * wy[j] * s[2l + j][2x + i])
+
+A pixel that no copy covers (see the copy table below) has g = 0.
+
+Error diffusion
+~~~~~~~~~~~~~~~
+
+Residuals are 12-bit two's complement numbers with four fraction bits, so one
+unit is 1/16 of a gray level. For pixel x of line y the carry forms, in units
+of 1/256 of a gray level::
+
+    v = 256 * g + 7 * e[x - 1] + 3 * a[x + 1] + 5 * a[x] + 1 * a[x - 1]
+
+Here e[x - 1] is the residual of the pixel to the left on the same line, and
+a[] are the residuals of line y - 1. Residuals outside 0 to 4095 are 0, and so
+are all a[] for the first line of a frame. The level and the new residual
+are::
+
+    q = min(15, max(0, floor((v + 2176) / 4352)))
+    e[x] = floor((v - 4352 * q + 8) / 16)
+
+Level q stands for gray 17q, and 4352 is 17 x 256. The level is the pixel's
+4-bit output.
+
+Range of the residual. Suppose every residual so far lies within -136 to +136
+(8.5 gray levels). The weights 7, 3, 5 and 1 sum to 16, so the error part of v
+lies within -2176 to +2176, and v within -2176 to 65,280 + 2176. Where q is not
+clamped, v - 4352q lies within -2176 to +2175 and e[x] within -136 to +136.
+Where q is clamped to 0, v is negative and at least -2176, so e[x] is at least
+-136. Where q is clamped to 15, v - 65,280 is at most 2176, so e[x] is at most
+136. The bound therefore holds for every pixel, and the 12-bit field has more
+than three bits of headroom. The formal proof in ``formal/`` checks the bound
+on the line unit's RTL.
+
+Copy table
+~~~~~~~~~~
+
+The copy table holds up to 256 panel copies, one 64-bit entry each. Entries
+beyond the programmed copy count are not read.
+
+.. list-table:: Copy entry
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 11:0
+     - x_start
+     - first pixel column
+   * - 24:12
+     - width
+     - pixels, 0 to 4096
+   * - 40:25
+     - y_start
+     - first line of the frame
+   * - 56:41
+     - height
+     - lines
+   * - 59:57
+     - phase_x
+     - px, eighths of a source pixel
+   * - 62:60
+     - phase_y
+     - py, eighths of a source pixel
+   * - 63
+     - reserved
+     - written as 0, ignored
+
+A copy covers pixel x of line y when x_start <= x < x_start + width and
+y_start <= y < y_start + height. Columns at 4096 and beyond do not exist. The
+table must satisfy three rules: copies do not overlap, each copy is at least
+128 pixels wide, and no band meets more than 16 copies. Under these rules a
+tile (128 pixels) of one line meets at most two copies. The table need not be
+sorted.
+
+Which copy serves a pixel is decided as follows, also where the rules are
+broken:
+
+1. Active list. For each band the copies whose lines meet the band
+   (y_start < 4U(b + 1) and y_start + height > 4Ub, width and height not 0) are
+   taken in order of their index, up to 16. A 17th such copy and those after
+   it are left out for that band, and the status flag ``COPY_OVERFLOW`` is set.
+2. Segments. For each line of the band and each tile, the copies of the
+   active list that cover at least one pixel of the line in that tile are
+   taken in order of their index. The first is segment A and the second
+   segment B. A third and later copies are left out for that line and tile,
+   and ``SEGMENT_OVERFLOW`` is set.
+3. Pixel. A pixel covered by segment A takes A's phases. Otherwise a pixel
+   covered by B takes B's phases. Otherwise g = 0.
+
+Overlapping copies are thus resolved in favour of the lower index.
+
+Output order
+~~~~~~~~~~~~
+
+The 4U pixels of column x of a band leave together, line 0 of the band first.
+Pixel n of the band's output stream is pixel x = n / 4U of band line n mod 4U.
+Each 128-bit beat holds 32 consecutive pixels, pixel n in bits
+4(n mod 32) + 3 to 4(n mod 32). A band is 512U beats (4,096 at U = 8, one
+column a beat, with lane k in bits 32k to 32k + 31), and its last beat carries
+``exp_last``.
+
+Schedule
+--------
+
+All line units advance in lockstep by steps. A step is one cycle in which the
+step enable is high. Steps are numbered from 0 at the start of each band, and
+band b + 1 begins with the step after step P - 1 of band b.
+
+Line unit j of lane k computes band line l = Uk + j. It starts pixel x in step
+s0(k, j) + x, with::
+
+    s0(k, j) = k(2U + 2) + 2j
+
+Line units within a lane are thus two steps apart and the lane boundaries
+four. The last line unit starts at step 8U + 4, which is the band's fill.
+
+The four lanes are identical and hold no lane number. Each counts its own
+steps from its ``flow_start``, which the top gives lane k with step
+k(2U + 2) of band 0. Lane k's own step n is therefore the block's step
+n + k(2U + 2), and in its own steps line unit j starts pixel x of every band at
+step 2j + x. Steps that a lane takes before its ``flow_start`` in a frame are
+idle for it.
+
+The line unit's pipeline has a fixed depth of three steps from the start of a
+pixel to its carry. Pixel x of line unit (k, j) is gathered and weighted in
+steps s0 + x and s0 + x + 1, its pre-sum is formed in step s0 + x + 2, and its
+carry is in step s0 + x + 3. The carry adds three operands: the pre-sum of
+256g, 5a[x] and a[x - 1], the term 3a[x + 1], and the loop term 7e[x - 1]. The
+offsets of two and four steps deliver a[x + 1] from the line above in the carry
+step itself, as the table shows for line unit j + 1 reading line unit j.
+
+.. list-table:: Residual timing, line unit j + 1 at pixel x
+   :header-rows: 1
+
+   * - operand
+     - formed by line unit j in step
+     - used in step
+   * - a[x - 1]
+     - s0(j) + x + 2
+     - s0(j) + x + 4 (pre-sum, held one step)
+   * - a[x]
+     - s0(j) + x + 3
+     - s0(j) + x + 4 (pre-sum)
+   * - a[x + 1]
+     - s0(j) + x + 4
+     - s0(j) + x + 5 (carry)
+
+Across a lane boundary the residual passes through three registers: the
+bottom line unit's residual register, an output register in lane k and an
+input register in lane k + 1. The extra two steps of skew pay for the two
+port registers, so the top line unit of a lane sees its input register
+exactly as an inner line unit sees the residual register of the line unit
+above it. Every register of the hand-off advances only on a step, so a stall
+keeps the timing.
+
+Lane 3's bottom line residuals go into the error row at the top. In the next
+band the top drives them to lane 0 as if they came from a lane above lane 0,
+whose bottom line unit would start at step -4.
+
+Interface timing in steps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are the contracts between the levels. S(k) is s0(k, U - 1), the start
+of lane k's bottom line unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - holds
+     - during step
+   * - lane k ``pix_data[4j+3:4j]``
+     - level of pixel x of line unit j
+     - s0(k, j) + x + 5
+   * - lane k ``err_out_data``, ``err_out_valid`` high
+     - residual of pixel x of line unit U - 1
+     - S(k) + x + 5
+   * - lane k + 1 ``err_in_data``, ``err_in_valid`` high
+     - the same residual
+     - S(k) + x + 5 (ports joined directly)
+   * - lane 0 ``err_in_data``, ``err_in_valid`` high
+     - residual of pixel x of the line above the band
+     - x + 1
+
+A lane registers ``err_in_data`` on every step, and takes it as 0 in a step
+where ``err_in_valid`` is low. It also sets a[-1] and a[4096] to 0 itself, so
+``err_in_valid`` may stay high. In the first band of a frame the top holds
+lane 0's ``err_in_valid`` low.
+
+Drain. The last pixel of a band (line unit (3, U - 1), x = 4095) is on
+``pix_data`` in step P + 4. After the last band of a frame the top therefore
+issues five more steps. Lanes take them without data, give no pixels that are
+used, and free no row store words for them.
+
+Flow control
+~~~~~~~~~~~~
+
+The flow controller at the top issues a step when every lane's ``flow_ready``
+is high and the output FIFO can take all pixels that are in flight. The step
+reaches every line unit, the error row logic and the deskew after the same
+number of register stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register
+   * - 0
+     - flow controller decides
+   * - 1
+     - controller's ``advance`` register
+   * - 2
+     - top distribution register, drives the lane's ``flow_advance`` port
+   * - 3
+     - lane port register
+   * - 4
+     - step enable register in each line unit; the step is taken at the end
+       of this cycle
+
+The top's error row logic and deskew take the step in cycle 4 as well, from
+registers of the same depth. ``flow_start`` travels with ``flow_advance`` through the same registers.
+
+``flow_ready`` is a register. When it is high in cycle c, the lane holds all
+words that its line units need for 8 steps beyond every step whose
+``flow_advance`` it saw at its port up to cycle c - 2. The controller samples
+``flow_ready`` into a register and decides in the next cycle, so at most five
+steps are issued that the lane has not yet counted when it computes
+``flow_ready``, and the lookahead of 8 covers them.
+
+Throughput
+~~~~~~~~~~
+
+In steady state a band takes P steps. The workload test measures whole band
+periods, from the first output beat of one band to the first output beat of a
+later band, after the first band, and counts the pixels of the bands between.
+At U = 8 the sustained rate is 32 x 4096 / 4164 = 31.48 pixels per cycle.
+Stalls at a band boundary (for example during the copy table walk) would show
+in this figure, which a measure from the first to the last beat of two bands
+would hide.
+
+Data movement
+-------------
+
+Source stream and ingress
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hub sends each band as 32 tiles, west to east. A tile is 8U + 1 beats, one
+source row a beat, top to bottom, and bit i of a beat is column 256t + i of
+the band. ``src_tlast`` marks the last beat of each tile and ``src_tuser`` the
+first beat of a frame. The top's ingress is a registered skid buffer at the
+south edge. ``src_tready`` comes from a register and is low while no frame is
+running, so beats are never taken outside a frame.
+
+Tile fetch
+~~~~~~~~~~
+
+The tile fetch splits each beat into four 64-bit words (word w holds columns
+64w to 64w + 63 of the tile, column 64w + i in bit i) and writes them into its
+eight staging banks. For each lane and tile it sends U descriptor words, one
+for each line unit, then the lane's 2U + 1 source rows (band rows 2Uk to
+2Uk + 2U), each as a burst of four words 0 to 3. Tiles go to each lane in
+band and tile order. Each lane's link is independent.
+
+.. list-table:: Descriptor word (``link_kind`` = 0), for line Uk + j and one tile
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 6:0
+     - segment A first pixel in the tile (0 to 127)
+   * - 13:7
+     - segment A last pixel in the tile
+   * - 16:14
+     - segment A phase_x
+   * - 19:17
+     - segment A phase_y
+   * - 20
+     - segment A valid
+   * - 27:21
+     - segment B first pixel
+   * - 34:28
+     - segment B last pixel
+   * - 37:35
+     - segment B phase_x
+   * - 40:38
+     - segment B phase_y
+   * - 41
+     - segment B valid
+   * - 63:42
+     - 0
+
+Credits. Each lane stores tiles in S(U) slots, S(U) = min(4, floor(32 /
+(U + 1))), and a tile occupies N(U) = 9U + 4 link words (U descriptors and
+4(2U + 1) row words). The tile fetch leaves reset with C(U) = S(U) N(U)
+credits for each lane (228 at U = 8), spends one
+for each word that it sends, and gets one back for each cycle in which the
+lane's ``link_credit`` is high. A lane frees a tile's words only after its
+line unit U - 1 has taken the last pixel of the tile that needs them, and then
+returns N(U) credits, one a cycle. Credits are not reset at a frame start.
+
+Copy table walk. At the start of each band the walker reads the whole copy
+table (up to the copy count), one entry a cycle, and builds the next band's
+active list while the current band's list is in use. For each tile it then
+forms the 4U descriptors from the active list. Neither step stalls the
+stream at U = 8.
+
+Lane
+~~~~
+
+Each lane stores its tiles in two ``fakeregfile_128x64`` (one write port from
+the link, one read port for the line units). A read sequencer keeps, for each
+line unit, the window of its three source rows. ``flow_ready`` tells the top
+whether the lane holds the words for the steps ahead.
+
+Error row
+~~~~~~~~~
+
+Two ``fakeram_256x128`` hold one line of 4,096 residuals, eight to a word in
+bits 95 to 0 (residual of pixel 8w + i in bits 12i + 11 to 12i). Word w lies
+in the SRAM w mod 2 at address w / 2. Lane 3 writes a word every eight steps
+and lane 0 reads one every eight steps, so each single-port SRAM sees at most
+two accesses in 16 cycles. A read always comes before the write that reuses
+its word. In the first band of a frame lane 0 reads zeros.
+
+Output
+~~~~~~
+
+The deskew delays line unit (k, j)'s pixel by 8U + 4 - s0(k, j) steps, so that
+the 4U pixels of a column leave together. The packer fills 128-bit beats in
+the order given above and writes them into the output FIFO, which drives the
+``exp_*`` stream.
