@@ -1,0 +1,51 @@
+Integration notes
+=================
+
+Mattole-GRS is delivered as one hard block for each optical head. These notes
+list what the parent chip and the hub must provide, and what the block
+assumes of them.
+
+Placement and abutment
+----------------------
+
+The hub abuts the block's whole south edge. The south pin order is frozen with
+the hub and given, west to east, in ``flow/pin_order_south.txt``. The AHB-Lite
+port, both resets and the scan ports are on the west edge. The block routes
+signals up to M7 and uses M8 and M9 for its own power grid, so the parent
+must not route over the block on M1 to M9.
+
+Clocks
+------
+
+``clk`` enters on the south edge and ``hclk`` on the west edge. The two clocks
+are asynchronous, and every path between them in the block goes through a
+synchronizer or a held-data handshake.
+
+The source and exposure stream budgets (300 ps input delay and 270 ps output
+delay at the slow corner) count from the mean clock arrival at the block's
+port registers, not from the ``clk`` pin. The hub must therefore clock its own
+boundary registers within the arrival window that the block reports for each
+corner, measured after the block's clock tree is built. The window is listed
+in the README's results table once it is measured.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are asynchronous, active low, and may be asserted
+alone or together. Their minimum lengths, and what a reset of one domain does
+to the other, are given in the interface description under "Clocks and
+resets". The block accepts no source beat, gives no exposure beat and
+completes no core access while the logic behind the port is in reset.
+
+Power
+-----
+
+The static IR drop limit of 2.5% per rail is shared as 1.5% at the top and
+1.0% in each partition. The top's grid is fed from the parent chip's bumps
+through M9. The plan assumes 16 um bump pads with each rail's bumps 35 um
+apart, fed along the M9 straps under each pad. This bump pitch is a
+requirement on the parent chip. With single feed points 50 um apart the drop
+over the tile fetch, whose SRAMs draw about 2.4 W/mm2, would be about 4%.
+
+The SRAM power used for the grid is 5 mW for each 256x64, 8 mW for each
+256x128 and 4 mW for each 128x64 macro.
