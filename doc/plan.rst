@@ -423,11 +423,65 @@ lane's ``link_credit`` is high. A lane frees a tile's words only after its
 line unit U - 1 has taken the last pixel of the tile that needs them, and then
 returns N(U) credits, one a cycle. Credits are not reset at a frame start.
 
-Copy table walk. At the start of each band the walker reads the whole copy
-table (up to the copy count), one entry a cycle, and builds the next band's
-active list while the current band's list is in use. For each tile it then
-forms the 4U descriptors from the active list. Neither step stalls the
-stream at U = 8.
+Copy table walk. The walker reads the copy table up to the copy count, one
+entry a cycle, and builds a band's active list while the previous band's list
+is in use. For each tile the lanes then form the 4U descriptors from the
+active list. Neither step stalls the stream at U = 8.
+
+Staging ring. The eight staging banks hold a ring of 512 source rows. Ring
+row i lies at address floor(i / 2), and its word w in bank 4(i mod 2) + w, so
+a row fills one group of four banks and consecutive rows alternate between
+the groups. Beats are written in the order taken, and a tile takes 8U + 1
+consecutive ring rows (7 tiles fit at U = 8, 5 at U = 12 and 20 at U = 3). A
+tile is released when every lane has read its last row of it. ``src_ready``
+is set only while the ring has room for three more rows and more beats are
+due in the frame, because two beats can be on their way behind the register.
+The ring and the lane positions restart with each frame, which finds the
+ring empty.
+
+Bank arbitration. A taken beat is written in the cycle after the port
+register, into the four banks of its group, and never waits. Each lane asks
+for at most one bank a cycle. It loses when the writer uses the group of
+that bank or when a lane ahead of it in the rotating order asks for the same
+bank, and the order rotates every cycle. Nothing is held from one cycle to
+the next, so the scheme cannot deadlock. A lane that loses keeps its request,
+every lane that wins moves on to its next bank, and a streaming writer leaves
+each group free every other cycle, so a waiting lane is served within a few
+cycles. The load is about 4.3 accesses of 8 a cycle at U = 8.
+
+Lane sender. Each lane walks its tiles in order. It issues one word a cycle
+at most, and only while it holds a credit, which it spends at the issue
+because nothing after the issue can stall. A row word is issued when the lane
+wins its bank, and only once the ring's write count shows the row as staged.
+Row words reach the port three cycles after the issue and descriptors five,
+so the first row read of a tile waits two cycles after the last descriptor
+to keep the link order.
+
+Descriptor builder. Each lane has its own four-stage builder that reads the
+active list of the band in hand. The stages are:
+
+1. the copies of the list that cover the line in the tile,
+2. segment A as the first of them, and the rest,
+3. segment B as the first of the rest, a third copy, and segment A's fields,
+4. segment B's fields and the word.
+
+A segment that is not valid has all its fields 0.
+
+Active lists. Two buffers of 16 entries each hold the lists, and band b uses
+buffer b mod 2. An entry holds the copy's lines as first and end line within
+the band (clipped to 0 and 4U), its first and last pixel column (the last
+clipped to 4095) and its phases. The walker builds band b's list as soon as
+no lane is left on band b - 2. The lanes are never more than 20 tiles apart,
+because the ring holds no more, so the slowest lane frees a buffer at least
+12 tiles before the fastest one needs it, which at one word a cycle is longer
+than a walk of 256 entries. A lane whose band has no list yet waits.
+
+Events. ``sts_copy_overflow`` pulses once for each copy that a band leaves out
+of its list. ``sts_segment_overflow`` pulses once for each line and tile that
+meets a third copy, and events of several lanes in the same cycle give one
+pulse. ``sts_source_error`` pulses once for each beat whose ``src_last`` or
+``src_first`` disagrees with the count. A ``cfg_start`` with ``cfg_bands`` = 0
+starts no frame.
 
 Lane
 ~~~~
