@@ -397,18 +397,36 @@ addresses within the 4 KiB window of ``haddr[11:0]``.
      - 0
      - bits 15:0, bands completed in the current or last frame
 
+Reserved bits read as 0 and are ignored when written. A transfer with
+``htrans`` IDLE or BUSY is not an access.
+
 Copy table window. A write to ``COPY_DATA_HI`` writes the entry
 {``COPY_DATA_HI``, ``COPY_DATA_LO``} to the copy table at ``COPY_INDEX`` and
 then adds one to ``COPY_INDEX`` (255 wraps to 0). A read of ``COPY_DATA_HI``
 reads the entry at ``COPY_INDEX``, returns bits 63:32, and loads bits 31:0 into
 ``COPY_DATA_LO``, leaving ``COPY_INDEX`` unchanged. Both accesses cross to the
 core clock, so the slave holds ``hreadyout`` low until the core has completed
-them.
+them, about eight ``hclk`` cycles plus the access time of the tile fetch.
 
-``BUSY`` is high from the end of a ``START`` write until the last exposure
-beat of the frame has been taken by the hub. ``DONE`` is set at that point.
+Wait states. ``hreadyout``, ``hresp`` and ``hrdata`` come from registers, so
+a response that depends on ``hwdata`` can only be given one cycle into the
+data phase. Writes to ``CONTROL`` and ``COPY_COUNT`` therefore take one wait
+state, and a write of ``START`` = 1 then waits for the core as a copy table
+access does, about eight ``hclk`` cycles in all. All other accesses to
+``ID``, ``STATUS``, ``FRAME_BANDS``, ``COPY_COUNT``, ``COPY_INDEX``,
+``COPY_DATA_LO`` and ``BAND_COUNT`` complete without a wait state. A read in
+the address phase that follows a write returns the written value.
+
+Status. ``BUSY`` is high from the end of a ``START`` write until the last
+exposure beat of the frame has been taken by the hub. ``DONE`` is set at that
+point, in the same ``hclk`` cycle in which ``BUSY`` falls. ``START`` clears
+``BAND_COUNT``, which then counts the bands whose last beat the hub has taken.
 The three error flags are set by the events that the design plan and the
-source stream section name, and stay set until cleared.
+source stream section name, and stay set until cleared. The core sends these
+values in a status word about every 6 ``hclk`` cycles (see "Clocks and
+resets"), so ``BAND_COUNT`` and the flags follow the core by up to about 10
+``hclk`` cycles. An event that arrives in the cycle of a write of 1 to its
+flag leaves the flag set.
 
 An ERROR response is two cycles, the first with ``hreadyout`` low and the
 second with it high, both with ``hresp`` high. No register changes on an
@@ -428,14 +446,197 @@ access that gets an ERROR response. The cases are:
    * - write of ``START`` = 1 while ``BUSY`` or with ``FRAME_BANDS`` = 0
      - ERROR, no frame starts
    * - write of ``CONTROL`` with bit 0 = 0
-     - OKAY, no effect
+     - OKAY after one wait state, no effect
    * - write to ``FRAME_BANDS``, ``COPY_COUNT``, ``COPY_INDEX`` or ``COPY_DATA_*`` while ``BUSY``
      - ERROR
    * - read of ``COPY_DATA_HI`` while ``BUSY``
      - ERROR
-   * - write of ``COPY_COUNT`` above 256
+   * - write to ``COPY_COUNT`` of a value above 256 (all 32 bits of ``hwdata`` count)
      - ERROR
    * - ``START``, or a read or write of ``COPY_DATA_HI``, while the core is in reset
      - ERROR
-   * - ``STATUS``, ``FRAME_BANDS``, ``COPY_COUNT``, ``COPY_INDEX``, ``COPY_DATA_LO``, ``BAND_COUNT``, ``ID``
+   * - ``START``, or a read or write of ``COPY_DATA_HI``, that the core refuses because a frame is still running
+     - ERROR
+   * - write to ``COPY_COUNT`` of 0 to 256
+     - OKAY after one wait state
+   * - ``STATUS``, ``FRAME_BANDS``, ``COPY_INDEX``, ``COPY_DATA_LO``, ``BAND_COUNT``, ``ID``, and reads of ``COPY_COUNT``
      - OKAY with no wait state
+
+The core refuses a command only where ``BUSY`` in the register block is out
+of date, which can happen for a few cycles after a reset of the bus alone.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``hclk`` are asynchronous to each other. Both clocks must run
+while either reset is asserted.
+
+Reset depth
+~~~~~~~~~~~
+
+Each reset input enters a reset synchronizer of two flip-flops with an
+asynchronous clear, which are the only such flip-flops in the design, and
+then two plain flip-flops before any fan-out. Both edges therefore reach the
+logic in step with its clock. The core reset then passes one port register
+at the top and two stages inside each partition, and the top's own core logic
+takes it from a chain of three plain stages, so that every core register
+leaves reset on the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - stages
+     - asserted at the logic
+     - released at the logic
+   * - ``rst_n``
+     - ``clk``
+     - 2 synchronizer, 2 plain, 3 more
+     - 5th ``clk`` edge after the fall
+     - 7th ``clk`` edge after the rise (8th if the first stage goes metastable)
+   * - ``hresetn``
+     - ``hclk``
+     - 2 synchronizer, 2 plain
+     - 2nd ``hclk`` edge after the fall
+     - 4th ``hclk`` edge after the rise (5th if metastable)
+
+The last core stage of the top is synchronized into ``hclk`` (core ready),
+and the last bus stage into ``clk`` (bus ready), each through a two-flop
+synchronizer, which adds two or three edges of the receiving clock.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+While either reset is seen, both ends of every handshake between the
+domains are cleared. A reset of one domain must last until the other domain
+has seen it, has cleared its end, and the cleared level has come back
+through a synchronizer. Otherwise the domain that leaves reset could act on a
+request that was raised before the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - at 1.47 GHz and 500 MHz
+   * - ``rst_n``
+     - 4 ``hclk`` periods + 3 ``clk`` periods
+     - 15 ``clk`` cycles (10.04 ns)
+   * - ``hresetn``
+     - 4 ``clk`` periods + 3 ``hclk`` periods
+     - 5 ``hclk`` cycles (8.72 ns)
+
+For ``rst_n``, the register block sees core ready fall within three ``hclk``
+edges and clears its request and acknowledge on the fourth. The cleared
+levels reach the core through a synchronizer within three ``clk`` edges.
+The core reset stays asserted at the logic for at least the low time of
+``rst_n``, so this low time is enough. The figure for ``hresetn`` follows in
+the same way with the clocks exchanged.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset alone ends any frame. ``src_tready`` and ``exp_valid`` are low,
+and no beat is taken or given until the next ``START``. The register block
+keeps every register, ``BUSY`` reads 0, and ``DONE`` and the error flags are
+unchanged. A ``START`` or ``COPY_DATA_HI`` access that is waiting for the core
+ends with ERROR, and so does every such access until core ready has risen,
+two or three ``hclk`` cycles after the core leaves reset.
+
+A bus reset alone returns the register block to its reset values. A frame
+that is running goes on with the core's own copies of ``FRAME_BANDS`` and
+``COPY_COUNT``, and events that occur meanwhile are held in the core and set
+their flags after the reset. ``BUSY`` reads 0 until the first status word
+after the reset, about 10 ``hclk`` cycles later. A copy table access that
+the tile fetch has already begun completes there, and its result is dropped.
+
+During a bus reset ``hreadyout`` is high. An access whose address phase
+falls while the bus reset is still being released (``hresetn`` already high,
+the block still in reset) is captured, ``hreadyout`` is held low, and the
+access is served as soon as the block leaves reset.
+
+Crossings
+~~~~~~~~~
+
+Every signal that crosses between ``clk`` and ``hclk`` passes through a
+two-flop ``sync_cell`` or is data held stable by a handshake through one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - direction
+     - synchronized
+     - held data
+   * - command
+     - ``hclk`` to ``clk``
+     - request
+     - command kind, ``FRAME_BANDS``, ``COPY_COUNT``, ``COPY_INDEX``, entry (64 bits)
+   * - command response
+     - ``clk`` to ``hclk``
+     - acknowledge
+     - refused flag, frame parity, entry (64 bits)
+   * - status word
+     - ``clk`` to ``hclk``
+     - request, and its acknowledge back
+     - ``BAND_COUNT``, ``BUSY``, frame parity, ``DONE`` and the three error events
+   * - core ready
+     - ``clk`` to ``hclk``
+     - the level
+     -
+   * - bus ready
+     - ``hclk`` to ``clk``
+     - the level
+     -
+
+Command. The register block loads the held registers, which have no reset,
+and then raises the request, provided the acknowledge is low. The core takes
+the command when it sees the request with its acknowledge low. It refuses
+``START`` and copy table accesses while its own frame flag or the tile
+fetch's ``sts_busy`` is high. A ``START`` that is taken loads ``cfg_bands``
+and ``cfg_copy_count`` and pulses ``cfg_start``. A copy table access pulses
+``cfg_table_write`` or ``cfg_table_read`` and waits for ``sts_table_done``.
+The core then loads the response and raises the acknowledge. The register
+block completes the bus access, with ERROR if the command was refused, and
+drops the request. The core drops the acknowledge when it sees the request
+low. The held data are stable from before the request rises until the
+acknowledge has fallen, and the held registers have no reset, so that a bus
+reset during a handshake cannot change a value the core is sampling.
+
+Status. The core captures a status word whenever its request and the
+synchronized acknowledge are both low. Events are gathered between captures,
+so none is lost, though two of a kind may merge. The register block takes the
+word when it sees the request, sets the flags of the events, and
+acknowledges.
+
+Frame parity. Each ``START`` that the core takes toggles a parity bit, and
+the response to ``START`` carries the new value. The register block takes
+``BUSY`` and ``BAND_COUNT`` only from status words with that parity, so a
+word captured before the ``START`` cannot clear ``BUSY`` after it. After
+either reset the register block adopts the parity of the next word.
+
+Meeting requests
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - an event and a write of 1 to its flag, in one ``hclk`` cycle
+     - the flag stays set
+   * - the response to ``START`` and a status word, in one ``hclk`` cycle
+     - the word's ``BUSY`` and ``BAND_COUNT`` count if it has the new parity
+   * - a write of ``FRAME_BANDS``, ``COPY_INDEX`` or ``COPY_DATA_LO`` and a read of it in the next address phase
+     - the read returns the new value
+   * - a command while the previous handshake is still returning to idle
+     - it waits with ``hreadyout`` low
+   * - a command and a running frame in the core
+     - refused, ERROR
+   * - a command waiting for the core and a core reset
+     - ERROR
+   * - a word write and a prefetch read on one error row SRAM, in one cycle
+     - the write goes first, the read one cycle later
+   * - a beat into the output FIFO and a beat taken by the hub, in one cycle
+     - both

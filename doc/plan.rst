@@ -352,6 +352,26 @@ words that its line units need for 8 steps beyond every step whose
 steps are issued that the lane has not yet counted when it computes
 ``flow_ready``, and the lookahead of 8 covers them.
 
+The controller counts the step within the band, the bands left and the five
+drain steps, and issues a step when its conditions hold in that cycle.
+Output room is counted in pixels. It starts at 9 x 32 (the FIFO), a column
+step takes 4U, and every beat that the hub takes returns 32 one cycle
+later. A decision in cycle 0 puts its column into the packer in cycle 5, the
+beat into the FIFO in cycle 6 and onto ``exp_data`` in cycle 7. The beat is
+taken at the end of cycle 7, and its room is seen by the decision of cycle 9.
+A step in every cycle at U = 8 therefore needs 9 beats of room, and the FIFO
+has exactly that depth. A deeper FIFO would only ride out short drops of
+``exp_ready``. Above U = 8 the controller also keeps a copy of the packer's
+fill, five cycles ahead, for the rule given under "Output".
+
+Last band. A lane's ``flow_ready`` looks 8 steps ahead, so near the end of a
+band it waits for the next band's tiles, which never come after the frame's
+last band. In the last band the controller therefore ignores lane k's
+``flow_ready`` once it has issued step k(2U + 2) + 2(U - 1) + 4096, the step
+after the start of the lane's last pixel. Every step that needs the lane's
+data has then been issued with its ``flow_ready`` high. Only lane 0 reaches
+that point before the drain.
+
 Throughput
 ~~~~~~~~~~
 
@@ -495,16 +515,64 @@ Error row
 ~~~~~~~~~
 
 Two ``fakeram_256x128`` hold one line of 4,096 residuals, eight to a word in
-bits 95 to 0 (residual of pixel 8w + i in bits 12i + 11 to 12i). Word w lies
-in the SRAM w mod 2 at address w / 2. Lane 3 writes a word every eight steps
-and lane 0 reads one every eight steps, so each single-port SRAM sees at most
-two accesses in 16 cycles. A read always comes before the write that reuses
-its word. In the first band of a frame lane 0 reads zeros.
+bits 95 to 0 (residual of pixel 8w + i in bits 12i + 11 to 12i). Bits 127 to
+96 are written as 0 and not read. Word w lies in the SRAM w mod 2 at address
+w / 2.
+
+Lane 3's ``err_out_data`` is registered at the east side in every cycle, and
+the register is marked valid in the cycles in which the top takes a column
+step (steps 8U + 9 + x, see "Output"). Two more register stages carry the
+residual and its mark west to the word assembler, which shifts in eight
+residuals and writes the word in the next cycle. Each SRAM thus gets one
+write every 16 steps.
+
+Lane 0's ``err_in_data`` register loads a[x] in step x, for x from 0 to 4095
+in every band but the drain, so that it holds a[x] during step x + 1. A
+prefetch keeps the word being shifted out and the next word. A read is
+issued as soon as the slot for the next word is empty, and its data reach the
+slot three cycles later, while the word in use lasts at least eight cycles.
+``err_in_valid`` is low from ``START`` until the last step of the frame's first
+band, so lane 0 takes zeros in that band. The SRAMs are not cleared, and the
+reads of the first band return whatever they hold.
+
+A write and a read that meet on one SRAM in one cycle are resolved in favour
+of the write, and the read is issued a cycle later. Reads stay within two
+words of lane 0, so the read of word w for band b + 1 comes after band b has
+written it and before band b + 1 writes it again. Band b writes word w in
+step 8U + 16 + 8w, and word 511 in step 4 of band b + 1 or of the drain. The
+read of words 0 and 1 for band b + 1 follows steps 4087 and 4095 of band b,
+and that of word w >= 2 follows step 8w - 9 of band b + 1, well before that
+band writes word w in step 8U + 16 + 8w.
 
 Output
 ~~~~~~
 
-The deskew delays line unit (k, j)'s pixel by 8U + 4 - s0(k, j) steps, so that
-the 4U pixels of a column leave together. The packer fills 128-bit beats in
-the order given above and writes them into the output FIFO, which drives the
-``exp_*`` stream.
+The deskew passes line unit (k, j)'s level through 8U + 5 - s0(k, j)
+registers, the first of which is the top's port register for ``pix_data``.
+Every stage advances with the top's step in cycle 4, so the level of pixel x
+leaves every line unit's chain in the same step 8U + 9 + x, that is
+8U + 4 - s0(k, j) steps later than it left the lane. At U = 8 the chains
+hold 4,480 flip-flops. The column steps are steps 8U + 9 to P - 1 of each
+band and steps 0 to 4 of the next band or of the drain. The packer takes the
+column in the cycle after its step.
+
+A column is 16U bits, line l of the band in bits 4l + 3 to 4l, so that lane
+k fills bits 4Uk + 4U - 1 to 4Uk. The packer appends each column above
+the bits that it holds and writes a 128-bit beat into the output FIFO in
+every cycle in which it holds at least 128 bits. It holds up to
+128 - g + 16U bits, g = gcd(16U, 128). A band ends on a beat boundary, and
+the beat that empties the packer after the band's last column carries
+``exp_last``.
+
+The output FIFO holds 9 beats, an array of 8 and the register that drives
+``exp_data``, ``exp_valid`` and ``exp_last``. Every beat is written into the
+array, and a beat that finds the FIFO empty is also read through to the
+output register in the same cycle, so ``exp_ready`` reaches only the
+pointers and the enable of the output register. The depth is derived under
+"Flow control".
+
+Above U = 8 a column can complete two beats, and the 128-bit port limits the
+rate. The flow controller then holds a column step while the packer would
+still hold a whole beat when the column arrives, and the FIFO of 9 beats
+does not cover the longer loop. The rate measured 28.4 pixels per cycle at
+U = 9 and U = 12.

@@ -1,0 +1,20 @@
+module reset_sync (
+  input  logic clk,
+  input  logic reset_in_n,
+  output logic reset_out_n
+);
+
+  logic first_stage_n;
+
+  // assertion is asynchronous, release follows clk
+  always_ff @(posedge clk or negedge reset_in_n) begin
+    if (!reset_in_n) begin
+      first_stage_n <= 1'b0;
+      reset_out_n <= 1'b0;
+    end else begin
+      first_stage_n <= 1'b1;
+      reset_out_n <= first_stage_n;
+    end
+  end
+
+endmodule
