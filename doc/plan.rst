@@ -511,6 +511,93 @@ the link, one read port for the line units). A read sequencer keeps, for each
 line unit, the window of its three source rows. ``flow_ready`` tells the top
 whether the lane holds the words for the steps ahead.
 
+Every input of the lane, ``rst_n`` included, is registered once before use.
+The step is taken in the cycle after the port register, and the lane makes
+its decisions for a step in the port register cycle: which unit starts, which
+pixel each unit gathers and under which phases, which rows shift and which
+words are read. The results are registered for the step cycle.
+
+Row store. Even source rows of the lane go into one register file and odd
+rows into the other, and tiles fill the S(U) slots in turn. The descriptors
+are kept in flip-flops, each line unit holding its own descriptor for every
+slot. A slot counts as full once the last row word of its tile is written,
+and it is freed, with N(U) credits returned one a cycle, in the step in which
+line unit U - 1 gathers pixel 128t + 127 of tile t.
+
+.. list-table:: Row store addresses
+   :header-rows: 1
+
+   * - rows
+     - register file
+     - address of word w of row r in slot s
+   * - r even
+     - ``u_rows_even``
+     - 4(U + 1)s + 2r + w
+   * - r odd
+     - ``u_rows_odd``
+     - 4Us + 2(r - 1) + w
+
+Row windows. Each of the 2U + 1 source rows has a shift register that moves
+two columns a step. An even row 2i between two line units is shared: unit
+i - 1 leads it as its bottom row and unit i trails it by two pixels as its top
+row. A row's regular loads bring word w (w = 1 to 127) in the step before its
+leader needs column 64w, at most one row of each register file a step. Row 0
+has the same leader as rows 1 and 2 and loads one step earlier. Column 8192
+is the zero that the register shifts in. The first word of a band is not
+read on a step. It is read ("primed") in any cycle in which the register file
+is free, as soon as the row's last pixel of the previous band is gathered and
+the band's first tile is whole, because band 0 of a frame begins right after
+``flow_start``.
+
+The rows stand still for the first five pixels of their leader, which the
+units pick out of the window by position. After the last band of a frame
+every lane runs exactly five steps into a band that is never sent (the drain
+for lane 0, the steps before ``flow_start`` for the others). Those steps
+gather pixels 0 to 4 at most, so they read no word and free no tile, and the
+primed words are still in place when ``flow_start`` restarts the units at
+step 0. A frame must therefore end with no more than the five drain steps.
+
+Line unit. The unit's valid flags follow its pixels, and a restart clears
+those of the pixels in flight.
+
+.. list-table:: Line unit pipeline, pixel x of unit j
+   :header-rows: 1
+
+   * - step
+     - work
+   * - 2j + x (gather)
+     - taps of the three rows, row sums r = (8 - px) s0 + 8 s1 + px s2, and
+       r0 + r1 and r2 - r0
+   * - 2j + x + 1 (weight)
+     - g = min(255, 8 (r0 + r1) + py (r2 - r0))
+   * - 2j + x + 2 (pre-sum)
+     - with g = 16h + l, quotient h - [l < h], and 5a[x] + a[x - 1] + 8 +
+       256 (g mod 17) with the offsets 0, -2184 and -4352
+   * - 2j + x + 3 (carry)
+     - one add of 3a[x + 1] + 7e[x - 1] to each of the three, then the level
+       is quotient + 1 where the second sum is not negative and the quotient
+       is below 15, and e[x] is the first or third sum shifted right by four
+   * - 2j + x + 4
+     - level and residual registers
+   * - 2j + x + 5
+     - ``pix_data``, and for unit U - 1 ``err_out_data``
+
+A unit's residual register holds 0 after a step in which it carried no pixel.
+Inner units thus read a[-1] and a[4096] as 0 from the unit above, and every
+unit finds e[-1] = 0 in its own register. Unit 0 masks a[x - 1] at x = 0,
+a[x + 1] at x = 4095 and every value that comes with ``err_in_valid`` low.
+
+Flow control. A tile is claimed when the lookahead first reaches a read from
+it: tile t (1 to 31) when the lane counts step 128t - 11, that is 8 steps of
+lookahead plus the three steps by which row 0 reads ahead of pixel 128t, and
+the next band's first tile at step P - 8. ``flow_ready`` registers whether
+every claimed tile is whole, with the claim of the step in the port register
+already counted. After
+reset the first tile of the first band counts as claimed, which covers the
+wait for ``flow_start``. In the last band of a frame lane 0 claims a next
+tile that never comes, so its ``flow_ready`` falls at its step P - 8 and
+stays low until the next frame's first tile arrives.
+
 Error row
 ~~~~~~~~~
 
