@@ -109,7 +109,16 @@ module top_output
 
   always_ff @(posedge clk) begin
     if (array_read) begin
-      {exp_last, exp_data} <= through ? {beat_last, pack[127:0]} : entries[read_pointer];
+      exp_data <= through ? pack[127:0] : entries[read_pointer][127:0];
+    end
+  end
+
+  // exp_last is reset so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      exp_last <= 1'b0;
+    end else if (array_read) begin
+      exp_last <= through ? beat_last : entries[read_pointer][128];
     end
   end
 
