@@ -1,0 +1,57 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# threshold flavours; SLVT is held to a quarter of the cells at each level
+ASAP7_USE_VT ?= SLVT LVT RVT
+export SLVT_LIMIT = 25
+VT_TAG = $(patsubst %VT,%,$(1))
+export SC_LEF = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef)
+corner_libs = $(foreach vt,$(ASAP7_USE_VT),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export SS_LIB_FILES = $(call corner_libs,SS)
+export TT_LIB_FILES = $(call corner_libs,TT)
+export FF_LIB_FILES = $(call corner_libs,FF)
+export LIB_FILES = $(SS_LIB_FILES)
+
+PRIMARY_VT_TAG = $(call VT_TAG,$(lastword $(ASAP7_USE_VT)))
+export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_$(PRIMARY_VT_TAG) H
+export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_$(PRIMARY_VT_TAG) L
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+export PLACE_SITE = asap7sc7p5t
+
+# DFFHQx4 has no scan twin, and scan flops are swapped in after the floorplan
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+export MACRO_LEF_FILES = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export MACRO_LIB_FILES = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+
+# design sources
+export LINE_UNITS ?= 8
+export VERILOG_TOP_PARAMS = LINE_UNITS $(LINE_UNITS)
+export VERILOG_INCLUDE_DIRS = rtl
+VERILOG_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv),$(wildcard rtl/*.sv))
+export VERILOG_FILES
+export SYNCHRONIZER_MODULES = sync_cell reset_sync
+
+# synthesis
+export SYNTH_LATE_DERATE = 1.10
+export SYNTH_EFFORT = medium
+
+# floorplan
+export MIN_ROUTING_LAYER = M2
+export PARTITION_CHANNEL = 12
+export DIE_ASPECT = 1.3
+export TAP_DISTANCE = 25
+export MACRO_HALO = 2
+
+# the constraints source signoff's helper for port budgets
+export SDC_HELPER_DIR = /opt/signoff

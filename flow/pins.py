@@ -1,0 +1,172 @@
+#!/usr/bin/env python3
+
+import argparse
+import json
+import re
+import sys
+
+HORIZONTAL_LAYER = "M4"
+VERTICAL_LAYER = "M5"
+
+
+def read_ports(path, top):
+    ports = []
+    declaration = re.compile(r"^\s*(input|output|inout)\s*(?:wire\s*)?(\[(\d+):(\d+)\])?\s*([^;]+);")
+    module = None
+    with open(path) as netlist:
+        for line in netlist:
+            words = line.split()
+            if words[:1] == ["module"]:
+                module = words[1].split("(")[0]
+                continue
+            if module != top:
+                continue
+            match = declaration.match(line)
+            if not match:
+                continue
+            for name in match.group(5).split(","):
+                name = name.strip().lstrip("\\")
+                if match.group(2):
+                    high, low = int(match.group(3)), int(match.group(4))
+                    step = 1 if high >= low else -1
+                    ports += [f"{name}[{bit}]" for bit in range(low, high + step, step)]
+                else:
+                    ports.append(name)
+    return ports
+
+
+def take(ports, *patterns):
+    """Ports that fit the patterns, in pattern order, bits ascending."""
+    chosen = []
+    for pattern in patterns:
+        regex = re.compile(pattern + r"$")
+        fits = [port for port in ports if regex.match(port) and port not in chosen]
+        fits.sort(key=lambda port: (re.sub(r"\[\d+\]$", "", port), bit_index(port)))
+        chosen += fits
+    return chosen
+
+
+def bit_index(port):
+    match = re.search(r"\[(\d+)\]$", port)
+    return int(match.group(1)) if match else -1
+
+
+def spread(names, start, end):
+    """Positions spread evenly over [start, end], pin centres off the ends."""
+    if not names:
+        return []
+    pitch = (end - start) / len(names)
+    return [(name, start + pitch * (index + 0.5)) for index, name in enumerate(names)]
+
+
+def lane_pins(ports, outline):
+    width = outline["die"][2]
+    height = outline["die"][3]
+    pins = []
+    south = take(ports, r"scan_in\[\d+\]", r"scan_out\[\d+\]", "test_mode", "scan_en", "rst_n",
+                 "link_valid", r"link_kind\[\d+\]", r"link_data\[\d+\]", "link_credit")
+    south += ["clk"]
+    south += take(ports, "flow_start", "flow_advance", "flow_ready", r"pix_data\[\d+\]")
+    pins += [("S", name, x) for name, x in spread(south, 0, width)]
+
+    # error pins of neighbouring lanes face each other at mid-height
+    centre = height / 2
+    span = 13 * 0.96
+    west = take(ports, "err_in_valid", r"err_in_data\[\d+\]")
+    east = take(ports, "err_out_valid", r"err_out_data\[\d+\]")
+    pins += [("W", name, y) for name, y in spread(west, centre - span / 2, centre + span / 2)]
+    pins += [("E", name, y) for name, y in spread(east, centre - span / 2, centre + span / 2)]
+    return pins
+
+
+def tile_fetch_pins(ports, outline):
+    width = outline["die"][2]
+    height = outline["die"][3]
+    pins = []
+    quarter = width / 4
+    for lane in range(4):
+        link = take(ports, rf"link{lane}_valid", rf"link{lane}_kind\[\d+\]", rf"link{lane}_data\[\d+\]",
+                    rf"link{lane}_credit")
+        pins += [("N", name, x) for name, x in spread(link, lane * quarter + 1, (lane + 1) * quarter - 1)]
+    pins.append(("N", "clk", width / 2))
+
+    west = take(ports, "rst_n", "test_mode", "scan_en", r"scan_in\[\d+\]", r"scan_out\[\d+\]",
+                r"cfg_.*", r"sts_.*")
+    pins += [("W", name, y) for name, y in spread(west, 2, height - 2)]
+
+    south = take(ports, r"src_data\[\d+\]", "src_valid", "src_last", "src_first", "src_ready")
+    pins += [("S", name, x) for name, x in spread(south, 0, width)]
+    return pins
+
+
+def top_pins(ports, outline, order_file):
+    with open(order_file) as order:
+        south = [line.strip() for line in order if line.strip()]
+    fetch_x = outline["blocks"]["u_tile_fetch"][0]
+    core = outline["core"]
+    east_start, east_end = outline["band_east"]
+    fetch_end = east_start - 12
+    pins = []
+
+    # source pins under the tile fetch, exposure pins under the east part, clk between them
+    source = [name for name in south if name.startswith("src_")]
+    exposure = [name for name in south if name.startswith("exp_")]
+    pins += [("S", name, x) for name, x in spread(source, fetch_x, fetch_end)]
+    pins.append(("S", "clk", (fetch_end + east_start) / 2))
+    pins += [("S", name, x) for name, x in spread(exposure, east_start, east_end)]
+    placed_order = [name for _, name, _ in sorted((p for p in pins if p[0] == "S"), key=lambda p: p[2])]
+    if placed_order != south:
+        sys.exit("pins: the south edge does not follow flow/pin_order_south.txt")
+
+    west = take(ports, "hclk", "hresetn", "hsel", r"haddr\[\d+\]", r"htrans\[\d+\]", "hwrite",
+                r"hsize\[\d+\]", r"hwdata\[\d+\]", "hready", "hreadyout", "hresp", r"hrdata\[\d+\]",
+                "rst_n", "test_mode", "scan_en", r"scan_in\[\d+\]", r"scan_out\[\d+\]")
+    band_top = core[1] + outline["band_height"]
+    pins += [("W", name, y) for name, y in spread(west, core[1], band_top)]
+    return pins
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write a level's pin placement as place_pin commands.")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--outline", required=True)
+    parser.add_argument("--south-order", required=True)
+    parser.add_argument("--tcl", required=True)
+    args = parser.parse_args()
+
+    with open(args.outline) as source:
+        outline = json.load(source)
+    ports = read_ports(args.netlist, args.level)
+    if args.level == "grs_lane":
+        pins = lane_pins(ports, outline)
+    elif args.level == "grs_tile_fetch":
+        pins = tile_fetch_pins(ports, outline)
+    else:
+        pins = top_pins(ports, outline, args.south_order)
+
+    names = [name for _, name, _ in pins]
+    missing = sorted(set(ports) - set(names))
+    unknown = sorted(set(names) - set(ports))
+    twice = sorted({name for name in names if names.count(name) > 1})
+    if missing or unknown or twice:
+        sys.exit(f"pins: not placed {missing[:8]}, no such port {unknown[:8]}, placed twice {twice[:8]}")
+
+    width = outline["die"][2]
+    height = outline["die"][3]
+    with open(args.tcl, "w") as out:
+        out.write("# generated by flow/pins.py\n")
+        for edge, name, position in pins:
+            if edge in "NS":
+                layer = VERTICAL_LAYER
+                location = (round(position, 3), 0 if edge == "S" else height)
+            else:
+                layer = HORIZONTAL_LAYER
+                location = (0 if edge == "W" else width, round(position, 3))
+            out.write(f"place_pin -pin_name {{{name}}} -layer {layer} "
+                      f"-location {{{location[0]} {location[1]}}} -force_to_die_boundary\n")
+    print(f"pins: {len(pins)} placed for {args.level}")
+
+
+if __name__ == "__main__":
+    main()
