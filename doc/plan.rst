@@ -27,6 +27,14 @@ The sizing parameter ``LINE_UNITS`` (written U) is the number of line units in
 each lane. It is 8 in this implementation and accepted from 3 to 12. Every
 figure below follows from U and from the fixed line width.
 
+U is chosen from 3 to 8, because above 8 the 128-bit exposure stream cannot
+carry 4U pixels a cycle. The first estimate was 50,000 cells a lane, 35,000
+for the tile fetch and 25,000 for the top's own logic, about 260,000 in all.
+Synthesis at U = 8 gives about 20,000 cells a lane, 21,000 for the tile fetch
+and 21,000 for the top's own logic, about 122,000 in all (run r01). U = 8 is
+the value nearest the lane estimate, so U stays at 8 and these counts replace
+the estimate.
+
 .. list-table::
    :header-rows: 1
 
