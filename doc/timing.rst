@@ -1,0 +1,350 @@
+Mattole-GRS timing
+==================
+
+Mattole-GRS runs its datapath on the core clock ``clk`` at 680 ps and its
+register block on the AHB-Lite clock ``hclk`` at 2 ns. The two clocks are
+asynchronous. The four lanes and the tile fetch are hardened partitions that
+see ``clk`` only, and every port of a partition is registered inside it. The
+constraints are written for each level and mode in ``constraints/``, and the
+sign-off configurations hold the same budgets as limits.
+
+Clocks
+------
+
+Each clock is named after its port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period, func
+     - period, shift
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk``
+     - ``clk``
+     - 680 ps
+     - 5 ns
+     - 20 ps
+     - 8 ps
+   * - ``hclk``
+     - ``hclk``
+     - 2 ns
+     - 5 ns
+     - 60 ps
+     - 8 ps
+
+The partitions define ``clk`` alone, with the same periods and uncertainty.
+The SDC files are in picoseconds and femtofarads, as the ASAP7 libraries are.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - use
+   * - func
+     - 0
+     - 0
+     - normal operation, the main mode
+   * - shift
+     - 1
+     - 1
+     - scan shift, chains clocked at 5 ns
+
+Both inputs are held by case analysis in each mode. Every port budget below
+applies in both modes, except where a table names one mode.
+
+Corners and variation
+---------------------
+
+Setup is signed off at the slow corner (SS, 0.63 V, 100 C) and hold at the
+slow and fast (FF) corners. Each corner applies an on-chip variation of 5%
+to cells and nets (early 0.95, late 1.05). The ASAP7 memory macros have one
+typical Liberty view for all corners, so their cell delays are derated by 10%
+instead. At the top, the partitions are timed by their own views for each
+corner.
+
+Clock tree
+----------
+
+The clock tree of the whole block is planned with these figures at the slow
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - insertion delay, port to register
+     - 650 ps at most
+   * - clock pins of the partitions at the top
+     - within 15 ps of each other
+   * - skew between any two registers of the hierarchy
+     - 120 ps
+   * - port registers from the mean arrival of their level
+     - 34 ps (5% of the period)
+   * - mean arrivals of two levels, from each other (*s*)
+     - 52 ps
+
+Sign-off holds each register on a port path to within 34 ps of the mean
+clock arrival of its own level. Two port registers at either end of a path
+between levels can therefore take 68 ps of the 120 ps, and the remaining
+52 ps is the distance allowed between the mean arrivals of two levels.
+
+Reference of the port budgets
+-----------------------------
+
+Every input and output delay is counted from the mean clock arrival at the
+registers of the level, not from the clock pin. The SDC takes this reference
+from ``at_mean_arrival``, which gives ``-clock`` alone before clock tree
+synthesis and adds the register nearest the mean as ``-reference_pin``
+afterwards. Measured from the ``clk`` pin, an exposure beat would have to
+reach its port by 680 - 20 - 270 = 390 ps, while the tree alone may take
+650 ps to reach the launching register. Counted from the mean arrival, the
+same beat has 390 ps after the register clock.
+
+The hub's clock is assumed to arrive at the hub's boundary registers together
+with the mean register arrival of the top. The hub must be told that arrival
+window at each corner, which is an integration requirement.
+
+.. list-table:: Mean ``clk`` arrival at the top's port registers
+   :header-rows: 1
+
+   * - corner
+     - arrival window
+   * - SS
+     - measured after clock tree synthesis
+   * - TT
+     - measured after clock tree synthesis
+   * - FF
+     - measured after clock tree synthesis
+
+Top-level ports
+---------------
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
+4 fF. The maximum delay is the external share of the cycle, and the minimum
+delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+     - modes
+   * - ``src_tdata``, ``src_tvalid``, ``src_tlast``, ``src_tuser``
+     - ``clk``
+     - 300 ps
+     -
+     - both
+   * - ``src_tready``
+     - ``clk``
+     -
+     - 300 ps
+     - both
+   * - ``exp_data``, ``exp_valid``, ``exp_last``
+     - ``clk``
+     -
+     - 270 ps
+     - both
+   * - ``exp_ready``
+     - ``clk``
+     - 270 ps
+     -
+     - both
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready``
+     - ``hclk``
+     - 1.0 ns
+     -
+     - both
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - ``hclk``
+     -
+     - 1.0 ns
+     - both
+   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+     - ``clk``
+     - 2.0 ns
+     - 2.0 ns
+     - shift
+   * - ``scan_in[24]``, ``scan_out[24]``
+     - ``hclk``
+     - 2.0 ns
+     - 2.0 ns
+     - shift
+   * - ``rst_n``, ``hresetn``
+     - none
+     - bounded to 680 ps
+     -
+     - both
+
+Chains 0 to 15 pass through the lanes (four each, lane 0 first) and chains 16
+to 19 through the tile fetch. Chains 20 to 23 hold the top's own ``clk``
+registers and chain 24 its ``hclk`` registers. ``test_mode`` and
+``scan_en`` are held by case analysis and carry no delay.
+
+Partition ports
+---------------
+
+A path between two partitions, or between a partition and the top's
+registers, runs from one register through the top's wiring to another
+register. Its cycle is split into three parts: the inside of the sending
+level, the top's wiring and the inside of the receiving level. Each partition
+sees its share as input and output delays, one set for every port of the four
+lanes and of the tile fetch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - maximum delay
+     - minimum delay
+     - left inside the partition
+   * - input
+     - 470 ps
+     - -30 ps
+     - 190 ps from the mean clock to the register's setup
+   * - output
+     - 460 ps
+     - -30 ps
+     - 200 ps from the mean clock to the port
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R``, which stands for the top's
+repeaters and is the slower flavour. Outputs carry 10 fF, about 50 um of M6
+and the input of the first repeater. The top must therefore place a repeater
+within 50 um of every partition output whose wire is longer than that.
+
+Setup. Let *X* and *Y* be the maximum input and output delays, *T* = 680 ps
+and *u* = 20 ps. The sending level puts its data on the port by *T* - *u* -
+*Y* after its mean clock. The receiving level meets setup for data that
+reaches its port *X* after its own mean clock, which may lie *s* = 52 ps
+earlier. The wiring at the top may therefore take::
+
+    w <= X + Y - (T - u) - s = 470 + 460 - 660 - 52 = 218 ps
+
+.. list-table:: Wiring at the top, slow corner
+   :header-rows: 1
+
+   * - path
+     - length
+     - estimate
+     - allowed
+   * - lane to tile fetch link and credit
+     - up to 350 um of M6 and M7, repeated every 100 um
+     - 185 ps
+     - 218 ps
+   * - lane to lane residual hand-off
+     - about 25 um, no repeater
+     - 10 ps
+     - 218 ps
+   * - lane to and from the top's registers (``pix_data``, ``flow_*``,
+       ``err_*`` of lanes 0 and 3)
+     - set by the top's placement
+     - not estimated
+     - 218 ps
+
+The estimate takes about 50 ps for each 100 um of repeated M6 at the slow
+corner, from the slow Liberty tables of ``BUFx4`` and the platform's layer
+resistance and capacitance, plus the 5% derate.
+
+Hold. The sending level keeps the old value on its port until 30 ps plus the
+8 ps hold uncertainty after its mean clock. The receiving level tolerates a
+change from 30 ps before its own mean clock. A change therefore cannot be
+captured in the wrong cycle while the receiving level's mean clock lies at
+most 68 ps after the sending level's, which covers *s* with 16 ps to spare
+even where the top's wire adds no delay. This matters for the residual
+hand-off from lane *k* to lane *k* + 1, which is about 25 um long and joins
+two partitions on different taps of the tree. Each side pays its 30 ps with
+its own hold buffers, and the link wires need no extra delay at the top.
+
+The inside budgets of 190 ps and 200 ps leave room for a clock-to-output
+delay of about 100 ps at the slow corner, the port buffer, the register's
+offset from the mean and the hold buffers, which take about twice their
+fast-corner delay at the slow corner.
+
+The budgets hold only while every port is registered on both sides. This
+includes the partitions' ``rst_n``, which must pass a register inside the
+partition before it fans out to the datapath. The top's own registers on
+these paths are timed directly against the partitions' views, so they need
+no budget of their own.
+
+Exceptions
+----------
+
+The constraints hold no multicycle path and no false path within one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - reason
+   * - case analysis on ``test_mode`` and ``scan_en``
+     - both
+     - selects the mode
+   * - ``set_max_delay -ignore_clock_latency`` of 680 ps from ``rst_n`` and
+       ``hresetn``, and ``set_false_path -hold`` from them
+     - both
+     - both resets are asynchronous and reach only the clear pins of their
+       reset synchronizers
+   * - ``set_max_delay -ignore_clock_latency`` of 2 ns from ``clk`` to
+       ``hclk`` and of 680 ps from ``hclk`` to ``clk``, and
+       ``set_false_path -hold`` both ways
+     - both
+     - every crossing ends in a synchronizer or carries data held by a
+       request and acknowledge handshake, so one period of the receiving
+       clock bounds it and the handshake covers hold
+   * - ``set_false_path`` from ``scan_in`` and to ``scan_out``
+     - func
+     - with ``scan_en`` low no chain selects its scan input, and the scan
+       outputs are not used
+   * - 10% derate on ``fakeram_256x128``, ``fakeram_256x64`` and
+       ``fakeregfile_128x64``
+     - both
+     - the macros have a typical view only
+
+The crossing bounds are the functional ones in the shift mode too.
+
+Clock crossings
+---------------
+
+Every crossing starts at one of these registers or ports. The sign-off
+configuration of the top lists each with its scheme, and the crossing check
+confirms the structure in the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - into
+     - scheme
+   * - ``rst_n``, ``hresetn``
+     - ``u_core_reset_sync``, ``u_bus_reset_sync``
+     - reset synchronizer
+   * - ``core_chain_n`` (``clk``), ``bus_stage_n`` (``hclk``)
+     - ``u_core_ready_sync``, ``u_bus_ready_sync``
+     - synchronizer
+   * - ``u_registers.command_request``, ``u_registers.status_acknowledge``
+     - ``u_control.u_request_sync``, ``u_control.u_status_acknowledge_sync``
+     - synchronizer
+   * - ``u_control.command_acknowledge``, ``u_control.status_request``
+     - ``u_registers.u_acknowledge_sync``, ``u_registers.u_status_request_sync``
+     - synchronizer
+   * - ``u_registers.command_*`` fields (``hclk``)
+     - ``u_control``
+     - held data, taken after the synchronized request
+   * - ``u_control.response_*``, ``u_control.status_word`` (``clk``)
+     - ``u_registers``
+     - held data, taken after the synchronized acknowledge or status request
+   * - ``scan_in[19:0]``
+     - scan inputs of the partitions
+     - none in func, because ``scan_en`` keeps them unselected

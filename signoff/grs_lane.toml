@@ -1,0 +1,33 @@
+include = "signoff/grs_lane.limits.toml"
+design = "designs/grs_lane.json"
+
+[files]
+synth = "build/grs_lane/synth.v"
+def = "build/grs_lane/final.def"
+gds = "build/grs_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grs_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grs_lane.shift.sdc"]
+
+# port budgets, shared by the lanes and the tile fetch
+[[timing.port]]
+name = ["*"]
+input_ns = [-0.030, 0.470]
+output_ns = [-0.030, 0.460]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and stitched during layout"
