@@ -1,7 +1,7 @@
 module grs_lane
   import grs_pkg::*;
 #(
-  parameter int LINE_UNITS = 8
+  parameter int LINE_UNITS = DEFAULT_LINE_UNITS
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -29,11 +29,13 @@ module grs_lane
   // chains are stitched in the layout
   assign scan_out = 4'd0;
 
-  // the reset is registered like every other input
+  // two reset stages, as in the tile fetch and the top's own chain
+  logic reset_port_n;
   logic reset_n;
 
   always_ff @(posedge clk) begin
-    reset_n <= rst_n;
+    reset_port_n <= rst_n;
+    reset_n <= reset_port_n;
   end
 
   // port registers

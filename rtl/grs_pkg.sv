@@ -1,5 +1,8 @@
 package grs_pkg;
 
+  // one value serves the top and both hardened partitions
+  localparam int DEFAULT_LINE_UNITS = 8;
+
   // line geometry
   localparam int LINE_PIXELS = 4096;
   localparam int TILES = 32;

@@ -1,7 +1,7 @@
 module grs_top
   import top_pkg::*;
 #(
-  parameter int LINE_UNITS = 8
+  parameter int LINE_UNITS = grs_pkg::DEFAULT_LINE_UNITS
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -255,9 +255,7 @@ module grs_top
   logic [3:0][1:0]            link_kind;
   logic [3:0]                 link_credit;
 
-  grs_lane #(
-    .LINE_UNITS (LINE_UNITS)
-  ) u_lane_0 (
+  grs_lane u_lane_0 (
     .clk           (clk),
     .rst_n         (lane_reset_n[0]),
     .test_mode     (test_mode),
@@ -278,9 +276,7 @@ module grs_top
     .err_out_valid (err_out_valid[0])
   );
 
-  grs_lane #(
-    .LINE_UNITS (LINE_UNITS)
-  ) u_lane_1 (
+  grs_lane u_lane_1 (
     .clk           (clk),
     .rst_n         (lane_reset_n[1]),
     .test_mode     (test_mode),
@@ -301,9 +297,7 @@ module grs_top
     .err_out_valid (err_out_valid[1])
   );
 
-  grs_lane #(
-    .LINE_UNITS (LINE_UNITS)
-  ) u_lane_2 (
+  grs_lane u_lane_2 (
     .clk           (clk),
     .rst_n         (lane_reset_n[2]),
     .test_mode     (test_mode),
@@ -324,9 +318,7 @@ module grs_top
     .err_out_valid (err_out_valid[2])
   );
 
-  grs_lane #(
-    .LINE_UNITS (LINE_UNITS)
-  ) u_lane_3 (
+  grs_lane u_lane_3 (
     .clk           (clk),
     .rst_n         (lane_reset_n[3]),
     .test_mode     (test_mode),
@@ -353,9 +345,7 @@ module grs_top
   end
 
   // tile fetch
-  grs_tile_fetch #(
-    .LINE_UNITS (LINE_UNITS)
-  ) u_tile_fetch (
+  grs_tile_fetch u_tile_fetch (
     .clk                  (clk),
     .rst_n                (fetch_reset_n),
     .test_mode            (test_mode),
