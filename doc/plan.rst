@@ -450,6 +450,9 @@ for each word that it sends, and gets one back for each cycle in which the
 lane's ``link_credit`` is high. A lane frees a tile's words only after its
 line unit U - 1 has taken the last pixel of the tile that needs them, and then
 returns N(U) credits, one a cycle. Credits are not reset at a frame start.
+The count is kept one cycle behind the link, and the flag that allows an
+issue is registered a cycle ahead from the count and the last cycle's issue
+and return. No sum then lies between a bank grant and a register.
 
 Copy table walk. The walker reads the copy table up to the copy count, one
 entry a cycle, and builds a band's active list while the previous band's list
@@ -483,7 +486,9 @@ because nothing after the issue can stall. A row word is issued when the lane
 wins its bank, and only once the ring's write count shows the row as staged.
 Row words reach the port three cycles after the issue and descriptors five,
 so the first row read of a tile waits two cycles after the last descriptor
-to keep the link order.
+to keep the link order. Both kinds of word pass one outgoing register in the
+lane before the port register, which drives nothing else and is placed at
+the pin.
 
 Descriptor builder. Each lane has its own four-stage builder that reads the
 active list of the band in hand. The stages are:
@@ -491,18 +496,22 @@ active list of the band in hand. The stages are:
 1. the copies of the list that cover the line in the tile,
 2. segment A as the first of them, and the rest,
 3. segment B as the first of the rest, a third copy, and segment A's fields,
-4. segment B's fields and the word.
+4. segment B's fields and the word, in the lane's outgoing register.
 
-A segment that is not valid has all its fields 0.
+A segment that is not valid has all its fields 0. The first and second copy
+are selected by one-hot masks, not by index.
 
 Active lists. Two buffers of 16 entries each hold the lists, and band b uses
 buffer b mod 2. An entry holds the copy's lines as first and end line within
 the band (clipped to 0 and 4U), its first and last pixel column (the last
-clipped to 4095) and its phases. The walker builds band b's list as soon as
-no lane is left on band b - 2. The lanes are never more than 20 tiles apart,
-because the ring holds no more, so the slowest lane frees a buffer at least
-12 tiles before the fastest one needs it, which at one word a cycle is longer
-than a walk of 256 entries. A lane whose band has no list yet waits.
+clipped to 4095) and its phases. The walker tests a copy by comparing its
+lines with the first and end line of the band, and clips it in the next
+stage. It builds band b's list as soon as no lane is left on band b - 2,
+which it sees one cycle after the lane has moved on. The lanes are never
+more than 20 tiles apart, because the ring holds no more, so the slowest lane
+frees a buffer at least 12 tiles before the fastest one needs it, which at
+one word a cycle is longer than a walk of 256 entries. A lane whose band has
+no list yet waits.
 
 Events. ``sts_copy_overflow`` pulses once for each copy that a band leaves out
 of its list. ``sts_segment_overflow`` pulses once for each line and tile that
@@ -510,6 +519,10 @@ meets a third copy, and events of several lanes in the same cycle give one
 pulse. ``sts_source_error`` pulses once for each beat whose ``src_last`` or
 ``src_first`` disagrees with the count. A ``cfg_start`` with ``cfg_bands`` = 0
 starts no frame.
+
+Reset. Every input of the tile fetch, ``rst_n`` included, is registered at
+the port. The reset passes a second stage before it reaches any logic, so
+the tile fetch leaves reset on the same edge as the top's own logic.
 
 Lane
 ~~~~

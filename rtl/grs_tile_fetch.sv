@@ -1,7 +1,7 @@
 module grs_tile_fetch
   import grs_pkg::*;
 #(
-  parameter int LINE_UNITS = 8
+  parameter int LINE_UNITS = DEFAULT_LINE_UNITS
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -48,6 +48,15 @@ module grs_tile_fetch
   // chains are stitched in the layout
   assign scan_out = '0;
 
+  // reset port register and a second stage, to match the top's reset chain
+  logic reset_port_n;
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_port_n <= rst_n;
+    reset_n <= reset_port_n;
+  end
+
   // configuration port registers
   logic        start_q;
   logic        table_write_q;
@@ -58,7 +67,7 @@ module grs_tile_fetch
   logic [63:0] table_wdata_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       start_q <= 1'b0;
       table_write_q <= 1'b0;
       table_read_q <= 1'b0;
@@ -84,7 +93,7 @@ module grs_tile_fetch
   assign frame_start = start_q & !frame_active & (bands_q != '0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       frame_active <= 1'b0;
     end else if (frame_start) begin
       frame_active <= 1'b1;
@@ -106,7 +115,7 @@ module grs_tile_fetch
     .LINE_UNITS (LINE_UNITS)
   ) u_source (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .frame_start     (frame_start),
     .bands           (bands_q),
     .src_data        (src_data),
@@ -131,7 +140,7 @@ module grs_tile_fetch
 
   tile_fetch_staging u_staging (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .write_valid     (write_valid),
     .write_row       (write_row),
     .write_data      (write_data),
@@ -158,7 +167,7 @@ module grs_tile_fetch
     .LINE_UNITS (LINE_UNITS)
   ) u_walker (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .frame_start     (frame_start),
     .frame_active    (frame_active),
     .bands           (bands_q),
@@ -197,7 +206,7 @@ module grs_tile_fetch
       .LANE       (k)
     ) u_lane (
       .clk              (clk),
-      .rst_n            (rst_n),
+      .rst_n            (reset_n),
       .frame_start      (frame_start),
       .bands            (bands_q),
       .rows_written     (rows_written),
@@ -242,7 +251,7 @@ module grs_tile_fetch
   // status
   // lanes that find a third copy in the same cycle give a single pulse.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sts_segment_overflow <= 1'b0;
     end else begin
       sts_segment_overflow <= |lane_segment_overflow;

@@ -42,24 +42,55 @@ module tile_fetch_lane
   localparam logic [8:0]  CREDITS = 9'(lane_credits(LINE_UNITS));
 
   // credits
+  // the count trails the link by one cycle, so that no sum lies between a
+  // grant and a register. credit_ok is formed one cycle ahead from the count
+  // and the previous cycle's issue and return.
   logic       credit_q;
+  logic       returned;
+  logic       spent;
   logic [8:0] credits;
   logic       credit_ok;
+  logic       one_left;
+  logic       two_left;
   logic       issue_descriptor;
   logic       issue_row;
+  logic       issue;
 
-  assign credit_ok = credits != '0;
   assign issue_row = grant;
+  assign issue = issue_descriptor | issue_row;
+
+  always_comb begin
+    case ({returned, spent})
+      2'b10: begin
+        one_left = 1'b1;
+        two_left = credits != '0;
+      end
+      2'b01: begin
+        one_left = credits[8:1] != '0;
+        two_left = (credits[8:2] != '0) | (&credits[1:0]);
+      end
+      default: begin
+        one_left = credits != '0;
+        two_left = credits[8:1] != '0;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_q <= 1'b0;
+      returned <= 1'b0;
+      spent <= 1'b0;
       credits <= CREDITS;
+      credit_ok <= 1'b1;
     end else begin
       credit_q <= link_credit;
-      case ({issue_descriptor | issue_row, credit_q})
-        2'b10: credits <= credits - 9'd1;
-        2'b01: credits <= credits + 9'd1;
+      returned <= credit_q;
+      spent <= issue;
+      credit_ok <= credit_q | two_left | (one_left & !issue);
+      case ({returned, spent})
+        2'b10: credits <= credits + 9'd1;
+        2'b01: credits <= credits - 9'd1;
         default: credits <= credits;
       endcase
     end
@@ -73,9 +104,15 @@ module tile_fetch_lane
   logic [4:0]  row;
   logic [1:0]  word;
   logic [10:0] row_position;
+  logic [10:0] next_row_position;
   logic [4:0]  tile;
-  logic [15:0] band;
+  logic [1:0]  band;
+  logic [15:0] bands_left;
+  logic        band_done;
   logic        last_band;
+  logic        row_end;
+  logic        tile_end;
+  logic        band_end;
   logic        list_ok;
   logic        staged_now;
   logic        staged_next;
@@ -89,6 +126,11 @@ module tile_fetch_lane
   assign request_bank = {row_position[0], word};
   assign request_address = row_position[8:1];
 
+  assign row_end = word == 2'd3;
+  assign tile_end = row_end & (row == LAST_ROW);
+  assign band_end = tile_end & (tile == LAST_TILE);
+  assign last_band = bands_left == 16'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -100,7 +142,6 @@ module tile_fetch_lane
       row_position <= '0;
       tile <= '0;
       band <= '0;
-      last_band <= 1'b0;
       tiles_done <= '0;
       stepped <= 1'b0;
     end else if (frame_start) begin
@@ -113,11 +154,10 @@ module tile_fetch_lane
       row_position <= FIRST_ROW;
       tile <= '0;
       band <= '0;
-      last_band <= (bands == 16'd1);
       tiles_done <= '0;
       stepped <= 1'b0;
     end else begin
-      stepped <= issue_row & (word == 2'd3) & (row != LAST_ROW);
+      stepped <= issue_row & row_end & (row != LAST_ROW);
 
       // descriptors
       // rows wait two cycles after the last descriptor because the
@@ -137,26 +177,46 @@ module tile_fetch_lane
       // row words
       if (issue_row) begin
         word <= word + 2'd1;
-        if (word == 2'd3) begin
+        if (row_end) begin
+          row_position <= next_row_position;
           if (row == LAST_ROW) begin
             row <= '0;
-            row_position <= row_position + NEXT_TILE_ROW;
             describing <= 1'b1;
             tile <= tile + 5'd1;
             tiles_done <= tiles_done + 6'd1;
             if (tile == LAST_TILE) begin
-              band <= band + 16'd1;
-              last_band <= (band + 16'd2 == bands);
+              band <= band + 2'd1;
               if (last_band) begin
                 running <= 1'b0;
               end
             end
           end else begin
             row <= row + 5'd1;
-            row_position <= row_position + 11'd1;
           end
         end
       end
+    end
+  end
+
+  // both follow their count a cycle late. rows end at least four cycles
+  // apart and bands far more, so neither is stale when it is used.
+  always_ff @(posedge clk) begin
+    next_row_position <= row_position + ((row == LAST_ROW) ? NEXT_TILE_ROW : 11'd1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      band_done <= 1'b0;
+    end else begin
+      band_done <= issue_row & band_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      bands_left <= bands;
+    end else if (band_done) begin
+      bands_left <= bands_left - 16'd1;
     end
   end
 
@@ -203,18 +263,14 @@ module tile_fetch_lane
   );
 
   // row words
-  logic        read_pending;
-  logic [2:0]  read_bank;
-  logic        row_valid;
-  logic [63:0] row_data;
+  logic       read_pending;
+  logic [2:0] read_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
-      row_valid <= 1'b0;
     end else begin
       read_pending <= issue_row;
-      row_valid <= read_pending;
     end
   end
 
@@ -222,28 +278,64 @@ module tile_fetch_lane
     if (issue_row) begin
       read_bank <= request_bank;
     end
-    if (read_pending) begin
-      row_data <= bank_data[read_bank];
+  end
+
+  // outgoing word, from the descriptor builder or a bank
+  logic        outgoing_valid;
+  logic [1:0]  outgoing_kind;
+  logic [63:0] outgoing_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outgoing_valid <= 1'b0;
+    end else begin
+      outgoing_valid <= descriptor_valid | read_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (descriptor_valid) begin
+      outgoing_kind <= KIND_DESCRIPTOR;
+      outgoing_data <= descriptor_word;
+    end else if (read_pending) begin
+      outgoing_kind <= KIND_ROW;
+      outgoing_data <= bank_data[read_bank];
     end
   end
 
   // link port
+  // the port registers drive nothing else, so that they are placed at the
+  // pins. sending is a twin of link_valid for the idle test.
+  logic sending;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_valid <= 1'b0;
+      sending <= 1'b0;
     end else begin
-      link_valid <= descriptor_valid | row_valid;
+      link_valid <= outgoing_valid;
+      sending <= outgoing_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (descriptor_valid | row_valid) begin
-      link_kind <= descriptor_valid ? KIND_DESCRIPTOR : KIND_ROW;
-      link_data <= descriptor_valid ? descriptor_word : row_data;
+    if (outgoing_valid) begin
+      link_kind <= outgoing_kind;
+      link_data <= outgoing_data;
     end
   end
 
-  assign band_low = band[1:0];
-  assign idle = !running & !descriptor_pending & !read_pending & !row_valid & !link_valid;
+  // the walker sees the band a cycle late, which only delays a rebuild
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      band_low <= '0;
+    end else if (frame_start) begin
+      band_low <= '0;
+    end else begin
+      band_low <= band;
+    end
+  end
+
+  assign idle = !running & !descriptor_pending & !read_pending & !outgoing_valid & !sending;
 
 endmodule

@@ -57,7 +57,7 @@ module tile_fetch_source
   logic        expect_first;
   logic [6:0]  row;
   logic [4:0]  tile;
-  logic [15:0] band;
+  logic [15:0] bands_left;
   logic        last_band;
   logic        final_tile;
   logic        final_beat;
@@ -73,14 +73,14 @@ module tile_fetch_source
       expect_first <= 1'b0;
       row <= '0;
       tile <= '0;
-      band <= '0;
+      bands_left <= '0;
       last_band <= 1'b0;
     end else if (frame_start) begin
       receiving <= 1'b1;
       expect_first <= 1'b1;
       row <= '0;
       tile <= '0;
-      band <= '0;
+      bands_left <= bands;
       last_band <= (bands == 16'd1);
     end else if (taken) begin
       expect_first <= 1'b0;
@@ -91,8 +91,8 @@ module tile_fetch_source
         row <= '0;
         tile <= tile + 5'd1;
         if (tile == LAST_TILE) begin
-          band <= band + 16'd1;
-          last_band <= (band + 16'd2 == bands);
+          bands_left <= bands_left - 16'd1;
+          last_band <= (bands_left == 16'd2);
         end
       end else begin
         row <= row + 7'd1;

@@ -30,12 +30,12 @@ module tile_fetch_walker
 
   localparam int BAND_LINES = 4 * LINE_UNITS;
   localparam logic [5:0] LINES = 6'(BAND_LINES);
-  localparam logic signed [22:0] RELATIVE_LINES = 23'(BAND_LINES);
 
   // walk control
   logic        walking;
   logic [15:0] walk_band;
   logic [21:0] walk_line;
+  logic [21:0] walk_line_end;
   logic [8:0]  walk_index;
   logic [4:0]  filled;
   logic        walk_buffer;
@@ -70,6 +70,7 @@ module tile_fetch_walker
       walking <= 1'b0;
       walk_band <= '0;
       walk_line <= '0;
+      walk_line_end <= 22'(BAND_LINES);
       walk_index <= '0;
       buffer_ready <= '0;
       buffer_tag <= '0;
@@ -77,6 +78,7 @@ module tile_fetch_walker
       walking <= 1'b0;
       walk_band <= '0;
       walk_line <= '0;
+      walk_line_end <= 22'(BAND_LINES);
       buffer_ready <= '0;
     end else if (start_walk) begin
       walking <= 1'b1;
@@ -85,7 +87,8 @@ module tile_fetch_walker
     end else if (walk_end) begin
       walking <= 1'b0;
       walk_band <= walk_band + 16'd1;
-      walk_line <= walk_line + 22'(BAND_LINES);
+      walk_line <= walk_line_end;
+      walk_line_end <= walk_line_end + 22'(BAND_LINES);
       buffer_ready[walk_buffer] <= 1'b1;
       buffer_tag[walk_buffer] <= walk_band[1];
     end else if (reading) begin
@@ -157,14 +160,18 @@ module tile_fetch_walker
   assign entry_y = entry[40:25];
   assign entry_height = entry[56:41];
 
-  // lines relative to the band, right edge
-  logic               range_nonzero;
-  logic signed [22:0] range_start;
-  logic signed [22:0] range_end;
-  logic [13:0]        range_x_end;
-  logic [11:0]        range_x;
-  logic [2:0]         range_phase_x;
-  logic [2:0]         range_phase_y;
+  // lines against the band, right edge
+  // the band test compares lines instead of subtracting them, and the low
+  // six bits of each difference are enough for a line inside the band.
+  logic        range_nonzero;
+  logic        range_before;
+  logic        range_inside;
+  logic [5:0]  range_line_first;
+  logic [16:0] range_y_end;
+  logic [13:0] range_x_end;
+  logic [11:0] range_x;
+  logic [2:0]  range_phase_x;
+  logic [2:0]  range_phase_y;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,8 +184,10 @@ module tile_fetch_walker
   always_ff @(posedge clk) begin
     if (entry_valid) begin
       range_nonzero <= (entry_width != '0) & (entry_height != '0);
-      range_start <= $signed({7'd0, entry_y}) - $signed({1'b0, walk_line});
-      range_end <= $signed({7'd0, entry_y}) + $signed({7'd0, entry_height}) - $signed({1'b0, walk_line});
+      range_before <= {6'd0, entry_y} < walk_line;
+      range_inside <= {6'd0, entry_y} < walk_line_end;
+      range_line_first <= entry_y[5:0] - walk_line[5:0];
+      range_y_end <= {1'b0, entry_y} + {1'b0, entry_height};
       range_x_end <= {2'd0, entry_x} + {1'b0, entry_width};
       range_x <= entry_x;
       range_phase_x <= entry[59:57];
@@ -205,9 +214,9 @@ module tile_fetch_walker
 
   always_ff @(posedge clk) begin
     if (range_valid) begin
-      meets <= range_nonzero & (range_start < RELATIVE_LINES) & (range_end > 23'sd0);
-      meets_line_first <= range_start[22] ? 6'd0 : range_start[5:0];
-      meets_line_end <= (range_end >= RELATIVE_LINES) ? LINES : range_end[5:0];
+      meets <= range_nonzero & range_inside & ({5'd0, range_y_end} > walk_line);
+      meets_line_first <= range_before ? 6'd0 : range_line_first;
+      meets_line_end <= ({5'd0, range_y_end} >= walk_line_end) ? LINES : range_y_end[5:0] - walk_line[5:0];
       meets_first <= range_x;
       meets_last <= range_x_end[13:12] != 2'd0 ? 12'd4095 : 12'(range_x_end - 14'd1);
       meets_phase_x <= range_phase_x;
