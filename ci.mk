@@ -1,0 +1,51 @@
+# continuous integration, run by .ci/run through `make ci`
+CI_OUT = $(BUILD)/ci
+CI_PYTHON = $(CI_OUT)/venv/bin/python
+PLACED_LEVELS = grs_lane grs_tile_fetch grs_top
+
+.PHONY: ci ci-python ci-model ci-check-selftest ci-function ci-flow ci-early ci-floorplan ci-equivalence
+
+ci:
+	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/results
+	-@$(MAKE) --no-print-directory ci-model
+	-@$(MAKE) --no-print-directory ci-check-selftest
+	-@$(MAKE) --no-print-directory ci-function
+	-@$(MAKE) --no-print-directory ci-flow
+	-@$(MAKE) --no-print-directory ci-early
+	-@$(MAKE) --no-print-directory ci-floorplan
+	-@$(MAKE) --no-print-directory ci-equivalence
+	@python3 -c "import sys; lines = open('$(CI_OUT)/results').read().split(); \
+	  passed = lines.count('PASS'); failed = lines.count('FAIL'); \
+	  print(f'{passed} passed, {failed} failed'); sys.exit(1 if failed or not passed else 0)"
+
+# record one step's outcome: $(1) name, then the command
+ci_step = { $(2); } > $(CI_OUT)/$(1).log 2>&1 \
+  && { echo "$(1) PASS" >> $(CI_OUT)/results; echo "PASS $(1)"; } \
+  || { echo "$(1) FAIL" >> $(CI_OUT)/results; echo "FAIL $(1) (see $(CI_OUT)/$(1).log)"; tail -15 $(CI_OUT)/$(1).log; exit 1; }
+
+$(CI_PYTHON):
+	python3 -m venv $(CI_OUT)/venv
+	$(CI_OUT)/venv/bin/pip install --quiet numpy pytest
+
+ci-model: $(CI_PYTHON)
+	@$(call ci_step,model,$(CI_PYTHON) -m pytest -q -p no:cacheprovider tests/model)
+
+ci-check-selftest:
+	@$(call ci_step,check_selftest,PNR_EXE="$(PNR_EXE)" SIM_RUN="$(SIM_RUN)" bash checks/selftest.sh)
+
+# bench, mutants and the lock at every level; each run has its own folder
+ci-function:
+	@$(foreach l,$(LEVELS),$(call ci_step,function_$(l),signoff run signoff/$(l).toml -j 4 --only lock,design,bench,mutants --out $(CI_OUT)/signoff_$(l));)
+
+ci-flow:
+	@$(call ci_step,flow,$(MAKE) --no-print-directory grs_top-place)
+
+ci-early:
+	@$(foreach l,$(PLACED_LEVELS),$(call ci_step,early_$(l),signoff run signoff/$(l).toml -j 4 --early $(BUILD)/$(l)/place.def --out $(CI_OUT)/early_$(l));)
+
+ci-floorplan:
+	@$(call ci_step,floorplan_rules,python3 checks/floorplan_rules.py --build $(BUILD) --lef $(CHECK_LEFS))
+
+ci-equivalence:
+	@$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
