@@ -2,8 +2,9 @@
 CI_OUT = $(BUILD)/ci
 CI_PYTHON = $(CI_OUT)/venv/bin/python
 PLACED_LEVELS = grs_lane grs_tile_fetch grs_top
+CI_GROUPS = lock,design,bench,mutants
 
-.PHONY: ci ci-python ci-model ci-check-selftest ci-function ci-flow ci-early ci-floorplan ci-equivalence
+.PHONY: $(addprefix ci-function-,$(LEVELS)) ci ci-python ci-model ci-check-selftest ci-function ci-flow ci-early ci-floorplan ci-equivalence
 
 ci:
 	@mkdir -p $(CI_OUT)
@@ -34,9 +35,12 @@ ci-model: $(CI_PYTHON)
 ci-check-selftest:
 	@$(call ci_step,check_selftest,PNR_EXE="$(PNR_EXE)" SIM_RUN="$(SIM_RUN)" bash checks/selftest.sh)
 
-# bench, mutants and the lock at every level; each run has its own folder
+# bench, mutants and the lock at every level, the three side by side
 ci-function:
-	@$(foreach l,$(LEVELS),$(call ci_step,function_$(l),signoff run signoff/$(l).toml -j 4 --only lock,design,bench,mutants --out $(CI_OUT)/signoff_$(l));)
+	@$(MAKE) --no-print-directory -j 3 $(addprefix ci-function-,$(LEVELS))
+
+$(addprefix ci-function-,$(LEVELS)):
+	@$(call ci_step,function_$(@:ci-function-%=%),signoff run signoff/$(@:ci-function-%=%).toml -j 4 --only $(CI_GROUPS) --out $(CI_OUT)/signoff_$(@:ci-function-%=%))
 
 ci-flow:
 	@$(call ci_step,flow,$(MAKE) --no-print-directory grs_top-place)
