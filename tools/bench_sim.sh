@@ -1,0 +1,10 @@
+four_state_run() {
+  local log=$1 seed=$2 random=$3
+  shift 3
+  local start=()
+  if [ "$random" = 1 ]; then
+    start=(--two-state="random:$seed" --two-state-module grs_top)
+  fi
+  timeout 600 poppy sim -f tests/rtl.f -f tests/bench.f --top grs_tb --timescale 1ns/1ps \
+    --seed "$seed" --threads 4 --cache build/bench/poppy "${start[@]}" "$@" > "$log" 2>&1
+}
