@@ -2,7 +2,7 @@
 CI_OUT = $(BUILD)/ci
 CI_PYTHON = $(CI_OUT)/venv/bin/python
 PLACED_LEVELS = grs_lane grs_tile_fetch grs_top
-CI_GROUPS = lock,design,bench,mutants
+CI_GROUPS = lock,design,bench,coverage,mutants
 
 .PHONY: $(addprefix ci-function-,$(LEVELS)) ci ci-python ci-model ci-check-selftest ci-function ci-flow ci-early ci-floorplan ci-equivalence
 
