@@ -80,3 +80,13 @@ excerpts.
      - not routed
      - not routed
      - see record
+   * - r03
+     - e4b8362
+     - grs_tile_fetch
+     - placement
+     - +27.0
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - see record
