@@ -1,0 +1,7 @@
+-y rtl
+-y rtl/macros
+--blackboxed-module fakeregfile_128x64
+rtl/grs_pkg.sv
+rtl/line_unit.sv
+residual_check.sv
+lane_residual_harness.sv

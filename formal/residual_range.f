@@ -1,0 +1,3 @@
+rtl/grs_pkg.sv
+rtl/line_unit.sv
+residual_check.sv

@@ -1,0 +1,7 @@
+--top tile_fetch_credit_harness
+-y rtl
+-y rtl/macros
+--blackboxed-module fakeram_256x64
+rtl/grs_pkg.sv
+tile_fetch_credit_check.sv
+tile_fetch_credit_harness.sv
