@@ -4,13 +4,14 @@ CI_PYTHON = $(CI_OUT)/venv/bin/python
 PLACED_LEVELS = grs_lane grs_tile_fetch grs_top
 CI_GROUPS = lock,design,bench,coverage,mutants
 
-.PHONY: $(addprefix ci-function-,$(LEVELS)) ci ci-python ci-model ci-check-selftest ci-function ci-flow ci-early ci-floorplan ci-equivalence
+.PHONY: $(addprefix ci-function-,$(LEVELS)) ci ci-python ci-model ci-check-selftest ci-formal formal ci-function ci-flow ci-early ci-floorplan ci-equivalence
 
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/results
 	-@$(MAKE) --no-print-directory ci-model
 	-@$(MAKE) --no-print-directory ci-check-selftest
+	-@$(MAKE) --no-print-directory ci-formal
 	-@$(MAKE) --no-print-directory ci-function
 	-@$(MAKE) --no-print-directory ci-flow
 	-@$(MAKE) --no-print-directory ci-early
@@ -53,3 +54,9 @@ ci-floorplan:
 
 ci-equivalence:
 	@$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
+
+formal:
+	bash formal/run_proofs.sh
+
+ci-formal:
+	@$(call ci_step,formal,bash formal/run_proofs.sh)
