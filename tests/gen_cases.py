@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Frame cases for the top-level testbench, with the reference model as oracle.
 
-Besides the workload frame they cover the copy table rules, every phase pair, a copy
-table reload over one source (reload_a, reload_b) and wrong source stream flags.
+Besides the workload frame they cover the copy table rules, full active lists, every
+phase pair, a copy table reload over one source (reload_a, reload_b) and wrong source
+stream flags.
 """
 
 import argparse
@@ -256,6 +257,27 @@ def full_table(units, rng):
     return copies
 
 
+def dense_table(units, bands):
+    # sixteen copies a band side by side, each with its own first and end line,
+    # and every copy boundary inside a tile so that each list entry is once
+    # segment a and once segment b
+    lines = model.band_lines(units)
+    firsts = [0, 3, 7, 1, 5, 2, 6, 4, 9, 11, 8, 10, 1, 6, 3, 5]
+    ends = [31, 26, 22, 29, 24, 30, 27, 21, 25, 28, 23, 20, 30, 26, 29, 27]
+    copies = []
+    for band in range(bands):
+        for slot in range(model.MAX_ACTIVE_COPIES):
+            first = firsts[(slot + 3 * band) % 16] * lines // 32
+            end = ends[(slot + 5 * band) % 16] * lines // 32
+            phase_x = (3 * slot + band) % 8
+            phase_y = (5 * slot + 2 * band) % 8
+            copies.append(Copy(256 * slot + 64, 256, lines * band + first, end - first, phase_x, phase_y))
+
+    # the last entry meets no band, so the walker ends each list on a clipped end line
+    copies.append(Copy(0, 4096, 60000, 100, 0, 0))
+    return copies
+
+
 def phase_table(units):
     lines = model.band_lines(units)
     copies = []
@@ -367,6 +389,10 @@ def main():
     overflows = done | model.STATUS_COPY_OVERFLOW | model.STATUS_SEGMENT_OVERFLOW
     full = full_table(units, np.random.default_rng(3))
     write_case(root, "copies_full", units, 2, full, beats, standard(units, 2), overflows)
+    bitmap = fine_pattern(np.random.default_rng(7), frame_rows(units, 3))
+    write_case(
+        root, "copies_dense", units, 3, dense_table(units, 3), frame_beats(bitmap, units, 3), standard(units, 3), done
+    )
 
     # phases
     bitmap = fine_pattern(np.random.default_rng(4), frame_rows(units, 4))

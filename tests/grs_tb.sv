@@ -104,6 +104,12 @@ module grs_tb;
       finish_run();
   endtask
 
+  // beats of the frame, due and moved
+  int source_count;
+  int source_sent;
+  int exposure_count;
+  int exposure_taken;
+
   realtime deadline;
 
   initial begin
@@ -111,7 +117,8 @@ module grs_tb;
     forever begin
       #100ns;
       if ($realtime > deadline) begin
-        fail("watchdog expired");
+        fail($sformatf("watchdog expired after %0d of %0d source beats and %0d of %0d exposure beats",
+                       source_sent, source_count, exposure_taken, exposure_count));
         finish_run();
       end
     end
@@ -183,8 +190,6 @@ module grs_tb;
   endtask
 
   // source stream
-  int  source_count;
-  int  source_sent;
   bit  source_enable;
   bit  source_window;
   bit  source_pending;
@@ -209,6 +214,29 @@ module grs_tb;
     end
   endtask
 
+  // the paced source is slow over the first and last three tiles of a band, so
+  // that the lanes wait for rows and have credits to spare at a band end. It
+  // holds the first beat of a band until the previous band has nearly left,
+  // which starves the lanes at the band start.
+  bit source_paced;
+
+  function automatic bit source_held();
+    int band;
+    band = source_sent / SOURCE_BEATS_PER_BAND;
+    return source_paced && band > 0 && source_sent % SOURCE_BEATS_PER_BAND == 0
+           && exposure_taken < band * BEATS_PER_BAND - HOLD_BEATS;
+  endfunction
+
+  // the gap before the next beat
+  task automatic source_pace();
+    int tile;
+    tile = source_sent % SOURCE_BEATS_PER_BAND / TILE_BEATS;
+    if (tile < 3 || tile >= TILES - 3)
+      source_gap_left = $urandom_range(9, 5);
+    else
+      source_gap_left = $urandom_range(2, 0);
+  endtask
+
   // beats are driven and judged at the falling edge, half a cycle before the
   // design samples them. src_tready comes from a register, so its value here
   // is the one at the coming edge.
@@ -216,7 +244,7 @@ module grs_tb;
     if (!source_pending) begin
       if (source_gap_left > 0)
         source_gap_left--;
-      else if (source_enable && source_sent < source_count) begin
+      else if (source_enable && source_sent < source_count && !source_held()) begin
         if (source_gaps)
           source_gap();
         if (source_gap_left == 0)
@@ -236,6 +264,8 @@ module grs_tb;
         fail($sformatf("source beat %0d taken outside a frame", source_sent));
       source_sent++;
       source_pending = 1'b0;
+      if (source_paced)
+        source_pace();
       if (source_sent >= source_count)
         source_window = 1'b0;
     end
@@ -252,6 +282,7 @@ module grs_tb;
     source_window = 1'b0;
     source_pending = 1'b0;
     source_gaps = 1'b0;
+    source_paced = 1'b0;
     source_gap_left = 0;
     forever begin
       @(negedge clk);
@@ -260,8 +291,6 @@ module grs_tb;
   end
 
   // exposure stream
-  int     exposure_count;
-  int     exposure_taken;
   bit     exposure_stalls;
   bit     exposure_hold;
   bit     hold_last_beat;
@@ -775,13 +804,22 @@ module grs_tb;
     if (case_bands >= 3) begin
       period = band_first_cycle[2] - band_first_cycle[1];
       $display("FIGURE pixels_per_cycle %0.4f", real'(PIXELS_PER_BAND) / real'(period));
-      $display("band period %0d cycles, %0d steps expected", period, 4096 + 8 * UNITS + 4);
+      $display("band period %0d cycles, %0d steps expected", period, BAND_STEPS);
+    end
+
+    // with the source at full rate and no hub stall every band takes one step
+    // a cycle. The first band is checked too, because the lanes start it with
+    // no tile in hand, so a slow link sender stalls it.
+    for (int band = 1; band < case_bands; band++) begin
+      period = band_first_cycle[band] - band_first_cycle[band - 1];
+      if (period != BAND_STEPS)
+        fail($sformatf("band %0d took %0d cycles, expected %0d", band - 1, period, BAND_STEPS));
     end
   endtask
 
   task automatic test_backpressure();
     logic [31:0] status;
-    deadline = 60us;
+    deadline = 100us;
     source_gaps = 1'b1;
     exposure_stalls = 1'b1;
     load_case("workload");
@@ -799,6 +837,11 @@ module grs_tb;
     finish_frame();
     source_gaps = 1'b0;
     exposure_stalls = 1'b0;
+
+    // slow and held source
+    source_paced = 1'b1;
+    run_case("phases");
+    source_paced = 1'b0;
   endtask
 
   task automatic test_copies();
@@ -806,6 +849,7 @@ module grs_tb;
     run_case("copies_none");
     run_case("copies_one");
     run_case("copies_full");
+    run_case("copies_dense");
   endtask
 
   task automatic test_phases();
@@ -1214,6 +1258,9 @@ module grs_tb;
       ahb_access(1'b1, FRAME_BANDS, 32'h100 + delay);
       if (ahb_error)
         fail("write in the first cycle after the bus reset got ERROR");
+      else if (ahb_waits != BUS_RELEASE_WAITS)
+        fail($sformatf("write in the first cycle after the bus reset took %0d wait states, expected %0d", ahb_waits,
+                       BUS_RELEASE_WAITS));
       check_reg(FRAME_BANDS, 32'h100 + delay);
       check_reg(COPY_INDEX, 0);
       check_reg(COPY_DATA_LO, 0);

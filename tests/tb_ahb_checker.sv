@@ -37,7 +37,21 @@ module tb_ahb_checker
     end
   end
 
+  // hclk edges into a bus reset
+  int reset_edges;
+
+  always @(posedge hclk) begin
+    if (hresetn === 1'b1)
+      reset_edges <= 0;
+    else if (reset_edges < 1000)
+      reset_edges <= reset_edges + 1;
+  end
+
   default clocking @(posedge hclk); endclocking
+
+  assert property (disable iff (!enable) reset_edges >= BUS_RESET_EDGES |-> hreadyout && !hresp)
+    else $error("BENCH FAIL: hreadyout low or hresp high during bus reset");
+
   default disable iff (!hresetn || !enable);
 
   // an access captured while the bus reset is released is held with

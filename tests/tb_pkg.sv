@@ -7,6 +7,7 @@ package tb_pkg;
   localparam int SOURCE_BEATS_PER_BAND = TILES * TILE_BEATS;
   localparam int BEATS_PER_BAND = 512 * UNITS;
   localparam int PIXELS_PER_BAND = 4 * UNITS * 4096;
+  localparam int BAND_STEPS = 4096 + 8 * UNITS + 4;
   localparam int MAX_BANDS = 4;
   localparam int MAX_SOURCE_BEATS = MAX_BANDS * SOURCE_BEATS_PER_BAND;
   localparam int MAX_EXPOSURE_BEATS = MAX_BANDS * BEATS_PER_BAND;
@@ -39,6 +40,18 @@ package tb_pkg;
 
   // core edges from the fall of rst_n until src_tready and exp_valid must be low
   localparam int CORE_RESET_EDGES = 7;
+
+  // an access in the first cycle after a bus reset is held until the block
+  // leaves reset on the 4th hclk edge after the rise, and completes on the
+  // next edge.
+  localparam int BUS_RELEASE_WAITS = 4;
+
+  // bus edges from the fall of hresetn until the block must be in reset
+  localparam int BUS_RESET_EDGES = 3;
+
+  // exposure beats of a band still to leave when the paced source lets the
+  // next band in, late enough that every lane but the last has ended the band
+  localparam int HOLD_BEATS = 32;
 
   // bus cycles in which a register access must complete
   localparam int AHB_TIMEOUT = 400;
