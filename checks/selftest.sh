@@ -437,5 +437,22 @@ for check in flat_timing clock_tree; do
   must_fail "${check}_garbage" "$check" flat "$check" flat_garbage
 done
 
+# flow reports
+gate_case() {
+  local dir=$work/gate_$1
+  mkdir -p "$dir/grs_lane/reports" "$dir/grs_lane/logs"
+  echo "worst slack max $2" > "$dir/grs_lane/reports/final_wns.rpt"
+  echo "worst slack min 3.0" > "$dir/grs_lane/reports/final_whs.rpt"
+  : > "$dir/grs_lane/reports/final_drc.rpt"
+  : > "$dir/grs_lane/reports/final_placement.rpt"
+  printf 'final: 0 unconnected nets\nfinal: 0 unconnected supplies\n' > "$dir/grs_lane/logs/final.log"
+}
+gate_case good 1.5
+gate_case bad -2.5
+must_pass flow_gate_good flow_gate.grs_lane.setup python3 checks/flow_gate.py --build "$work/gate_good" \
+  --pending "$work/no_pending" grs_lane
+must_fail flow_gate_bad flow_gate.grs_lane.setup python3 checks/flow_gate.py --build "$work/gate_bad" \
+  --pending "$work/no_pending" grs_lane
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
