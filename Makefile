@@ -3,11 +3,17 @@ BUILD ?= build
 export NUM_CORES ?= 4
 
 LEVELS = grs_lane grs_tile_fetch grs_top
-STAGES = synth outline floorplan place abstract
+STAGES = synth outline floorplan place cts route final gds abstract clock-report
 
+# Settings of the top alone are cleared here, because the top's make passes
+# its environment on to the partitions' runs.
 export SYNTH_BLACKBOXES =
-PARTITIONS =
-OUTLINE_AFTER =
+export PARTITIONS =
+unexport SIGNAL_WIRE_LAYERS
+export HTREE_BUFFER =
+export HTREE_PAD_BUFFER =
+export HTREE_LAYERS =
+OUTLINE_PEER =
 include flow/config.mk
 include flow/$(LEVEL).mk
 include tools/flow.mk
@@ -17,35 +23,41 @@ export RESULTS_DIR = $(BUILD)/$(LEVEL)
 export REPORTS_DIR = $(RESULTS_DIR)/reports
 R = $(RESULTS_DIR)
 LOGS = $(R)/logs
+CLOCK_TEXTS = $(foreach c,ss tt ff,$(R)/reports/clock_$(c).txt)
 
 # the level's own constraints once they exist, else SDC_<level> from the command line
 export SDC_FILE = $(firstword $(wildcard constraints/$(LEVEL).func.sdc) $(SDC_$(LEVEL)))
 CONSTRAINT_FILES = $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
 
 PARTITION_LEF_FILES = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef)
-PARTITION_LIB_FILES = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p)_ss.lib)
-export PARTITION_LEF_FILES PARTITION_LIB_FILES
+PARTITION_LIB_FILES = $(foreach p,$(PARTITIONS),$(foreach c,ss tt ff,$(BUILD)/$(p)/abstract/$(p)_$(c).lib))
+PARTITION_GDS_FILES = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
 export MACRO_LEF_FILES += $(PARTITION_LEF_FILES)
-export MACRO_LIB_FILES += $(PARTITION_LIB_FILES)
+export MACRO_LIB_FILES += $(filter %_ss.lib,$(PARTITION_LIB_FILES))
 
-.PHONY: all synth outline floorplan place abstract clean FORCE partition-views
-all: place
+.PHONY: all synth outline floorplan place cts route final gds abstract clock-report clean FORCE partition-views
+all: gds clock-report $(if $(PARTITIONS),,abstract)
 
 synth: $(R)/synth.v
 outline: $(R)/outline.tcl
 floorplan: $(R)/floorplan.odb
 place: $(R)/place.odb
+cts: $(R)/cts.odb
+route: $(R)/route.odb
+final: $(R)/final.odb
+gds: $(R)/final.gds
 abstract: $(R)/abstract/$(LEVEL).lef
+clock-report: $(CLOCK_TEXTS) $(if $(PARTITIONS),$(R)/reports/clock_arrivals.rpt)
 
 # LEVEL-STAGE runs one stage of one level, as in make grs_lane-place
 $(foreach l,$(LEVELS),$(addprefix $(l)-,$(STAGES))):
-	$(MAKE) LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
+	$(MAKE) LEVEL=$(word 1,$(subst -, ,$@)) $(subst $(word 1,$(subst -, ,$@))-,,$@)
 
-# the top waits for the partitions' views
+# the top waits for the partitions' views and layouts
 ifneq ($(PARTITIONS),)
-$(PARTITION_LEF_FILES) $(PARTITION_LIB_FILES): partition-views ;
+$(PARTITION_LEF_FILES) $(PARTITION_LIB_FILES) $(PARTITION_GDS_FILES): partition-views ;
 partition-views:
-	$(foreach p,$(PARTITIONS),$(MAKE) LEVEL=$(p) abstract &&) true
+	$(foreach p,$(PARTITIONS),$(MAKE) LEVEL=$(p) gds abstract &&) true
 endif
 
 # A stage depends on a key file, which holds its settings and the hashes of its
@@ -57,7 +69,7 @@ write_key = mkdir -p $(@D) $(LOGS) && \
 
 SYNTH_SETTINGS = LINE_UNITS ASAP7_USE_VT DONT_USE_CELLS SYNTH_LATE_DERATE SYNTH_EFFORT \
   SYNTH_BLACKBOXES SYNCHRONIZER_MODULES MACROS
-SYNTH_INPUTS = tools/synth.tcl $(VERILOG_FILES) $(CONSTRAINT_FILES) $(PARTITION_LIB_FILES)
+SYNTH_INPUTS = tools/synth.tcl $(VERILOG_FILES) $(CONSTRAINT_FILES) $(filter %_ss.lib,$(PARTITION_LIB_FILES))
 $(R)/synth.key: $(SYNTH_INPUTS) FORCE
 	@test -n "$(SDC_FILE)" || { echo "no constraints for $(LEVEL): give SDC_$(LEVEL)"; exit 1; }
 	@$(call write_key,$(SYNTH_SETTINGS),$(SYNTH_INPUTS))
@@ -65,25 +77,29 @@ $(R)/synth.key: $(SYNTH_INPUTS) FORCE
 $(R)/synth.v: $(R)/synth.key
 	$(call run_synth,$(LOGS)/synth.log)
 
-# the lanes' outline follows the tile fetch's
-ifneq ($(OUTLINE_AFTER),)
-OUTLINE_PEER = $(BUILD)/$(OUTLINE_AFTER)/outline.json
-$(OUTLINE_PEER): outline-peer ;
-.PHONY: outline-peer
-outline-peer:
-	$(MAKE) LEVEL=$(OUTLINE_AFTER) outline
+# the lane's and the tile fetch's outlines are solved together from both netlists
+ifneq ($(OUTLINE_PEER),)
+PEER_NETLIST = $(BUILD)/$(OUTLINE_PEER)/synth.v
+$(PEER_NETLIST): peer-synth ;
+.PHONY: peer-synth
+peer-synth:
+	$(MAKE) LEVEL=$(OUTLINE_PEER) synth
 endif
+PARTITION_NETLISTS = $(BUILD)/grs_lane/synth.v $(BUILD)/grs_tile_fetch/synth.v
 
-OUTLINE_SETTINGS = CORE_UTILIZATION DIE_ASPECT PARTITION_CHANNEL
-OUTLINE_INPUTS = flow/outline.py $(R)/synth.v $(PARTITION_LEF_FILES) $(OUTLINE_PEER)
+OUTLINE_SETTINGS = LANE_UTILIZATION FETCH_UTILIZATION TOP_UTILIZATION TOP_CELL_AREA DIE_ASPECT PARTITION_CHANNEL
+OUTLINE_INPUTS = flow/outline.py $(R)/synth.v $(PEER_NETLIST) $(PARTITION_LEF_FILES)
 $(R)/outline.key: $(OUTLINE_INPUTS) FORCE
 	@$(call write_key,$(OUTLINE_SETTINGS),$(OUTLINE_INPUTS))
 
 $(R)/outline.tcl: $(R)/outline.key
 	python3 flow/outline.py --level $(LEVEL) --netlist $(R)/synth.v \
-	  --lef $(SC_LEF) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(MACRO_LEF_FILES) \
-	  --utilization $(CORE_UTILIZATION) --aspect $(DIE_ASPECT) --channel $(PARTITION_CHANNEL) \
-	  $(if $(OUTLINE_PEER),--fetch-outline $(OUTLINE_PEER)) \
+	  $(if $(PARTITIONS),,--lane-netlist $(word 1,$(PARTITION_NETLISTS)) --fetch-netlist $(word 2,$(PARTITION_NETLISTS))) \
+	  --lef $(SC_LEF) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PARTITION_LEF_FILES) \
+	  --lane-utilization $(LANE_UTILIZATION) --fetch-utilization $(FETCH_UTILIZATION) \
+	  --top-utilization $(TOP_UTILIZATION) --top-cell-area $(TOP_CELL_AREA) \
+	  --aspect $(DIE_ASPECT) --channel $(PARTITION_CHANNEL) \
 	  --json $(R)/outline.json --tcl $@ > $(LOGS)/outline.log
 
 FLOORPLAN_SETTINGS = TAP_DISTANCE MACRO_HALO SCAN_CHAINS MAX_ROUTING_LAYER ASAP7_USE_VT
@@ -98,14 +114,60 @@ $(R)/floorplan.odb: $(R)/floorplan.key
 	$(call run_pnr,flow/floorplan.tcl,$(LOGS)/floorplan.log)
 
 PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAINS SYNCHRONIZER_MODULES SLVT_LIMIT
-PLACE_INPUTS = flow/load.tcl flow/place.tcl flow/scan_stitch.tcl $(CONSTRAINT_FILES) $(R)/floorplan.odb
+PLACE_INPUTS = flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/vt_report.tcl $(CONSTRAINT_FILES) \
+  $(R)/floorplan.odb
 $(R)/place.key: $(PLACE_INPUTS) FORCE
 	@$(call write_key,$(PLACE_SETTINGS),$(PLACE_INPUTS))
 
 $(R)/place.odb: $(R)/place.key
 	$(call run_pnr,flow/place.tcl,$(LOGS)/place.log)
 
-ABSTRACT_INPUTS = flow/load.tcl flow/abstract.tcl $(CONSTRAINT_FILES) $(R)/place.odb
+# the top's H-tree is planned from the partitions' clock pins
+CTS_SETTINGS = CORNERS HOLD_SLACK_MARGIN CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_BUFFERS CLOCK_INSERTION \
+  HTREE_BUFFER HTREE_PAD_BUFFER HTREE_LAYERS
+CTS_INPUTS = flow/load.tcl flow/cts.tcl flow/clock_tools.tcl flow/vt_report.tcl $(CONSTRAINT_FILES) \
+  $(R)/place.odb $(if $(PARTITIONS),flow/htree.py $(PARTITION_LEF_FILES) $(PARTITION_LIB_FILES))
+$(R)/cts.key: $(CTS_INPUTS) FORCE
+	@$(call write_key,$(CTS_SETTINGS),$(CTS_INPUTS))
+
+$(R)/cts.odb: $(R)/cts.key
+	$(if $(PARTITIONS),python3 flow/htree.py build --outline $(R)/outline.json --def $(R)/place.def \
+	  --lef $(PARTITION_LEF_FILES) --buffer $(HTREE_BUFFER) --layers $(HTREE_LAYERS) --tcl $(R)/htree.tcl)
+	$(call run_pnr,flow/cts.tcl,$(LOGS)/cts.log)
+
+ROUTE_SETTINGS = CORNERS HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT DIODE_CELL \
+  ROUTE_TIME_LIMIT REROUTE_TIME_LIMIT
+ROUTE_INPUTS = flow/load.tcl flow/route.tcl flow/vt_report.tcl $(CONSTRAINT_FILES) $(R)/cts.odb
+$(R)/route.key: $(ROUTE_INPUTS) FORCE
+	@$(call write_key,$(ROUTE_SETTINGS),$(ROUTE_INPUTS))
+
+$(R)/route.odb: $(R)/route.key
+	$(call run_pnr,flow/route.tcl,$(LOGS)/route.log)
+
+FINAL_SETTINGS = CORNERS FILL_CELLS EXTRACTION_RULES
+FINAL_INPUTS = flow/load.tcl flow/final.tcl $(CONSTRAINT_FILES) $(R)/route.odb
+$(R)/final.key: $(FINAL_INPUTS) FORCE
+	@$(call write_key,$(FINAL_SETTINGS),$(FINAL_INPUTS))
+
+$(R)/final.odb: $(R)/final.key
+	$(call run_pnr,flow/final.tcl,$(LOGS)/final.log)
+
+# The layout's GDS: the kit's cells, and the partitions' own at the top. The
+# reader finds relative LEF paths from the DEF's folder, so all paths are absolute.
+GDS_INPUTS = flow/gds.py flow/picture.tcl $(R)/final.odb $(PARTITION_GDS_FILES)
+$(R)/gds.key: $(GDS_INPUTS) FORCE
+	@$(call write_key,,$(GDS_INPUTS))
+
+$(R)/final.gds: $(R)/gds.key
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(R)/final.def \
+	  -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES))" \
+	  -rd gds="$(abspath $(CELL_GDS_FILES) $(PARTITION_GDS_FILES))" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$@ > $(LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/gds.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# a partition's views, one corner a session
+ABSTRACT_INPUTS = flow/load.tcl flow/abstract.tcl $(CONSTRAINT_FILES) $(R)/final.odb
 $(R)/abstract.key: $(ABSTRACT_INPUTS) FORCE
 	@$(call write_key,,$(ABSTRACT_INPUTS))
 
@@ -115,5 +177,18 @@ $(R)/abstract/$(LEVEL).lef: $(R)/abstract.key
 	$(call run_pnr_corner,flow/abstract.tcl,$(LOGS)/abstract_tt.log,tt)
 	$(call run_pnr_corner,flow/abstract.tcl,$(LOGS)/abstract_ff.log,ff)
 
+# clock arrivals at the taps and registers, one corner a session
+$(R)/reports/clock_%.txt: $(R)/final.odb flow/clock_report.tcl flow/clock_tools.tcl
+	$(call run_pnr_corner,flow/clock_report.tcl,$(LOGS)/clock_$*.log,$*)
+
+$(R)/reports/clock_arrivals.rpt: $(CLOCK_TEXTS) flow/htree.py
+	$(foreach p,$(PARTITIONS),$(MAKE) LEVEL=$(p) clock-report &&) true
+	python3 flow/htree.py report --arrivals $(CLOCK_TEXTS) --partitions $(BUILD) --out $@
+
 clean:
 	rm -rf $(R)
+
+include tools/equivalence.mk
+include ci.mk
+include checks.mk
+include signoff.mk

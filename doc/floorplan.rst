@@ -1,10 +1,10 @@
 Mattole-GRS floorplan
 =====================
 
-The block is a rectangle whose north part holds the four lanes in a row, lane 0
-at the west, and whose south part is a band of top-level logic with the tile
-fetch in its middle. The hub abuts the whole south edge. Every partition is
-placed R0, and neighbouring partitions are 12 um apart.
+The block is a rectangle 1.3 times as wide as it is high. Its north part holds
+the four lanes in a row, lane 0 at the west, and its south part is a band of
+top-level logic with the tile fetch in it. The hub abuts the whole south edge.
+Every partition is placed R0, and neighbouring partitions are 12 um apart.
 
 The outline figures below are derived from the synthesized netlists by
 ``flow/outline.py`` and change with the RTL. The numbers in this document are
@@ -17,41 +17,91 @@ Areas
 ~~~~~
 
 The area of a level is the sum of the LEF sizes of the standard cells and
-macros in its synthesized netlist. Scan flops, taps and repair buffers are
-added later and are covered by the utilization targets, which are 62% for the
-lanes and 61% for the tile fetch (cells and macros over the core).
+macros in its synthesized netlist. Scan flops, taps, clock buffers and repair
+buffers are added later and are covered by the utilization targets.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - lane utilization, cells and macros over the core
+     - 62%
+   * - tile fetch utilization
+     - 61%
+   * - top utilization, cells and error row SRAMs over the band beside the
+       tile fetch and the ingress strip
+     - 33%
+   * - die aspect, width over height
+     - 1.3
+   * - channel between partitions
+     - 12 um
+   * - partition core margin
+     - 1.08 um
+   * - top margin
+     - 2.16 um
+
+Shape of the die
+~~~~~~~~~~~~~~~~
+
+The lane is w wide and h high, the tile fetch w\ :sub:`f` wide and
+h\ :sub:`f` high, and the band b high. The band holds the tile fetch over the
+ingress strip of 5.4 um, which keeps the source ingress registers next to the
+source pins. With A the area of a level, the die is W wide and H high, where
+
+.. math::
+
+   (w - 2.16)(h - 2.16) = A_{lane} / 0.62, \qquad
+   (w_f - 2.16)(h_f - 2.16) = A_{fetch} / 0.61, \qquad
+   b = h_f + 5.4
+
+   W = 4 w + 3 \cdot 12 + 2 \cdot 2.16, \qquad
+   H = h + 11.88 + b + 2 \cdot 2.16, \qquad
+   W = 1.3 H
+
+The channel between the band and the lanes is 11.88 um, the most whole pairs
+of rows within 12 um, so that the top's rows fill the core. These six
+relations leave one free quantity. It is fixed by the top's
+utilization: the top's own cells (A\ :sub:`top`) and the two error row SRAMs
+(2 x 16.72 x 84 um) over the band beside the tile fetch and the strip under
+it,
+
+.. math::
+
+   \frac{A_{top} + 2809}{(W - 4.32 - 24 - w_f)\, b + 5.4\, w_f} = 0.33
+
+A wider lane makes the die wider and the band taller, and the band's
+utilization falls, so the lane's width is found by bisection. Widths are then
+rounded up to 0.432 um (sites and M5 tracks), heights to 0.54 um (a pair of
+rows), and the band to the nearest 0.54 um. The die comes out within 0.002 of
+1.3:1.
+
+The top's utilization is low on purpose. The band is as high as the tile
+fetch plus the strip, and the tile fetch routes only when the channel between
+its two rows of macros is tall enough (see "Tile fetch"). At 45% the tile
+fetch was 109.6 um high and overflowed in global routing. At 33% it is 123.1
+um high and 126.1 um wide, still at 61%.
+
+Both partitions are solved together from both netlists, so each one's outline
+step reads the other's netlist. The top's cell area is not known until the
+partitions' views exist, so it is a setting (``TOP_CELL_AREA``, 3,470 um2 from
+the top's synthesis at U = 8). The top's outline step reports the band's real
+utilization and warns when it is more than 5 points off the target.
 
 Band
 ~~~~
 
-The band's height is set by the error row SRAMs (``fakeram_256x128``, 84 um
-tall) with a margin of 5.4 um above and below them, rounded up to a pair of
-rows, which gives 95.04 um. The top's source ingress is a row of registers
-along the south edge under the tile fetch, in a strip of 5.4 um, so the tile
-fetch is 89.64 um tall. Its width follows from its area at 61%, and is at
-least that of its five macro columns and three 14 um channels.
+The band's west part must hold the two error row SRAMs, the 21.6 um channel
+between them that holds the error row logic, and a strip of 10.8 um for the
+AHB-Lite register block, the reset synchronizers and the crossings. That is
+66.84 um, and with the 12 um channel to the tile fetch and the top margin the
+tile fetch may not start west of 81.0 um. It is centred in the die where that
+leaves room, and moved east to the limit where it does not. At U = 8 the
+centred tile fetch starts at 87.7 um, so both parts of the band are 73.5 um
+wide. The east part holds the deskew, the packer and the output FIFO.
 
-The band must also hold, on either side of the tile fetch, the two SRAMs
-(16.72 um each), the 21.6 um channel between them and two 12 um channels, and
-a 12 um channel to the tile fetch. The least band width is therefore the tile
-fetch's width plus 2 x 91.04 um plus the top's margins of 2.16 um.
-
-Lanes and die
-~~~~~~~~~~~~~
-
-The die is W wide and H high, with
-
-.. math::
-
-   W = 4 w + 3 \cdot 12 + 2 \cdot 2.16, \qquad
-   H = h + 12 + 95.04 + 2 \cdot 2.16, \qquad
-   (w - 2.16)(h - 2.16) = A / 0.62
-
-where w and h are the lane's width and height, A its area, and 1.08 um its
-core margin. The lane's width is chosen so that W = 1.3 H. Where the band needs
-more width than that gives, the lanes widen to span the band's least width and
-the die's aspect follows from their height. Widths are rounded up to 0.432 um
-(sites and M5 tracks) and heights to 0.54 um (a pair of rows).
+The tile fetch's clock pin is placed on the die's centre line, under the
+H-tree root (see the clock tree description).
 
 Results
 ~~~~~~~
@@ -67,26 +117,25 @@ Results
      - utilization
    * - ``grs_lane``
      - 19,895
-     - 2,759 um2
+     - 2,755 um2
      - 562 um2
-     - 80.78 x 70.74 um
+     - 65.23 x 87.48 um
      - 61.6%
    * - ``grs_tile_fetch``
-     - 21,317
-     - 2,934 um2
+     - 19,999
+     - 2,804 um2
      - 6,320 um2
-     - 175.82 x 89.64 um
-     - 60.9%
+     - 126.14 x 123.12 um
+     - 60.8%
    * - ``grs_top``
-     - 21,344
-     - 3,472 um2
+     - 21,317
+     - 3,473 um2
      - 2,809 um2 (SRAMs)
-     - 363.74 x 182.52 um
-     - 39.0% of the band
+     - 301.54 x 232.20 um
+     - 32.1% of the band
 
-At U = 8 a lane holds about 20,000 cells, well below the 50,000 of the first
-cut, so the band sets the die's width and the die is 1.99:1. Holding 1.3:1
-would leave the lanes at about 25% utilization.
+The die is 1.299:1. The band is 128.52 um high, and the channel between the
+band and the lanes runs from 130.68 to 142.56 um.
 
 Partitions
 ----------
@@ -94,7 +143,8 @@ Partitions
 Lane
 ~~~~
 
-The two row store register files (``fakeregfile_128x64``, 8.36 x 33.6 um) stand
+The lane's clock pin is at the middle of its south edge, where the H-tree taps
+it. The two row store register files (``fakeregfile_128x64``, 8.36 x 33.6 um) stand
 back to back in the middle of the north core edge, the west one R0 and the east
 one MY, so that the pins of each face one half of the line units. The east and
 west edges stay free for the error pins.
@@ -108,8 +158,9 @@ west edges stay free for the error pins.
    * - south
      - M5
      - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``, ``rst_n``,
-       ``link_valid``, ``link_kind``, ``link_data``, ``link_credit``, ``clk``,
-       ``flow_start``, ``flow_advance``, ``flow_ready``, ``pix_data``
+       ``link_valid``, ``link_kind``, ``link_data``, ``link_credit`` in the
+       west half, ``clk`` at the middle, ``flow_start``, ``flow_advance``,
+       ``flow_ready``, ``pix_data`` in the east half
    * - west
      - M4
      - ``err_in_valid``, ``err_in_data``
@@ -124,39 +175,52 @@ channel.
 Tile fetch
 ~~~~~~~~~~
 
-The nine ``fakeram_256x64`` (16.72 x 42 um) hang from the north core edge,
-under the link pins. The copy table is the SRAM that is written from the
-``cfg_table_*`` ports, and stands alone at the west edge, MY, beside the
-configuration pins. The eight staging banks form four columns of two, placed
-back to back in pairs, so that each column's pins face a channel of logic.
+The nine ``fakeram_256x64`` (16.72 x 42 um) stand in two rows, one hanging
+from the north core edge and one on the south core edge, so that a channel
+runs across the whole partition between them. Wires that cross a column of
+macros can only pass through that channel, because the macros block M1 to M4.
+M5 is free over the macros, so the pins of both edges reach the channel over
+them. The copy table is the SRAM that is written from the ``cfg_table_*``
+ports, and stands in the north row at the west edge, MY, above the
+configuration pins. The eight staging banks form four columns of a north and
+a south bank. Banks b and b + 4 share a column, because they take the same
+64-bit quarter of a written beat, which then rises from the source pins
+straight into its column. Columns stand back to back in pairs, so that each
+column's pins face a channel of logic.
 
 .. list-table:: Tile fetch columns, west to east
    :header-rows: 1
 
    * - column
-     - contents
+     - north, south
      - orientation
    * - 1
-     - copy table
+     - copy table, logic
      - MY
    * - channel
      - configuration, walker, bank writes
      -
    * - 2, 3
-     - banks 0 and 1, banks 2 and 3
+     - banks 0 and 4, banks 1 and 5
      - R0, MY
    * - channel
-     - bank reads, descriptors, links 0 to 3
+     - bank reads, descriptors, links
      -
    * - 4, 5
-     - banks 4 and 5, banks 6 and 7
+     - banks 2 and 6, banks 3 and 7
      - R0, MY
    * - channel
      - bank reads, links
      -
 
-The three channels share the width that the macros leave. Rows under the
-macro columns run the whole width.
+The three channels share the width that the macros leave in the ratio 3 : 4 :
+2 of the macros whose pins face them. Every lane reads every staging bank, so
+the lanes' senders belong in the middle channel, and the link pins stand on
+the east edge facing it. With the link pins on the north edge the senders
+were drawn into the pockets between the north macros, whose mouths into the
+middle channel then overflowed. Every macro is placed with ``place_macro``,
+which puts its pins on the routing tracks, because the router finds no way
+into a pin that lies between tracks.
 
 .. list-table:: Tile fetch pins
    :header-rows: 1
@@ -166,12 +230,15 @@ macro columns run the whole width.
      - pins
    * - north
      - M5
-     - ``link0_*`` to ``link3_*``, each in its own quarter of the edge, and
-       ``clk`` in the middle
+     - ``clk`` under the H-tree root
+   * - east
+     - M4
+     - ``link0_*`` to ``link3_*``, over 30 um centred on the edge, facing
+       the middle channel
    * - west
      - M4
      - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
-       ``cfg_*``, ``sts_*``
+       ``cfg_*``, ``sts_*``, below the copy table
    * - south
      - M5
      - ``src_data``, ``src_valid``, ``src_last``, ``src_first``, ``src_ready``
@@ -180,15 +247,17 @@ Top
 ---
 
 The lanes stand along the north edge, 2.16 um inside the die, 12 um apart. The
-tile fetch is centred in the band, above the ingress strip, and 12 um below
-the lanes. The error row SRAMs stand in the west part of the band below lane
-0's error input, the first MY against the west core edge and the second R0
+tile fetch stands in the band above the ingress strip, 11.88 um below the
+lanes, centred or as far east as the band's west part needs (see "Band"). The
+error row SRAMs stand in the west part of the band below lane 0's error input, the first MY against the west core edge and the second R0
 21.6 um east of it, so that their pins face each other across the channel
 that holds the error row logic. The SRAMs are centred in the band's height.
 
-The top has rows only in the band. Rows above it are removed, so no top-level
-cell is placed between the lanes, and the channels there carry wires alone.
-Long nets are estimated on M6 and M7, on which the inter-partition buses run.
+The top has rows in the band and in the channel between the band and the
+lanes, which holds the H-tree's buffers. Rows above that channel are removed,
+so no top-level cell is placed between the lanes, and the channels there carry
+wires alone. Long nets are estimated on M6 and M7, on which the
+inter-partition buses run.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -239,7 +308,8 @@ Power grid
    * - top
      - M6
      - horizontal
-     - straps over the band and the partitions
+     - straps over the band and the partitions, none along the tile fetch's
+       north edge
      - 0.288 um
      - 5.4 um
    * - top
@@ -255,7 +325,11 @@ Power grid
      - 1.6 um
      - 21.6 um
 
-The M3 and M5 straps are parallel, so both are joined to the rails on M2. The
+The M3 and M5 straps are parallel, so both are joined to the rails on M2.
+The M6 straps are offset so that they lie midway between the band's top edge
+and the next strap, 2.7 um from the tile fetch's north edge. A strap along
+that edge shorted the vias that take the link wires up from the tile fetch's
+pins. The
 partitions' supply pins are their M5 straps, which the top's M6 straps join.
 The vias from M6 to M7 are cut at a pitch of 0.078 um and those from M8 to M9
 at 0.114 um, because the default pitch breaks the via spacing rules. M8 and M9

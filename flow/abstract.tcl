@@ -19,9 +19,12 @@ foreach sdc [glob [file dirname $::env(SDC_FILE)]/*.sdc] {
 }
 set sdc_file $sdc_copy/[file tail $::env(SDC_FILE)]
 
-set design_database $::env(RESULTS_DIR)/place.odb
+set design_database $::env(RESULTS_DIR)/final.odb
 source flow/load.tcl
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/final.spef
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 if { $corner eq "ss" } {

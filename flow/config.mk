@@ -32,7 +32,10 @@ export PLACE_SITE = asap7sc7p5t
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 export MACRO_LEF_FILES = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
-export MACRO_LIB_FILES = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+export MEMORY_LIB_FILES = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+export MACRO_LIB_FILES = $(MEMORY_LIB_FILES)
+
+export MACROS
 
 # design sources
 export LINE_UNITS ?= 8
@@ -46,12 +49,48 @@ export SYNCHRONIZER_MODULES = sync_cell reset_sync
 export SYNTH_LATE_DERATE = 1.10
 export SYNTH_EFFORT = medium
 
-# floorplan
-export MIN_ROUTING_LAYER = M2
+# outline: the partitions' utilization, and the top's cells and SRAMs over the
+# band beside the tile fetch, whose cell area comes from the top's synthesis.
+# The top's low utilization gives the tile fetch the height that its middle
+# channel needs to route.
+export LANE_UTILIZATION = 62
+export FETCH_UTILIZATION = 61
+export TOP_UTILIZATION = 33
+export TOP_CELL_AREA = 3470
 export PARTITION_CHANNEL = 12
 export DIE_ASPECT = 1.3
+
+# floorplan
+export MIN_ROUTING_LAYER = M2
 export TAP_DISTANCE = 25
 export MACRO_HALO = 2
 
 # the constraints source signoff's helper for port budgets
 export SDC_HELPER_DIR = /opt/signoff
+
+# timing corners of repair and reports
+export CORNERS = ss ff
+export HOLD_SLACK_MARGIN = 10
+
+# clock trees
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+# mean insertion delay of the partitions' trees at the slow corner, in ps
+export CLOCK_INSERTION = 215
+
+# routing and antennas, router passes limited in seconds
+export ROUTING_ADJUSTMENT = 0.25
+export ROUTE_TIME_LIMIT = 480
+export REROUTE_TIME_LIMIT = 120
+export DIODE_CELL =
+
+# fill, extraction and GDS
+# each threshold flavour has its own implant, so every flavour brings its fillers
+FILL_CELL_TYPES = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS = $(foreach vt,$(ASAP7_USE_VT),$(foreach c,$(FILL_CELL_TYPES),$(c)_ASAP7_75t_$(call VT_TAG,$(vt))))
+export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+CELL_GDS_FILES = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)
+# the fake memories have no layout
+GDS_ALLOW_EMPTY = fake.*
+KLAYOUT ?= klayout
+OPENROAD ?= openroad

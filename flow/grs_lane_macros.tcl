@@ -18,9 +18,8 @@ set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set middle [expr { ([$core xMin] + [$core xMax]) / 2 / $site * $site }]
 set y [expr { [$core yMax] - $height }]
 
+# place_macro puts the pins on their tracks, which setLocation does not
 foreach entry [lsort -dictionary -index 0 $stores] x [list [expr { $middle - $width }] $middle] orient {R0 MY} {
-  set inst [lindex $entry 1]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
+  place_macro -macro_name [lindex $entry 0] -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -orientation $orient
 }

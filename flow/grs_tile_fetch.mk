@@ -1,7 +1,10 @@
 MACROS = fakeram_256x64
-export CORE_UTILIZATION = 61
 export PLACE_DENSITY = 0.68
 export MAX_ROUTING_LAYER = M5
 export PDN_TCL = flow/pdn_partition.tcl
 export MACRO_PLACEMENT_TCL = flow/grs_tile_fetch_macros.tcl
 export SCAN_CHAINS = clk:0,1,2,3
+OUTLINE_PEER = grs_lane
+export CLOCK_WIRE_LAYER = M5
+# the macros leave the logic one channel across the partition, which needs more of each layer
+export ROUTING_ADJUSTMENT = 0.15

@@ -45,30 +45,42 @@ if { [llength $tables] != 1 || [llength $banks] != 8 } {
   error "expected one copy table and eight staging banks, found [llength $tables] and [llength $banks]"
 }
 
-# SRAMs hang from the north edge, three channels share the rest
+# The macros stand in two rows, one hanging from the north core edge and one
+# on the south core edge, so that a channel runs across the whole partition
+# between them. Columns of macros from edge to edge left only the strips
+# above and below them for wires that cross, and the global route overflowed.
+# M5 is free over the macros, so the pins on both edges reach the channel.
 set master [[lindex $tables 0] getMaster]
 set width [$master getWidth]
 set height [$master getHeight]
-set channel [expr { ([$core dx] - 5 * $width) / 3 }]
+# Each channel's share of the spare width follows the macros whose pins face
+# it: the copy table and two banks, four banks, two banks.
+set spare [expr { [$core dx] - 5 * $width }]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
-set channel [expr { $channel / $site * $site }]
-set top [expr { [$core yMax] - $height }]
+set first_channel [expr { $spare * 3 / 9 / $site * $site }]
+set middle_channel [expr { $spare * 4 / 9 / $site * $site }]
+set north [expr { [$core yMax] - $height }]
+set south [$core yMin]
 
-# copy table against the west edge, pins east
+proc place_at { name x y orient } {
+  global dbu
+  place_macro -macro_name $name -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -orientation $orient
+}
+
+# copy table in the north row against the west edge, pins east
 set table [lindex $tables 0]
-$table setOrient MY
-$table setLocation [$core xMin] $top
-$table setPlacementStatus FIRM
+place_at [$table getName] [$core xMin] $north MY
 
-# staging banks in columns of two, pairs back to back between the channels
-set x [expr { [$core xMin] + $width + $channel }]
+# Staging banks b and b + 4 share a column, north and south, because they
+# take the same quarter of the written beat. Pairs of columns stand back to
+# back between the channels.
+set x [expr { [$core xMin] + $width + $first_channel }]
 set index 0
 foreach entry [lsort -dictionary -index 0 $banks] {
-  set inst [lindex $entry 1]
-  set column [expr { $index / 2 }]
-  set column_x [expr { $x + $column * $width + ($column / 2) * $channel }]
-  $inst setOrient [expr { $column % 2 ? "MY" : "R0" }]
-  $inst setLocation $column_x [expr { $top - ($index % 2) * $height }]
-  $inst setPlacementStatus FIRM
+  set column [expr { $index % 4 }]
+  set column_x [expr { $x + $column * $width + ($column / 2) * $middle_channel }]
+  place_at [lindex $entry 0] $column_x [expr { $index < 4 ? $north : $south }] [expr { $column % 2 ? "MY" : "R0" }]
   incr index
 }
+

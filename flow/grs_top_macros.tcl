@@ -19,30 +19,22 @@ if { [llength $lanes] != 4 || ![info exists fetch] || [llength $memories] != 2 }
 # lanes side by side along the north, lane 0 west
 set lane 0
 foreach entry [lsort -dictionary -index 0 $lanes] {
-  lassign $block_location(u_lane_$lane) x y
-  set inst [lindex $entry 1]
-  $inst setOrient R0
-  $inst setLocation [microns $x] [microns $y]
-  $inst setPlacementStatus FIRM
+  place_macro -macro_name [lindex $entry 0] -location $block_location(u_lane_$lane) -orientation R0
   incr lane
 }
-lassign $block_location(u_tile_fetch) x y
-$fetch setOrient R0
-$fetch setLocation [microns $x] [microns $y]
-$fetch setPlacementStatus FIRM
+place_macro -macro_name [$fetch getName] -location $block_location(u_tile_fetch) -orientation R0
 
 # The error row SRAMs sit in the west of the band, below lane 0's error input,
 # pins facing each other across the channel that holds the error row logic.
 foreach entry [lsort -dictionary -index 0 $memories] x $sram_x orient {MY R0} {
-  set inst [lindex $entry 1]
-  $inst setOrient $orient
-  $inst setLocation [microns $x] [microns $sram_y]
-  $inst setPlacementStatus FIRM
+  place_macro -macro_name [lindex $entry 0] -location [list $x $sram_y] -orientation $orient
 }
 
-# top-level cells only in the south band
+# Top-level cells stand in the band and in the channel south of the lanes,
+# which holds the H-tree's buffers. Rows between the lanes are removed.
 foreach row [$block getRows] {
-  if { [lindex [$row getOrigin] 1] >= [microns $band_top] } {
+  set row_top [[$row getBBox] yMax]
+  if { $row_top > [microns $channel_top] } {
     odb::dbRow_destroy $row
   }
 }

@@ -4,13 +4,33 @@ foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEF_FILES)] {
   read_lef $lef
 }
 
-if { [info exists ::env(CORNER)] } {
-  set lib_corner [string toupper $::env(CORNER)]
-} else {
-  set lib_corner SS
+# Each corner reads its own partition views, because a view is written for one
+# corner only. The memories have a typical view alone, which every corner reads.
+proc corner_libraries { corner } {
+  set libraries [concat $::env([string toupper $corner]_LIB_FILES) $::env(MEMORY_LIB_FILES)]
+  foreach partition $::env(PARTITIONS) {
+    lappend libraries [file dirname $::env(RESULTS_DIR)]/$partition/abstract/${partition}_$corner.lib
+  }
+  return $libraries
 }
-foreach lib [concat $::env(${lib_corner}_LIB_FILES) $::env(MACRO_LIB_FILES)] {
-  read_liberty $lib
+
+# one corner unless the script asks for several
+if { [info exists ::env(CORNER)] } {
+  set corners [list $::env(CORNER)]
+} elseif { ![info exists corners] } {
+  set corners ss
+}
+if { [llength $corners] > 1 } {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [corner_libraries [lindex $corners 0]] {
+    read_liberty $lib
+  }
 }
 
 # design
@@ -29,4 +49,5 @@ source $::env(SET_RC_TCL)
 if { [info exists ::env(SIGNAL_WIRE_LAYERS)] } {
   set_wire_rc -signal -layers $::env(SIGNAL_WIRE_LAYERS)
 }
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)

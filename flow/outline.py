@@ -13,12 +13,18 @@ PARTITION_MARGIN = 1.08
 TOP_MARGIN = 2.16
 BAND_MARGIN = 5.4
 SRAM_CHANNEL = 21.6
-MIN_CHANNEL = 14
+MIN_CHANNEL = 11
 INGRESS_STRIP = 5.4
+AHB_STRIP = 10.8
+M6_PITCH = 5.4
 
 
 def snap_up(value, grid):
     return round(math.ceil(value / grid - 1e-9) * grid, 4)
+
+
+def snap_down(value, grid):
+    return round(math.floor(value / grid + 1e-9) * grid, 4)
 
 
 def read_lef_sizes(paths):
@@ -77,121 +83,161 @@ def netlist_area(path, sizes, top):
     return area
 
 
-def band_height(sram_height):
-    return snap_up(sram_height + 2 * BAND_MARGIN, Y_GRID)
+def fetch_offset(die_width, fetch_width, sizes, channel):
+    """The tile fetch's x at the top: centred, or as far east as the band's
+    west part needs for the error row SRAMs and the bus logic."""
+    sram_width = sizes["fakeram_256x128"][0]
+    west_part = 2 * sram_width + SRAM_CHANNEL + AHB_STRIP
+    centred = (die_width - fetch_width) / 2
+    return snap_up(max(centred, TOP_MARGIN + west_part + channel), X_GRID)
 
 
-def read_outline(path):
-    with open(path) as source:
-        return json.load(source)
-
-
-def band_least_width(fetch_width, sizes, channel):
-    """The band holds the tile fetch in the middle and, on either side, room
-    for the two error row SRAMs, their channel and a channel to the tile fetch."""
-    side = 2 * sizes["fakeram_256x128"][0] + SRAM_CHANNEL + 2 * channel
-    return fetch_width + 2 * (side + channel) + 2 * TOP_MARGIN
-
-
-def lane_outline(args, area, sizes):
-    core_area = (area["cell_area"] + area["macro_area"]) / (args.utilization / 100)
-    band = band_height(sizes["fakeram_256x128"][1])
+def partition_plan(args, sizes):
+    """Lane and tile fetch outlines that together give a die of the aspect
+    asked for, with the band's top-level logic at the top's utilization."""
+    lane = netlist_area(args.lane_netlist, sizes, "grs_lane")
+    fetch = netlist_area(args.fetch_netlist, sizes, "grs_tile_fetch")
+    lane_core = (lane["cell_area"] + lane["macro_area"]) / (args.lane_utilization / 100)
+    fetch_core = (fetch["cell_area"] + fetch["macro_area"]) / (args.fetch_utilization / 100)
+    sram_width, sram_height = sizes["fakeram_256x128"]
+    band_load = args.top_cell_area + 2 * sram_width * sram_height
     channel = args.channel
+    # the channel under the lanes is a whole number of row pairs, so that the top's rows fit
+    row_channel = snap_down(channel, Y_GRID)
+    margin = 2 * PARTITION_MARGIN
 
-    def mismatch(width):
-        height = 2 * PARTITION_MARGIN + core_area / (width - 2 * PARTITION_MARGIN)
-        die_width = 4 * width + 3 * channel + 2 * TOP_MARGIN
-        die_height = height + channel + band + 2 * TOP_MARGIN
-        return die_width - args.aspect * die_height
+    def shape(lane_width):
+        lane_height = margin + lane_core / (lane_width - margin)
+        die_width = 4 * lane_width + 3 * channel + 2 * TOP_MARGIN
+        band = die_width / args.aspect - lane_height - row_channel - 2 * TOP_MARGIN
+        fetch_height = band - INGRESS_STRIP
+        fetch_width = margin + fetch_core / (fetch_height - margin)
+        logic_width = die_width - 2 * TOP_MARGIN - 2 * channel - fetch_width
+        band_area = logic_width * band + fetch_width * INGRESS_STRIP
+        return lane_height, band, fetch_width, fetch_height, band_area
 
-    low, high = 10.0, 1000.0
+    # a wider lane gives a wider die and a taller band, so the band's utilization falls
+    low, high = 40.0, 200.0
     for _ in range(100):
         middle = (low + high) / 2
-        if mismatch(middle) > 0:
+        band_area = shape(middle)[4]
+        if band_area > 0 and band_load / band_area < args.top_utilization / 100:
             high = middle
         else:
             low = middle
-    width = high
-    # where the band needs more width than the lanes, the lanes widen to span it
-    fetch_width = read_outline(args.fetch_outline)["die"][2]
-    band_width = band_least_width(fetch_width, sizes, channel)
-    width = snap_up(max(width, (band_width - 3 * channel - 2 * TOP_MARGIN) / 4), X_GRID)
-    height = snap_up(2 * PARTITION_MARGIN + core_area / (width - 2 * PARTITION_MARGIN), Y_GRID)
-    return width, height, {"band_height": band, "core_area_needed": round(core_area, 1)}
+    lane_width = snap_up(high, X_GRID)
+    lane_height = snap_up(margin + lane_core / (lane_width - margin), Y_GRID)
+    die_width = snap_up(4 * lane_width + 3 * channel + 2 * TOP_MARGIN, X_GRID)
+    band = round(round((die_width / args.aspect - lane_height - row_channel - 2 * TOP_MARGIN) / Y_GRID) * Y_GRID, 4)
+    fetch_height = round(band - INGRESS_STRIP, 4)
+    fetch_width = snap_up(margin + fetch_core / (fetch_height - margin), X_GRID)
+
+    # five macro columns and three channels wide enough for taps, two macros high
+    fetch_sram_width, fetch_sram_height = sizes["fakeram_256x64"]
+    if fetch_width < margin + 5 * fetch_sram_width + 3 * MIN_CHANNEL:
+        sys.exit(f"outline: tile fetch {fetch_width} um wide, too narrow for its macro columns")
+    if fetch_height < margin + 2 * fetch_sram_height + BAND_MARGIN:
+        sys.exit(f"outline: tile fetch {fetch_height} um high, too low for its macro columns")
+    if band < sram_height + 2 * BAND_MARGIN:
+        sys.exit(f"outline: band {band} um high, too low for the error row SRAMs")
+    # the H-tree root stands over the tile fetch's clock pin at the die's centre
+    fetch_x = fetch_offset(die_width, fetch_width, sizes, channel)
+    return {
+        "grs_lane": (lane_width, lane_height, lane),
+        "grs_tile_fetch": (fetch_width, fetch_height, fetch),
+        "band_height": band,
+        "clock_x": {"grs_lane": round(lane_width / 2, 4), "grs_tile_fetch": round(die_width / 2 - fetch_x, 4)},
+    }
 
 
-def tile_fetch_outline(args, area, sizes):
-    core_area = (area["cell_area"] + area["macro_area"]) / (args.utilization / 100)
-    band = band_height(sizes["fakeram_256x128"][1])
-    # the top's source ingress lies in a strip of the band under the tile fetch
-    height = round(band - INGRESS_STRIP, 4)
-    width = snap_up(2 * PARTITION_MARGIN + core_area / (height - 2 * PARTITION_MARGIN), X_GRID)
-    # five macro columns and three channels wide enough for taps
-    sram_width = sizes["fakeram_256x64"][0]
-    width = max(width, snap_up(2 * PARTITION_MARGIN + 5 * sram_width + 3 * MIN_CHANNEL, X_GRID))
-    return width, height, {"band_height": band, "core_area_needed": round(core_area, 1)}
+def partition_outline(args, sizes):
+    plan = partition_plan(args, sizes)
+    width, height, area = plan[args.level]
+    utilization = args.lane_utilization if args.level == "grs_lane" else args.fetch_utilization
+    core_area = (area["cell_area"] + area["macro_area"]) / (utilization / 100)
+    extra = {"band_height": plan["band_height"], "core_area_needed": round(core_area, 1),
+             "clock_x": plan["clock_x"][args.level]}
+    return width, height, area, extra
 
 
 def top_outline(args, area, sizes):
     lane_width, lane_height = sizes["grs_lane"]
-    fetch_width = sizes["grs_tile_fetch"][0]
+    fetch_width, fetch_height = sizes["grs_tile_fetch"]
     channel = args.channel
-    band = band_height(sizes["fakeram_256x128"][1])
-    width = snap_up(max(4 * lane_width + 3 * channel + 2 * TOP_MARGIN,
-                        band_least_width(fetch_width, sizes, channel)), X_GRID)
-    height = snap_up(lane_height + channel + band + 2 * TOP_MARGIN, Y_GRID)
-    lane_y = height - TOP_MARGIN - lane_height
+    band = round(fetch_height + INGRESS_STRIP, 4)
+    width = snap_up(4 * lane_width + 3 * channel + 2 * TOP_MARGIN, X_GRID)
+    height = round(lane_height + snap_down(channel, Y_GRID) + band + 2 * TOP_MARGIN, 4)
+    lane_y = round(height - TOP_MARGIN - lane_height, 4)
     blocks = {}
     for k in range(4):
-        blocks[f"u_lane_{k}"] = [round(TOP_MARGIN + k * (lane_width + channel), 4), round(lane_y, 4)]
-    # tile fetch centred in the band, above the ingress strip
-    fetch_x = snap_up((width - fetch_width) / 2, X_GRID)
+        blocks[f"u_lane_{k}"] = [round(TOP_MARGIN + k * (lane_width + channel), 4), lane_y]
+    # tile fetch above the ingress strip, east of the error row SRAMs and bus logic
+    fetch_x = fetch_offset(width, fetch_width, sizes, channel)
     blocks["u_tile_fetch"] = [fetch_x, round(TOP_MARGIN + INGRESS_STRIP, 4)]
-    west = [TOP_MARGIN, fetch_x - channel]
-    east = [fetch_x + fetch_width + channel, width - TOP_MARGIN]
-    sram_height = sizes["fakeram_256x128"][1]
+    west = [TOP_MARGIN, round(fetch_x - channel, 4)]
+    east = [round(fetch_x + fetch_width + channel, 4), round(width - TOP_MARGIN, 4)]
+    sram_width, sram_height = sizes["fakeram_256x128"]
     band_area = (west[1] - west[0] + east[1] - east[0]) * band + fetch_width * INGRESS_STRIP
-    band_macro_area = area["macros"].get("fakeram_256x128", 0) * sizes["fakeram_256x128"][0] * sram_height
+    band_macro_area = area["macros"].get("fakeram_256x128", 0) * sram_width * sram_height
     extra = {
         "band_height": band,
-        "band_west": [round(v, 4) for v in west],
-        "band_east": [round(v, 4) for v in east],
+        "band_west": west,
+        "band_east": east,
         "band_area": round(band_area, 1),
         "band_utilization": round(100 * (area["cell_area"] + band_macro_area) / band_area, 1),
         "blocks": blocks,
-        "sram_x": [TOP_MARGIN, snap_up(TOP_MARGIN + sizes["fakeram_256x128"][0] + SRAM_CHANNEL, X_GRID)],
+        "sram_x": [TOP_MARGIN, snap_up(TOP_MARGIN + sram_width + SRAM_CHANNEL, X_GRID)],
         "sram_y": snap_up(TOP_MARGIN + (band - sram_height) / 2, Y_GRID),
-        "aspect": round(width / height, 3),
+        "aspect": round(width / height, 4),
+        "channel_y": [round(TOP_MARGIN + band, 4), lane_y],
+        # M6 straps midway between rows of partition pins, none along the band's top
+        "m6_offset": round((band + M6_PITCH / 2) % M6_PITCH, 4),
+        "clock_x": round(width / 2, 4),
     }
+    if abs(extra["aspect"] - args.aspect) > 0.01:
+        sys.exit(f"outline: the die is {extra['aspect']}:1, not {args.aspect}:1")
     return width, height, extra
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Derive a level's outline from its synthesized area.")
+    parser = argparse.ArgumentParser(description="Derive a level's outline from the synthesized areas.")
     parser.add_argument("--level", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lane-netlist", help="the lane's netlist, for the partitions' joint outline")
+    parser.add_argument("--fetch-netlist", help="the tile fetch's netlist, for the partitions' joint outline")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--utilization", type=float, default=60)
+    parser.add_argument("--lane-utilization", type=float, default=62)
+    parser.add_argument("--fetch-utilization", type=float, default=61)
+    parser.add_argument("--top-utilization", type=float, default=45,
+                        help="cells and SRAMs of the top over the band beside the tile fetch, percent")
+    parser.add_argument("--top-cell-area", type=float, default=3500,
+                        help="the top's own cell area in um2, which the top's outline checks")
     parser.add_argument("--aspect", type=float, default=1.3)
     parser.add_argument("--channel", type=float, default=12)
-    parser.add_argument("--fetch-outline", help="the tile fetch's outline, which the lanes' width follows")
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True)
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
-    area = netlist_area(args.netlist, sizes, args.level)
+    if args.level == "grs_top":
+        area = netlist_area(args.netlist, sizes, args.level)
+        width, height, extra = top_outline(args, area, sizes)
+        utilization = args.top_utilization
+    else:
+        width, height, area, extra = partition_outline(args, sizes)
+        utilization = args.lane_utilization if args.level == "grs_lane" else args.fetch_utilization
     if area["cells"] == 0:
         sys.exit(f"outline: no standard cells of {args.level} found in {args.netlist}")
-    derive = {"grs_lane": lane_outline, "grs_tile_fetch": tile_fetch_outline, "grs_top": top_outline}
-    width, height, extra = derive[args.level](args, area, sizes)
     margin = TOP_MARGIN if args.level == "grs_top" else PARTITION_MARGIN
     core = [margin, margin, round(width - margin, 4), round(height - margin, 4)]
     outline = {"generated_by": "flow/outline.py", "level": args.level, "die": [0, 0, width, height], "core": core,
-               "utilization_target": args.utilization, **area, **extra}
+               "utilization_target": utilization, **area, **extra}
     if args.level != "grs_top":
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         outline["utilization"] = round(100 * (area["cell_area"] + area["macro_area"]) / core_area, 1)
+    elif abs(outline["band_utilization"] - args.top_utilization) > 5:
+        print(f"Warning: the band is {outline['band_utilization']}% full against {args.top_utilization}%; "
+              f"set the top's cell area to {area['cell_area']}", file=sys.stderr)
 
     with open(args.json, "w") as out:
         json.dump(outline, out, indent=2)
@@ -202,6 +248,8 @@ def main():
         out.write(f"set core_area {{{' '.join(str(v) for v in core)}}}\n")
         if args.level == "grs_top":
             out.write(f"set band_top {round(TOP_MARGIN + extra['band_height'], 4)}\n")
+            out.write(f"set channel_top {extra['channel_y'][1]}\n")
+            out.write(f"set m6_offset {extra['m6_offset']}\n")
             out.write(f"set sram_x {{{' '.join(str(v) for v in extra['sram_x'])}}}\n")
             out.write(f"set sram_y {extra['sram_y']}\n")
             for name, (x, y) in extra["blocks"].items():

@@ -7,6 +7,10 @@ import sys
 
 HORIZONTAL_LAYER = "M4"
 VERTICAL_LAYER = "M5"
+# the tile fetch's copy table hangs from its north core edge and is 42 um tall
+FETCH_TABLE_DEPTH = 1.08 + 42 + 1.0
+# height of the tile fetch's east edge that holds the link pins, within the middle channel
+LINK_SPAN = 30.0
 
 
 def read_ports(path, top):
@@ -63,11 +67,14 @@ def lane_pins(ports, outline):
     width = outline["die"][2]
     height = outline["die"][3]
     pins = []
-    south = take(ports, r"scan_in\[\d+\]", r"scan_out\[\d+\]", "test_mode", "scan_en", "rst_n",
-                 "link_valid", r"link_kind\[\d+\]", r"link_data\[\d+\]", "link_credit")
-    south += ["clk"]
-    south += take(ports, "flow_start", "flow_advance", "flow_ready", r"pix_data\[\d+\]")
-    pins += [("S", name, x) for name, x in spread(south, 0, width)]
+    # clk in the middle of the south edge, where the H-tree taps it
+    clock_x = outline["clock_x"]
+    south_west = take(ports, r"scan_in\[\d+\]", r"scan_out\[\d+\]", "test_mode", "scan_en", "rst_n",
+                      "link_valid", r"link_kind\[\d+\]", r"link_data\[\d+\]", "link_credit")
+    south_east = take(ports, "flow_start", "flow_advance", "flow_ready", r"pix_data\[\d+\]")
+    pins += [("S", name, x) for name, x in spread(south_west, 0, clock_x - 1)]
+    pins.append(("S", "clk", clock_x))
+    pins += [("S", name, x) for name, x in spread(south_east, clock_x + 1, width)]
 
     # error pins of neighbouring lanes face each other at mid-height
     centre = height / 2
@@ -83,16 +90,22 @@ def tile_fetch_pins(ports, outline):
     width = outline["die"][2]
     height = outline["die"][3]
     pins = []
-    quarter = width / 4
+    # Every lane reads every staging bank, so the senders stand in the channel
+    # between the two rows of macros, and the link pins on the east edge face
+    # that channel. Pins on the north edge drew the senders into the pockets
+    # between the macros, whose mouths then overflowed.
+    clock_x = outline["clock_x"]
+    links = []
     for lane in range(4):
-        link = take(ports, rf"link{lane}_valid", rf"link{lane}_kind\[\d+\]", rf"link{lane}_data\[\d+\]",
-                    rf"link{lane}_credit")
-        pins += [("N", name, x) for name, x in spread(link, lane * quarter + 1, (lane + 1) * quarter - 1)]
-    pins.append(("N", "clk", width / 2))
+        links += take(ports, rf"link{lane}_valid", rf"link{lane}_kind\[\d+\]", rf"link{lane}_data\[\d+\]",
+                      rf"link{lane}_credit")
+    middle = height / 2
+    pins += [("E", name, y) for name, y in spread(links, middle - LINK_SPAN / 2, middle + LINK_SPAN / 2)]
+    pins.append(("N", "clk", clock_x))
 
     west = take(ports, "rst_n", "test_mode", "scan_en", r"scan_in\[\d+\]", r"scan_out\[\d+\]",
                 r"cfg_.*", r"sts_.*")
-    pins += [("W", name, y) for name, y in spread(west, 2, height - 2)]
+    pins += [("W", name, y) for name, y in spread(west, 2, height - FETCH_TABLE_DEPTH)]
 
     south = take(ports, r"src_data\[\d+\]", "src_valid", "src_last", "src_first", "src_ready")
     pins += [("S", name, x) for name, x in spread(south, 0, width)]

@@ -31,23 +31,8 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hol
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 report_design_area > $reports/place_area.rpt
 
-# threshold mix of the standard cells
-set flavours {}
-foreach inst [$block getInsts] {
-  if { [regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> flavour] } {
-    dict incr flavours $flavour
-  }
-}
-set total [tcl::mathop::+ {*}[dict values $flavours]]
-set report [open $reports/place_vt.rpt w]
-dict for { flavour count } $flavours {
-  puts $report [format "%-4s %7d %5.1f%%" $flavour $count [expr { 100.0 * $count / $total }]]
-}
-if { [dict exists $flavours SL] && 100.0 * [dict get $flavours SL] / $total > $::env(SLVT_LIMIT) } {
-  puts $report "Warning: SLVT cells above $::env(SLVT_LIMIT)% of all"
-  puts "Warning: SLVT cells above $::env(SLVT_LIMIT)% of all"
-}
-close $report
+source flow/vt_report.tcl
+report_vt_mix $reports/place_vt.rpt
 
 write_db $::env(RESULTS_DIR)/place.odb
 write_def $::env(RESULTS_DIR)/place.def

@@ -1,0 +1,213 @@
+Mattole-GRS clock tree
+======================
+
+``clk`` reaches the registers of both levels through a tree of three parts:
+an H-tree at the top that carries the clock from the ``clk`` pin to the
+partitions' clock pins, a tree inside each partition from its clock pin to
+its registers, and an ordinary tree for the top's own registers. ``hclk``
+gets an ordinary tree at the top from its pin on the west edge. The targets
+below hold at the slow, typical and fast corners.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - quantity
+     - limit
+   * - spread of the arrivals at the five partition clock pins
+     - 15 ps
+   * - skew over every ``clk`` register of both levels
+     - 120 ps
+   * - insertion delay from the ``clk`` pin to any register
+     - 650 ps
+
+H-tree
+------
+
+The ``clk`` pin lies on the south edge between the tile fetch and the band's
+east part. An input buffer beside the pin drives a wire north through the
+channel east of the tile fetch and west along the channel between the band
+and the lanes to the root, which stands at the die's centre line over the
+tile fetch's clock pin. The root drives four buffers beside it, one for each
+branch:
+
+.. list-table:: Branches
+   :header-rows: 1
+
+   * - branch
+     - first wire, to
+     - second wire, to
+   * - west
+     - the west branch buffer, midway between lanes 0 and 1
+     - the clock pins of lanes 0 and 1
+   * - east
+     - the east branch buffer, midway between lanes 2 and 3
+     - the clock pins of lanes 2 and 3
+   * - tile fetch
+     - the tile fetch branch buffer, beside the west branch buffer
+     - back east to the tile fetch's clock pin, under the root
+   * - top
+     - the root of the top's own tree
+     -
+
+Every path from the root to a partition pin thus passes the same buffers (a
+branch driver and a branch buffer of one cell type) and wires of the same
+length. The tile fetch's first wire is as long as the lane branches' because
+its branch buffer stands beside the west one, and its second wire, from there
+back to the pin under the root, is as long as each lane branch's pair of
+wires. For that the branch buffers stand at the height y in the channel where
+
+.. math::
+
+   d + (y - y_{fetch}) = d + 2\,(y_{lane} - y)
+
+with d the distance between neighbouring lane clock pins, y\ :sub:`fetch` the
+top of the tile fetch and y\ :sub:`lane` the bottom of the lanes, that is two
+thirds of the way up the 11.88 um channel. The tile fetch's branch buffer then
+drives the same load as a lane branch buffer, so its arrival tracks theirs at
+every corner.
+
+The H-tree's nets are routed on M6 and M7 alone, under a non-default rule,
+and the router is asked to match the lengths of the three first wires and of
+the three second wires within 2 um. The buffers and nets are marked so that
+no later repair sizes, moves or reroutes them. Every buffer of the tree is a
+``BUFx16f`` of the LVT flavour.
+
+.. list-table:: Routed lengths, um
+   :header-rows: 1
+
+   * - branch
+     - first wire
+     - second wire
+   * - west
+     - 81.4
+     - 82.7
+   * - east
+     - 74.3
+     - 82.6
+   * - tile fetch
+     - 77.2
+     - 85.2
+
+The router kept the second wires within 2.6 um but not the first ones, where
+the east branch is 7 um shorter. Its taps arrive 2.4 ps early at SS, well
+inside the limit.
+
+The kit allows only the widths 0.032, 0.16, 0.288, 0.416 and 0.544 um on M6
+and M7, so a wire of twice the least width (0.064 um) is not legal, and the
+router drew such a rule at the least width. The rule is therefore 0.16 um
+wide, the next legal width, at 0.144 um spacing, twice what a wire of that
+width needs.
+
+``flow/htree.py`` plans the tree from the top's outline, the partitions' LEF
+views and the placed ``clk`` pin, and writes the commands that place the
+buffers, connect the nets and set the routing rules. The clock tree stage
+runs them before it builds the register trees.
+
+Partition trees
+---------------
+
+Each partition builds its own tree from its clock pin with a skew limit of
+30 ps. The memories' clock pins are taken off the tree while it is built,
+because the tree builder would otherwise balance them on a tree of their own.
+Each memory then gets its own buffer, fed from the net one level above the
+leaf of its nearest register. A memory clock pin loads a leaf like fifty
+register pins, and on a shared leaf it arrived about 50 ps after the
+registers.
+
+Both partitions aim at the same mean insertion delay at the slow corner (215
+ps), so that the top sees the same arrival behind every tap. A partition whose
+tree comes out earlier gets buffers in series at its clock pin until its mean
+is within half a buffer of the target.
+
+Top tree
+--------
+
+The top branch feeds an ordinary tree for the top's registers, built with the
+same skew limit. Buffers in series at its root bring the mean arrival at the
+top's registers to the mean tap arrival plus the partitions' insertion delay,
+so that registers on either side of a partition port see about the same
+clock. The error row SRAMs join this tree as the memories do in the
+partitions.
+
+Port budgets count from the mean arrival at the registers. The constraints
+are therefore read again once the trees stand, with ``::clock_tree_built``
+set, before timing repair.
+
+Measured arrivals
+-----------------
+
+The arrivals are taken from the extracted layouts, one corner a session, by
+``flow/clock_report.tcl``, and tabulated by ``flow/htree.py report`` in
+``reports/clock_arrivals.rpt`` of the top. A register's arrival is the mean
+of its early and late arrival. The figures below are those of the layouts at
+U = 8, in ps from the ``clk`` pin.
+
+.. list-table:: Arrival at the partition clock pins
+   :header-rows: 1
+
+   * - corner
+     - ``u_lane_0``
+     - ``u_lane_1``
+     - ``u_lane_2``
+     - ``u_lane_3``
+     - ``u_tile_fetch``
+     - spread
+   * - SS
+     - 150.2
+     - 150.1
+     - 147.8
+     - 147.7
+     - 150.0
+     - 2.5
+   * - TT
+     - 113.9
+     - 113.8
+     - 111.9
+     - 111.8
+     - 114.0
+     - 2.2
+   * - FF
+     - 93.5
+     - 93.4
+     - 91.6
+     - 91.5
+     - 93.8
+     - 2.3
+
+.. list-table:: Register arrivals
+   :header-rows: 1
+
+   * - corner
+     - lane, from its pin
+     - tile fetch, from its pin
+     - top
+     - both levels, from ``clk``
+     - skew
+   * - SS
+     - 210.5 to 250.8
+     - 204.6 to 241.3
+     - 334.3 to 358.5
+     - 334.3 to 401.0
+     - 66.7
+   * - TT
+     - 152.8 to 182.7
+     - 148.5 to 177.3
+     - 251.1 to 270.7
+     - 251.1 to 296.6
+     - 45.5
+   * - FF
+     - 120.5 to 144.7
+     - 117.5 to 143.3
+     - 201.9 to 220.6
+     - 201.9 to 238.2
+     - 36.3
+
+The largest insertion delay is 401 ps at SS. The mean arrival at the top's
+registers (344.6 ps at SS) is 20 ps earlier than the partitions' (about 364
+ps), because the pad buffers at the top's tree were chosen on placement
+estimates, and extraction made the tree faster.
+
+The partitions' trees came out with a mean of 158 ps (lane) and 174 ps (tile
+fetch) at SS before padding. The lane got three pad buffers (226.8 ps) and
+the tile fetch two (219.9 ps), by the placement estimates of the clock tree
+stage.

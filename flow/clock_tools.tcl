@@ -1,0 +1,157 @@
+# clock pins of the memories, which join the register tree after it is built
+proc detach_memory_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ni $::env(MACROS) } { continue }
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk" } {
+        lappend detached [list $iterm [$iterm getNet]]
+        $iterm disconnect
+      }
+    }
+  }
+  return $detached
+}
+
+# A memory clock pin loads like fifty register pins, which would slow the
+# leaf that it joins. Each memory gets a buffer of its own instead, fed from
+# the net above the leaf of its nearest register.
+proc attach_memory_clocks { detached cell } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set memories {}
+  foreach entry $detached {
+    lassign $entry iterm source
+    dict lappend memories [[$iterm getInst] getName] $entry
+  }
+  dict for { name entries } $memories {
+    lassign [lindex $entries 0] iterm source
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    foreach inst [$block getInsts] {
+      if { ![[$inst getMaster] isSequential] } { continue }
+      set clock_pin [$inst findITerm CLK]
+      if { $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" } { continue }
+      if { ![clock_root_is [$clock_pin getNet] $source] } { continue }
+      lassign [$inst getLocation] inst_x inst_y
+      set distance [expr { abs($inst_x - $x) + abs($inst_y - $y) }]
+      if { $distance < $best_distance } {
+        set best_distance $distance
+        set best [$clock_pin getNet]
+      }
+    }
+    if { $best eq "" } {
+      error "no register tree found for $name"
+    }
+    set parent [driver_input_net $best]
+    if { $parent eq "" } {
+      set parent $best
+    }
+    set buffer [odb::dbInst_create $block $master "${name}_clock_buffer"]
+    set net [odb::dbNet_create $block "${name}_clock"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach entry $entries {
+      [lindex $entry 0] connect $net
+    }
+    $buffer setLocation [expr { round($x) }] [expr { round($y) }]
+    $buffer setPlacementStatus PLACED
+    puts "clock: $name on its own buffer from [$parent getName]"
+  }
+  global_connect
+  detailed_placement
+}
+
+proc driver_input_net { net } {
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } { continue }
+    foreach input [[$iterm getInst] getITerms] {
+      if { [$input isInputSignal] && [$input getNet] ne "NULL" } { return [$input getNet] }
+    }
+  }
+  return ""
+}
+
+# whether a clock net lies below root, through buffers and inverters
+proc clock_root_is { net root } {
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    if { $net eq $root } { return 1 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
+    }
+    if { $driver eq "" } { return 0 }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } { set input [$iterm getNet] }
+    }
+    if { $input eq "" } { return 0 }
+    set net $input
+  }
+  return 0
+}
+
+# the net that carries a port's clock to its loads, past a port buffer
+proc clock_load_net { port } {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
+  if { [llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    return [[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  return $net
+}
+
+# mean register arrival at the slow corner
+proc mean_register_arrival { clock } {
+  return [mean_clock_arrival $clock ss]
+}
+
+# Buffers in series ahead of a clock net's loads, until its registers' mean
+# arrival is within half a buffer of the target. The net's driver may be
+# under dont_touch, so the loads move to the new net rather than the driver.
+proc pad_clock_net { net target cell } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set added 0
+  set step 20.0
+  set mean [mean_register_arrival clk]
+  while { $target - $mean > $step / 2 && $added < 20 } {
+    set loads [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
+    set name "clock_pad_$added"
+    set buffer [odb::dbInst_create $block $master $name]
+    set padded_net [odb::dbNet_create $block "${name}_net"]
+    $padded_net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $padded_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $padded_net
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    $buffer setLocation [expr { round($x) }] [expr { round($y) }]
+    $buffer setPlacementStatus PLACED
+    incr added
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set padded [mean_register_arrival clk]
+    set step [expr { $padded - $mean }]
+    set mean $padded
+  }
+  for { set index 0 } { $index < $added } { incr index } {
+    set_dont_touch [get_cells clock_pad_$index]
+  }
+  puts [format "clock: %d pad buffers, mean register arrival %.1f ps against %.1f" $added $mean $target]
+}
+
+# mean of the early and late arrival of a rising clk at a pin, in ps
+proc tap_arrival { pin corner } {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set at [string first "(clk ^) r " $text]
+  if { $at < 0 || [scan [string range $text [expr { $at + 10 }] end] %f:%f early late] != 2 } {
+    error "no clk arrival at $pin: $text"
+  }
+  return [expr { ($early + $late) / 2 }]
+}

@@ -1,0 +1,51 @@
+set corners $::env(CORNERS)
+set design_database $::env(RESULTS_DIR)/route.odb
+source flow/load.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set reports $::env(REPORTS_DIR)
+set results $::env(RESULTS_DIR)
+
+# fill
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -report_file_name $reports/final_placement.rpt
+
+# parasitics of the routed layout for every corner
+# Faults that the router left are reported below and do not stop the
+# extraction, so that timing and views can still be judged.
+set_extraction_rules_file $::env(EXTRACTION_RULES)
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -allow_connection_faults
+write_spef $results/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $results/final.spef
+}
+
+# final timing, worst over both corners, and the worst paths of each corner
+report_worst_slack -max -digits 1 > $reports/final_wns.rpt
+report_worst_slack -min -digits 1 > $reports/final_whs.rpt
+report_tns -max -digits 1 > $reports/final_tns.rpt
+report_tns -min -digits 1 > $reports/final_hold_tns.rpt
+foreach corner $corners {
+  report_checks -path_delay max -scene $corner -group_path_count 10 -format full_clock_expanded \
+    -digits 1 > $reports/final_setup_$corner.rpt
+  report_checks -path_delay min -scene $corner -group_path_count 10 -format full_clock_expanded \
+    -digits 1 > $reports/final_hold_$corner.rpt
+}
+report_clock_skew -digits 1 > $reports/final_skew.rpt
+report_clock_latency -digits 1 > $reports/final_latency.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+report_design_area > $reports/final_area.rpt
+
+# routing faults
+detailed_route -check_only -output_drc $reports/final_drc.rpt
+set file [open $reports/final_drc.rpt]
+set faults [regexp -all -line {^violation type} [read $file]]
+close $file
+puts "final: $faults routing faults"
+check_wiring
+
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog $results/final.v

@@ -1,0 +1,81 @@
+set corners $::env(CORNERS)
+set design_database $::env(RESULTS_DIR)/cts.odb
+source flow/load.tcl
+source flow/vt_report.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set reports $::env(REPORTS_DIR)
+
+# global route, judged for overflow before anything else
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# repair on the global routes
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/grt_wns.rpt
+report_worst_slack -min -digits 1 > $reports/grt_whs.rpt
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/grt_repaired_wns.rpt
+report_worst_slack -min -digits 1 > $reports/grt_repaired_whs.rpt
+report_tns -digits 1 > $reports/grt_repaired_tns.rpt
+report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/grt_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/grt_hold.rpt
+
+# nets named in the router's fault report
+proc faulty_nets { report } {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if { [regexp {srcs:(.*)} $line -> sources] } {
+      foreach source [regexp -all -inline {net:\S+} $sources] {
+        lappend names [string range $source 4 end]
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+
+# Detailed route. Where faults are left, the nets in them lose their wires
+# and are routed again, because a further pass over the same wires kept them.
+# The router tries new starts on its last few faults for as long as it gains,
+# so each pass has a time limit.
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+set faults [finish_route]
+for { set round 0 } { $faults > 0 && $round < 2 } { incr round } {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach name [faulty_nets $reports/route_drc.rpt] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_time_limit $::env(REROUTE_TIME_LIMIT)
+  set faults [finish_route]
+}
+puts "route: $faults routing faults"
+
+# Antennas: the kit's LEF gives no antenna rules, so the check is expected to
+# find nothing, and a violation would be mended with metal bridges alone.
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+if { $antennas > 0 } {
+  repair_antennas $::env(DIODE_CELL) -jumper_only
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  set antennas [check_antennas -report_file $reports/antenna.rpt]
+}
+puts "route: $antennas antenna violations"
+report_vt_mix $reports/route_vt.rpt
+
+write_db $::env(RESULTS_DIR)/route.odb
+write_def $::env(RESULTS_DIR)/route.def
