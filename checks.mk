@@ -1,4 +1,4 @@
-# the project's own checks; see doc/checks.rst
+# the project's own checks
 CHECK_LEFS = $(SC_LEF) $(foreach m,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(m).lef)
 CHECK_PARTITION_LEFS = $(BUILD)/grs_lane/abstract/grs_lane.lef $(BUILD)/grs_tile_fetch/abstract/grs_tile_fetch.lef
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell

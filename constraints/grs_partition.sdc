@@ -13,7 +13,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
-set_input_delay {*}$core -max 470 $inputs
-set_input_delay {*}$core -min -30 $inputs
+set_input_delay {*}$core -max 430 $inputs
+set_input_delay {*}$core -min -10 $inputs
 set_output_delay {*}$core -max 460 $outputs
 set_output_delay {*}$core -min -30 $outputs

@@ -210,9 +210,9 @@ lanes and of the tile fetch.
      - minimum delay
      - left inside the partition
    * - input
-     - 470 ps
-     - -30 ps
-     - 190 ps from the mean clock to the register's setup
+     - 430 ps
+     - -10 ps
+     - 230 ps from the mean clock to the register's setup
    * - output
      - 460 ps
      - -30 ps
@@ -226,10 +226,10 @@ within 50 um of every partition output whose wire is longer than that.
 Setup. Let *X* and *Y* be the maximum input and output delays, *T* = 680 ps
 and *u* = 20 ps. The sending level puts its data on the port by *T* - *u* -
 *Y* after its mean clock. The receiving level meets setup for data that
-reaches its port *X* after its own mean clock, which may lie *s* = 52 ps
-earlier. The wiring at the top may therefore take::
+reaches its port *X* after its own mean clock, which may lie *s* = 32 ps
+earlier (see Hold below). The wiring at the top may therefore take::
 
-    w <= X + Y - (T - u) - s = 470 + 460 - 660 - 52 = 218 ps
+    w <= X + Y - (T - u) - s = 430 + 460 - 660 - 32 = 198 ps
 
 .. list-table:: Wiring at the top, slow corner
    :header-rows: 1
@@ -241,32 +241,42 @@ earlier. The wiring at the top may therefore take::
    * - lane to tile fetch link and credit
      - up to 350 um of M6 and M7, repeated every 100 um
      - 185 ps
-     - 218 ps
+     - 198 ps
    * - lane to lane residual hand-off
      - about 25 um, no repeater
      - 10 ps
-     - 218 ps
+     - 198 ps
    * - lane to and from the top's registers (``pix_data``, ``flow_*``,
        ``err_*`` of lanes 0 and 3)
      - set by the top's placement
      - not estimated
-     - 218 ps
+     - 198 ps
 
 The estimate takes about 50 ps for each 100 um of repeated M6 at the slow
 corner, from the slow Liberty tables of ``BUFx4`` and the platform's layer
 resistance and capacitance, plus the 5% derate.
 
-Hold. The sending level keeps the old value on its port until 30 ps plus the
-8 ps hold uncertainty after its mean clock. The receiving level tolerates a
-change from 30 ps before its own mean clock. A change therefore cannot be
-captured in the wrong cycle while the receiving level's mean clock lies at
-most 68 ps after the sending level's, which covers *s* with 16 ps to spare
-even where the top's wire adds no delay. This matters for the residual
-hand-off from lane *k* to lane *k* + 1, which is about 25 um long and joins
-two partitions on different taps of the tree. Each side pays its 30 ps with
-its own hold buffers, and the link wires need no extra delay at the top.
+Hold. The sending level keeps the old value on its port until 30 ps after its
+mean clock, and the 8 ps hold uncertainty comes off that. The receiving level
+tolerates a change from 10 ps before its own mean clock. A change therefore
+cannot be captured in the wrong cycle while the receiving level's mean clock
+lies at most 30 + 10 - 8 = 32 ps after the sending level's, even where the
+top's wire adds no delay. This matters for the residual hand-off from lane
+*k* to lane *k* + 1, which is about 25 um long and joins two partitions on
+different taps of the tree. The built tree keeps the five partition taps
+within 2.5 ps of each other and the top's registers about 20 ps ahead of the
+partitions' (see the clocking document, "Measured arrivals"), inside the 32 ps.
 
-The inside budgets of 190 ps and 200 ps leave room for a clock-to-output
+A first split gave each side 30 ps of the hold margin and inputs 470 ps, to
+cover the whole 52 ps of skew that the hierarchy's 120 ps allows between two
+levels. After routing, the partitions' input registers then needed hold
+buffers of about 70 ps at the fast corner, which left no setup margin at the
+slow corner (lane inputs 1.4 ps, tile fetch source inputs -52 ps after hold
+repair). The receiving share was therefore cut to 10 ps, which the measured
+tree allows, and the input budget to 430 ps. The flat timing check across
+both levels verifies the inter-partition paths directly.
+
+The inside budgets of 230 ps and 200 ps leave room for a clock-to-output
 delay of about 100 ps at the slow corner, the port buffer, the register's
 offset from the mean and the hold buffers, which take about twice their
 fast-corner delay at the slow corner.

@@ -4,7 +4,7 @@ r02: first placement at every level
 All three levels were placed from commit 2887ff8 at U = 8, with scan flops
 swapped after the floorplan and stitched after a first global placement.
 Clocks are ideal and hold is not repaired yet. The log excerpts are in
-``tools/placement_run.rst``.
+the placement record among the tool notes.
 
 .. list-table::
    :header-rows: 1

@@ -17,7 +17,7 @@ sdc = ["constraints/grs_tile_fetch.shift.sdc"]
 # port budgets, shared by the lanes and the tile fetch
 [[timing.port]]
 name = ["*"]
-input_ns = [-0.030, 0.470]
+input_ns = [-0.010, 0.430]
 output_ns = [-0.030, 0.460]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
