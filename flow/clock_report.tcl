@@ -25,6 +25,29 @@ set arrivals [lmap time $arrivals { expr { $time } }]
 set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
 puts $out [format "registers %d %.1f %.1f %.1f" [llength $arrivals] \
   [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+
+# arrival window at the registers behind the hub's stream ports
+set stream_inputs [get_ports -quiet {src_t*}]
+set stream_outputs [get_ports -quiet {exp_*}]
+if { [llength $stream_inputs] > 0 } {
+  set clock_pins {}
+  foreach path [find_timing_paths -from $stream_inputs -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    lappend clock_pins "[get_full_name [get_cells -of_objects $endpoint]]/CLK"
+  }
+  foreach path [find_timing_paths -to $stream_outputs -group_path_count 1000 -endpoint_path_count 1] {
+    set cells [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if { [llength $cells] > 0 } {
+      lappend clock_pins "[get_full_name $cells]/CLK"
+    }
+  }
+  set window {}
+  foreach pin [lsort -unique $clock_pins] {
+    lappend window [tap_arrival $pin $scene]
+  }
+  puts $out [format "stream_registers %d %.1f %.1f" [llength $window] \
+    [tcl::mathfunc::min {*}$window] [tcl::mathfunc::max {*}$window]]
+}
 close $out
 
 report_clock_skew -digits 1 > $::env(REPORTS_DIR)/clock_skew_$corner.rpt
