@@ -684,3 +684,30 @@ rate. The flow controller then holds a column step while the packer would
 still hold a whole beat when the column arrives, and the FIFO of 9 beats
 does not cover the longer loop. The rate measured 28.4 pixels per cycle at
 U = 9 and U = 12.
+
+Floorplan, clocks, power and test
+---------------------------------
+
+The four lanes sit side by side along the north edge in orientation R0, lane
+0 at the west, so that lane k's east error pins face lane k + 1's west error
+pins across a channel of at most 12 um. Below them, across a channel of the
+same width, runs the south band: the error row SRAMs, the register block and
+the reset synchronizers in its west part, the tile fetch in the middle above
+the source pins, and the deskew, packer and output FIFO in its east part
+above the exposure pins. The die is 1.3:1. The outlines are derived from the
+synthesized areas in "Mattole-GRS floorplan", which also gives the macro and
+pin placement, the power grid and the scan chains.
+
+The clock enters at the south edge and an H-tree on M6 and M7 drives the five
+partition taps with matched buffers and wire, as "Mattole-GRS clock tree"
+describes with its measured arrivals. Clocks, modes, I/O budgets, the
+partitions' port budgets and every timing exception are in "Mattole-GRS
+timing". Scan uses the kit's scan flip-flops, swapped in after the
+floorplan and stitched by location after a first global placement: four
+chains in each partition, four on ``clk`` and one on ``hclk`` at the top, each
+partition chain on its own top-level scan port pair. The block has no clock
+gates.
+
+The static IR drop limit of 2.5% is shared as 1.5% at the top and 1.0% in
+each partition, and the power sources are the parent chip's bumps as the
+integration notes state.
