@@ -310,6 +310,21 @@ module grs_tb;
     end
   endtask
 
+  // outputs are judged only once a core reset has reached the logic, because
+  // the design may start from any state
+  bit core_reset_acted = 1'b0;
+  int core_reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      if (core_reset_edges >= CORE_RESET_EDGES)
+        core_reset_acted <= 1'b1;
+      core_reset_edges <= core_reset_edges + 1;
+    end else begin
+      core_reset_edges <= 0;
+    end
+  end
+
   task automatic exposure_step();
     bit last;
     int band;
@@ -330,6 +345,8 @@ module grs_tb;
       exp_ready = exposure_stall_left == 0;
     end
 
+    if (!core_reset_acted)
+      return;
     if (exp_valid === 1'b1 && exposure_taken >= exposure_count)
       fail("exp_valid high with no beat due");
     else if (exp_valid === 1'b1 && exp_ready) begin
