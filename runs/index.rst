@@ -90,3 +90,53 @@ excerpts.
      - not routed
      - not routed
      - see record
+   * - r06
+     - f8db362
+     - grs_lane
+     - GDS
+     - +3.1
+     - 0
+     - -19.1 (FF)
+     - 3
+     - 2
+     - see record
+   * - r06
+     - f8db362
+     - grs_tile_fetch
+     - GDS
+     - -52.0
+     - -10,901
+     - -18.0 (FF)
+     - 68
+     - 5
+     - see record
+   * - r06
+     - f8db362
+     - grs_top
+     - GDS
+     - +11.4
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 1
+     - see record
+   * - r07
+     - cbf0ea5
+     - grs_lane
+     - GDS, full sign-off
+     - +10.9
+     - 0
+     - +7.9
+     - 5
+     - 1
+     - 3,204
+   * - r07
+     - cbf0ea5
+     - grs_tile_fetch
+     - GDS
+     - -110.3
+     - -110.4
+     - -10.9
+     - 232
+     - 89
+     - see record
