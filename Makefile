@@ -3,7 +3,7 @@ BUILD ?= build
 export NUM_CORES ?= 4
 
 LEVELS = grs_lane grs_tile_fetch grs_top
-STAGES = synth outline floorplan place cts route final gds abstract clock-report
+STAGES = synth outline floorplan place cts route eco final gds abstract clock-report
 
 # Settings of the top alone are cleared here, because the top's make passes
 # its environment on to the partitions' runs.
@@ -35,7 +35,7 @@ PARTITION_GDS_FILES = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
 export MACRO_LEF_FILES += $(PARTITION_LEF_FILES)
 export MACRO_LIB_FILES += $(filter %_ss.lib,$(PARTITION_LIB_FILES))
 
-.PHONY: all synth outline floorplan place cts route final gds abstract clock-report clean FORCE partition-views
+.PHONY: all synth outline floorplan place cts route eco final gds abstract clock-report clean FORCE partition-views
 all: gds clock-report $(if $(PARTITIONS),,abstract)
 
 synth: $(R)/synth.v
@@ -44,6 +44,7 @@ floorplan: $(R)/floorplan.odb
 place: $(R)/place.odb
 cts: $(R)/cts.odb
 route: $(R)/route.odb
+eco: $(R)/eco.odb
 final: $(R)/final.odb
 gds: $(R)/final.gds
 abstract: $(R)/abstract/$(LEVEL).lef
@@ -144,8 +145,18 @@ $(R)/route.key: $(ROUTE_INPUTS) FORCE
 $(R)/route.odb: $(R)/route.key
 	$(call run_pnr,flow/route.tcl,$(LOGS)/route.log)
 
+# the router's last faults, rerouted on the routed database
+ECO_SETTINGS = CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT REROUTE_TIME_LIMIT
+ECO_INPUTS = flow/load.tcl flow/eco.tcl $(CONSTRAINT_FILES) $(R)/route.odb
+$(R)/eco.key: $(ECO_INPUTS) FORCE
+	@$(call write_key,$(ECO_SETTINGS),$(ECO_INPUTS))
+
+$(R)/eco.odb: $(R)/eco.key
+	$(call run_pnr,flow/eco.tcl,$(LOGS)/eco.log)
+
 FINAL_SETTINGS = CORNERS FILL_CELLS EXTRACTION_RULES
-FINAL_INPUTS = flow/load.tcl flow/final.tcl $(CONSTRAINT_FILES) $(R)/route.odb
+export ROUTED_DATABASE = $(R)/eco.odb
+FINAL_INPUTS = flow/load.tcl flow/final.tcl $(CONSTRAINT_FILES) $(ROUTED_DATABASE)
 $(R)/final.key: $(FINAL_INPUTS) FORCE
 	@$(call write_key,$(FINAL_SETTINGS),$(FINAL_INPUTS))
 

@@ -1,5 +1,5 @@
 set corners $::env(CORNERS)
-set design_database $::env(RESULTS_DIR)/route.odb
+set design_database $::env(ROUTED_DATABASE)
 source flow/load.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file

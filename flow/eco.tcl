@@ -1,0 +1,171 @@
+set corners $::env(CORNERS)
+set design_database $::env(RESULTS_DIR)/route.odb
+source flow/load.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set reports $::env(REPORTS_DIR)
+set results $::env(RESULTS_DIR)
+set block [ord::get_db_block]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+# router faults as a list of {nets box} pairs
+proc check_faults { report } {
+  detailed_route -check_only -output_drc $report
+  set faults {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if { [regexp {^violation type} $line] } {
+      set nets {}
+    } elseif { [regexp {srcs:(.*)} $line -> sources] } {
+      foreach source [regexp -all -inline {net:\S+} $sources] {
+        lappend nets [string range $source 4 end]
+      }
+    } elseif { [regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1] } {
+      lappend faults [list $nets [list $x0 $y0 $x1 $y1]]
+    }
+  }
+  seek $file 0
+  set count [regexp -all -line {^violation type} [read $file]]
+  close $file
+  if { $count != [llength $faults] } {
+    error "eco: $report holds $count faults, of which [llength $faults] were read"
+  }
+  return $faults
+}
+
+# cells within a margin of a box, both in microns
+proc cells_near { box margin } {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  lassign [lmap value $box { expr { round($value * $units) } }] x0 y0 x1 y1
+  set reach [expr { round($margin * $units) }]
+  set cells {}
+  foreach inst [$block getInsts] {
+    set outline [$inst getBBox]
+    if { [$outline xMax] >= $x0 - $reach && [$outline xMin] <= $x1 + $reach
+         && [$outline yMax] >= $y0 - $reach && [$outline yMin] <= $y1 + $reach } {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# signal and clock nets of cells
+proc cell_nets { cells } {
+  set names {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return $names
+}
+
+# wires of named nets, inside an incremental global route
+proc destroy_wires { names } {
+  set block [ord::get_db_block]
+  set destroyed 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
+# faults left by the route stage
+set faults [check_faults $reports/eco_check.rpt]
+set faults_before [llength $faults]
+set faults_kept $faults_before
+puts "eco: $faults_before routing faults before"
+
+# The output is the best layout seen, the routed one until a step does
+# better, because a reroute can leave more faults than it found. It is kept
+# under another name until the end, so that a session that stops halfway
+# leaves no eco.odb behind for make to take as done.
+set kept $results/route
+file copy -force $reports/eco_check.rpt $reports/eco_drc.rpt
+
+# Steps, each only while faults are left. The faults' own nets go first.
+# A fault that survives that is mostly a knot at a cell's pins, with more
+# nets than tracks, which no reroute opens: the cells under it then get two
+# free sites on each side and are legalized again, and every net of a cell
+# that moved is rerouted. Last, all nets within 2.5 um of a fault go.
+foreach step {nets cells area} {
+  if { [llength $faults] == 0 } {
+    break
+  }
+
+  global_route -start_incremental
+  set names {}
+  switch $step {
+    nets {
+      foreach fault $faults {
+        lappend names {*}[lindex $fault 0]
+      }
+    }
+    cells {
+      set cells {}
+      foreach fault $faults {
+        lappend cells {*}[cells_near [lindex $fault 1] 0]
+      }
+      set moved {}
+      if { [llength $cells] > 0 } {
+        set places {}
+        foreach inst [$block getInsts] {
+          dict set places [$inst getName] [$inst getLocation]
+        }
+        set_placement_padding -instances [lmap inst $cells { $inst getName }] -left 2 -right 2
+        detailed_placement
+        foreach inst [$block getInsts] {
+          if { [$inst getLocation] ne [dict get $places [$inst getName]] } {
+            lappend moved $inst
+          }
+        }
+      }
+      puts "eco: [llength $cells] cells padded, [llength $moved] moved"
+      set names [cell_nets $moved]
+    }
+    area {
+      foreach fault $faults {
+        lappend names {*}[cell_nets [cells_near [lindex $fault 1] 2.5]]
+      }
+    }
+  }
+  set destroyed [destroy_wires $names]
+  global_route -end_incremental
+  puts "eco: $step, $destroyed nets rerouted"
+
+  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 -droute_time_limit $::env(REROUTE_TIME_LIMIT)
+  set faults [check_faults $reports/eco_check.rpt]
+  puts "eco: $step, [llength $faults] routing faults"
+  if { [llength $faults] < $faults_kept } {
+    set faults_kept [llength $faults]
+    set kept $results/eco_kept
+    write_def $kept.def
+    write_db $kept.odb
+    file copy -force $reports/eco_check.rpt $reports/eco_drc.rpt
+  }
+
+  # the next step would start from a worse layout
+  if { [llength $faults] > $faults_kept } {
+    puts "eco: $step left more faults than the kept layout, no further steps"
+    break
+  }
+}
+
+# a copy keeps its source's date, which make would take as out of date
+foreach suffix {def odb} {
+  file copy -force $kept.$suffix $results/eco.$suffix
+  file mtime $results/eco.$suffix [clock seconds]
+}
+
+puts "eco: $faults_before routing faults before, $faults_kept after"
