@@ -11,6 +11,10 @@ set results $::env(RESULTS_DIR)
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -report_file_name $reports/final_placement.rpt
+# the report is written only for violations, so an empty one stands for none
+if { ![file exists $reports/final_placement.rpt] } {
+  close [open $reports/final_placement.rpt w]
+}
 
 # parasitics of the routed layout for every corner
 # Faults that the router left are reported below and do not stop the
@@ -45,6 +49,25 @@ set faults [regexp -all -line {^violation type} [read $file]]
 close $file
 puts "final: $faults routing faults"
 check_wiring
+
+# unrouted signal nets and unconnected supply pins, for the flow gate
+set unrouted 0
+set unconnected 0
+foreach net [[ord::get_db_block] getNets] {
+  set terminals [expr { [llength [$net getITerms]] + [llength [$net getBTerms]] }]
+  if { [$net getSigType] ni {POWER GROUND} && $terminals > 1 && [$net getWire] eq "NULL" } {
+    incr unrouted
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+      incr unconnected
+    }
+  }
+}
+puts "final: $unrouted unconnected nets"
+puts "final: $unconnected unconnected supplies"
 
 write_db $results/final.odb
 write_def $results/final.def
