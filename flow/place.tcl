@@ -8,6 +8,91 @@ file mkdir $reports
 # first placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# port buffers and port registers
+# A register that takes an input port, with the port buffer before it, is
+# moved beside its pin before the scan stitch. The placer drew such registers
+# to their logic, up to 97 um from the pin, and the port budget leaves no time
+# for that wire. A register whose pin lies behind a macro stands on the far
+# side of it, so that the wire crosses the macro on the layer above it. Set
+# beside the macro, the wires ran along the core edge under the macros and
+# overflowed there.
+if { ![llength $::env(PARTITIONS)] } {
+  buffer_ports -inputs -outputs
+
+  set dbu [$block getDefUnits]
+  set core [$block getCoreArea]
+  set halo [expr { round($::env(MACRO_HALO) * $dbu) }]
+  set blocked {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend blocked [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
+        [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
+    }
+  }
+
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" } { continue }
+    set chain {}
+    set net [$bterm getNet]
+    for { set depth 0 } { $depth < 3 } { incr depth } {
+      set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? [$iterm getInst] : [continue] } }]
+      if { [llength $loads] != 1 } { break }
+      set load [lindex $loads 0]
+      lappend chain $load
+      if { [[$load getMaster] isSequential] } { break }
+      set outputs [lmap iterm [$load getITerms] { expr { [$iterm isOutputSignal] ? [$iterm getNet] : [continue] } }]
+      if { [llength $outputs] != 1 || [lindex $outputs 0] eq "NULL" } { break }
+      set net [lindex $outputs 0]
+    }
+    if { ![llength $chain] || ![[[lindex $chain end] getMaster] isSequential] } { continue }
+
+    set pin [$bterm getBBox]
+    set master [[lindex $chain end] getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set pin_x [expr { min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width) }]
+    set pin_y [expr { min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height) }]
+    set candidates [list [list $pin_x $pin_y]]
+    set across_rows [expr { [$pin yMax] <= [$core yMin] || [$pin yMin] >= [$core yMax] }]
+    foreach box $blocked {
+      lassign $box x0 y0 x1 y1
+      if { $across_rows } {
+        lappend candidates [list $pin_x [expr { $y0 - $height }]] [list $pin_x $y1]
+      } else {
+        lappend candidates [list [expr { $x0 - $width }] $pin_y] [list $x1 $pin_y]
+      }
+    }
+    set best {}
+    foreach candidate $candidates {
+      lassign $candidate x y
+      if { $x < [$core xMin] || $y < [$core yMin] || $x + $width > [$core xMax] || $y + $height > [$core yMax] } {
+        continue
+      }
+      set free 1
+      foreach box $blocked {
+        lassign $box x0 y0 x1 y1
+        if { $x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0 } {
+          set free 0
+          break
+        }
+      }
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $free && (![llength $best] || $distance < [lindex $best 0]) } {
+        set best [list $distance $x $y]
+      }
+    }
+    if { ![llength $best] } { continue }
+    foreach inst $chain {
+      $inst setLocation [lindex $best 1] [lindex $best 2]
+      $inst setPlacementStatus PLACED
+    }
+    incr moved
+  }
+  puts "place: $moved input port registers moved beside their pins"
+}
+
 # scan chains
 source flow/scan_stitch.tcl
 

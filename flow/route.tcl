@@ -30,39 +30,16 @@ report_tns -digits 1 > $reports/grt_repaired_tns.rpt
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/grt_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/grt_hold.rpt
 
-# nets named in the router's fault report
-proc faulty_nets { report } {
-  set names {}
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if { [regexp {srcs:(.*)} $line -> sources] } {
-      foreach source [regexp -all -inline {net:\S+} $sources] {
-        lappend names [string range $source 4 end]
-      }
-    }
-  }
-  close $file
-  return [lsort -unique $names]
-}
-
-# Detailed route. Where faults are left, the nets in them lose their wires
-# and are routed again, because a further pass over the same wires kept them.
-# The router tries new starts on its last few faults for as long as it gains,
-# so each pass has a time limit.
+# Detailed route. Where faults are left, further passes go on from the same
+# wires while the count falls. Removing the faulty nets' wires first left
+# those nets open, because the router put back the wiring that it was given.
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT)
 set faults [finish_route]
 for { set round 0 } { $faults > 0 && $round < 2 } { incr round } {
-  set block [ord::get_db_block]
-  global_route -start_incremental
-  foreach name [faulty_nets $reports/route_drc.rpt] {
-    set net [$block findNet $name]
-    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_time_limit $::env(REROUTE_TIME_LIMIT)
+  set previous $faults
   set faults [finish_route]
+  if { $faults >= $previous } { break }
 }
 puts "route: $faults routing faults"
 
