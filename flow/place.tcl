@@ -16,8 +16,8 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # side of it, so that the wire crosses the macro on the layer above it. Set
 # beside the macro, the wires ran along the core edge under the macros and
 # overflowed there.
+buffer_ports -inputs -outputs
 if { ![llength $::env(PARTITIONS)] } {
-  buffer_ports -inputs -outputs
 
   set dbu [$block getDefUnits]
   set core [$block getCoreArea]
@@ -100,6 +100,18 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# buffer_ports leaves scan_en out, because case analysis holds it, and the
+# stitch drives the scan outputs, so each of them gets its buffer here
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if { ($name eq "scan_en" || [string match {scan_out*} $name]) && $net ne "NULL" } {
+    insert_buffer -buffer_cell $::env(SCAN_OUT_BUFFER) -net [$net getName] \
+      -buffer_name port_buffer -net_name port_net
+  }
+}
+
 # setup repair removes buffers that slew still needs
 repair_design
 detailed_placement
