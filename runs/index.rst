@@ -140,3 +140,13 @@ excerpts.
      - 232
      - 89
      - see record
+   * - r08
+     - 2fb284a
+     - grs_lane
+     - GDS, full sign-off
+     - +15.8 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 5
+     - 0
+     - 3,204
