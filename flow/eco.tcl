@@ -94,12 +94,12 @@ puts "eco: $faults_before routing faults before"
 set kept $results/route
 file copy -force $reports/eco_check.rpt $reports/eco_drc.rpt
 
-# Steps, each only while faults are left. The faults' own nets go first.
-# A fault that survives that is mostly a knot at a cell's pins, with more
-# nets than tracks, which no reroute opens: the cells under it then get two
-# free sites on each side and are legalized again, and every net of a cell
-# that moved is rerouted. Last, all nets within 2.5 um of a fault go.
-foreach step {nets cells area} {
+# Steps, each only while faults are left. The router's last faults are
+# mostly knots at a cell's pins, with more nets than tracks, which no reroute
+# opens: the cells under each fault first get two free sites on each side and
+# are legalized again, and every net of a cell that moved is rerouted. Then
+# the faults' own nets go, and last all nets within 2.5 um of a fault.
+foreach step {cells nets area} {
   if { [llength $faults] == 0 } {
     break
   }
