@@ -43,8 +43,10 @@ ci-function:
 $(addprefix ci-function-,$(LEVELS)):
 	@$(call ci_step,function_$(@:ci-function-%=%),signoff run signoff/$(@:ci-function-%=%).toml -j 4 --only $(CI_GROUPS) --out $(CI_OUT)/signoff_$(@:ci-function-%=%))
 
+# every level through detailed routing and the ECO stage, to GDS and views
 ci-flow:
-	@$(call ci_step,flow,$(MAKE) --no-print-directory grs_top-place)
+	@$(call ci_step,flow,$(MAKE) --no-print-directory LEVEL=grs_top all)
+	@$(call ci_step,flow_gate,python3 checks/flow_gate.py --stage final $(PLACED_LEVELS))
 
 ci-early:
 	@$(foreach l,$(PLACED_LEVELS),$(call ci_step,early_$(l),signoff run signoff/$(l).toml -j 4 --early $(BUILD)/$(l)/place.def --out $(CI_OUT)/early_$(l));)
@@ -53,7 +55,7 @@ ci-floorplan:
 	@$(call ci_step,floorplan_rules,python3 checks/floorplan_rules.py --build $(BUILD) --lef $(CHECK_LEFS))
 
 ci-equivalence:
-	@$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
+	@$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=final.v)
 
 formal:
 	bash formal/run_proofs.sh
