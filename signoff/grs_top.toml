@@ -75,3 +75,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched during layout"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "a slave needs only htrans[1]: IDLE and BUSY are no transfer, NONSEQ and SEQ are served alike"
