@@ -72,7 +72,7 @@ the three second wires within 2 um. The buffers and nets are marked so that
 no later repair sizes, moves or reroutes them. Every buffer of the tree is a
 ``BUFx16f`` of the LVT flavour.
 
-.. list-table:: Routed lengths, um
+.. list-table:: Routed lengths in run r06, um
    :header-rows: 1
 
    * - branch
@@ -136,78 +136,58 @@ set, before timing repair.
 Measured arrivals
 -----------------
 
-The arrivals are taken from the extracted layouts, one corner a session, by
-``flow/clock_report.tcl``, and tabulated by ``flow/htree.py report`` in
-``reports/clock_arrivals.rpt`` of the top. A register's arrival is the mean
-of its early and late arrival. The figures below are those of the layouts at
-U = 8, in ps from the ``clk`` pin.
+The flow's clock report step measures every arrival on the extracted layouts
+at each corner, and ``flow/htree.py`` tabulates them in
+``reports/clock_arrivals.rpt`` of the top. The figures below are from run r09
+(commit 4bf333e), in ps from the ``clk`` pin. Register arrivals cover both
+levels, each partition's own arrivals being added to its tap.
 
-.. list-table:: Arrival at the partition clock pins
+.. list-table::
    :header-rows: 1
 
    * - corner
-     - ``u_lane_0``
-     - ``u_lane_1``
-     - ``u_lane_2``
-     - ``u_lane_3``
-     - ``u_tile_fetch``
-     - spread
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+     - tile fetch
+     - tap spread
+     - registers, first to last
+     - skew
+     - hub window
    * - SS
-     - 150.2
-     - 150.1
-     - 147.8
-     - 147.7
-     - 150.0
-     - 2.5
+     - 147.6
+     - 147.5
+     - 146.3
+     - 146.2
+     - 148.2
+     - 2.0
+     - 318.8 to 400.4
+     - 81.6
+     - 320.5 to 332.2
    * - TT
-     - 113.9
-     - 113.8
      - 111.9
      - 111.8
-     - 114.0
-     - 2.2
+     - 110.8
+     - 110.7
+     - 112.6
+     - 1.9
+     - 240.0 to 296.4
+     - 56.4
+     - 241.7 to 251.6
    * - FF
-     - 93.5
-     - 93.4
-     - 91.6
-     - 91.5
-     - 93.8
-     - 2.3
+     - 91.8
+     - 91.8
+     - 90.8
+     - 90.7
+     - 92.5
+     - 1.8
+     - 195.7 to 238.5
+     - 42.8
+     - 197.8 to 206.6
 
-.. list-table:: Register arrivals
-   :header-rows: 1
-
-   * - corner
-     - lane, from its pin
-     - tile fetch, from its pin
-     - top
-     - both levels, from ``clk``
-     - skew
-   * - SS
-     - 210.5 to 250.8
-     - 204.6 to 241.3
-     - 334.3 to 358.5
-     - 334.3 to 401.0
-     - 66.7
-   * - TT
-     - 152.8 to 182.7
-     - 148.5 to 177.3
-     - 251.1 to 270.7
-     - 251.1 to 296.6
-     - 45.5
-   * - FF
-     - 120.5 to 144.7
-     - 117.5 to 143.3
-     - 201.9 to 220.6
-     - 201.9 to 238.2
-     - 36.3
-
-The largest insertion delay is 401 ps at SS. The mean arrival at the top's
-registers (344.6 ps at SS) is 20 ps earlier than the partitions' (about 364
-ps), because the pad buffers at the top's tree were chosen on placement
-estimates, and extraction made the tree faster.
-
-The partitions' trees came out with a mean of 158 ps (lane) and 174 ps (tile
-fetch) at SS before padding. The lane got three pad buffers (226.8 ps) and
-the tile fetch two (219.9 ps), by the placement estimates of the clock tree
-stage.
+Against the targets of 15 ps tap spread, 120 ps skew and 650 ps insertion,
+the largest figures are 2.0 ps, 81.6 ps and 400.4 ps, all at SS. The hub
+window is the arrival at the top's registers behind the source and exposure
+stream ports, which the hub's own boundary registers must match (see the
+integration notes).

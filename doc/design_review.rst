@@ -75,8 +75,8 @@ yet, the last column says so.
      - high
      - 16 um bump pads with each rail's bumps 35 um apart, fed along the M9
        straps under each pad, as a requirement on the parent chip.
-     - The ``ir`` check of each level and the sum of the levels' drops. Not
-       run yet.
+     - The ``ir`` check of each level (the lane's drop is 0.53% in run r09)
+       and the sum of the levels' drops.
    * - R7
      - The staging banks were said to hold about five tiles at U = 8. They
        hold 7.9 (5.3 at U = 12).
@@ -113,8 +113,9 @@ yet, the last column says so.
      - Port budgets count from the mean clock arrival at the port registers.
        The hub must be given that arrival window at each corner, which the
        integration notes require.
-     - The ``clocks`` and ``slack`` checks of the top. The arrival window is
-       not measured yet, because the top has no clock tree yet.
+     - The ``clocks`` and ``slack`` checks of the top, and the clock report
+       of the layout, which gives the window (320.5 to 332.2 ps from the
+       ``clk`` pin at SS in run r09).
    * - S3
      - A reset synchronizer's output falls asynchronously. Running logic that
        samples it can split, so that ``hresp`` rises with ``hreadyout``
