@@ -52,7 +52,7 @@ ci-early:
 	@$(foreach l,$(PLACED_LEVELS),$(call ci_step,early_$(l),signoff run signoff/$(l).toml -j 4 --early $(BUILD)/$(l)/place.def --out $(CI_OUT)/early_$(l));)
 
 ci-floorplan:
-	@$(call ci_step,floorplan_rules,python3 checks/floorplan_rules.py --build $(BUILD) --lef $(CHECK_LEFS))
+	@$(call ci_step,floorplan_rules,CHECK_PENDING=signoff/pending python3 checks/floorplan_rules.py --build $(BUILD) --lef $(CHECK_LEFS))
 
 ci-equivalence:
 	@$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=final.v)

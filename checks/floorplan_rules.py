@@ -13,6 +13,9 @@ PARTITIONS = ("grs_lane", "grs_tile_fetch")
 TOP_LAYER = {"grs_lane": 5, "grs_tile_fetch": 5, "grs_top": 7}
 LONGEST_CHAIN = 2500
 TOLERANCE = 0.001
+# the placer puts a macro's pins on the router's tracks, which moves it by
+# less than one track pitch from the floorplan's place
+TRACK_SNAP = 0.054
 SHOWN = 8
 
 
@@ -57,9 +60,10 @@ def overlaps(a, b):
 def check_settings(level, settings, layout):
     faults = []
     if level in PLANNED:
-        value = settings.get("CORE_UTILIZATION")
+        key = {"grs_lane": "LANE_UTILIZATION", "grs_tile_fetch": "FETCH_UTILIZATION"}[level]
+        value = settings.get(key)
         if value is None or float(value) != PLANNED[level]:
-            faults.append(f"CORE_UTILIZATION is {value}, the plan gives {PLANNED[level]:g}")
+            faults.append(f"{key} is {value}, the plan gives {PLANNED[level]:g}")
     top = layer_number(settings.get("MAX_ROUTING_LAYER"))
     if top is None or top > TOP_LAYER[level]:
         faults.append(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, limit M{TOP_LAYER[level]}")
@@ -158,7 +162,7 @@ def top_macro_rules(layout, masters, core, boxes, outline):
         if entry is None or entry["master"] != master:
             faults.append(f"no {master} {name}")
             continue
-        if not (near(entry["x"], x) and near(entry["y"], y)):
+        if not (abs(entry["x"] - x) <= TRACK_SNAP and abs(entry["y"] - y) <= TRACK_SNAP):
             faults.append(f"{name} at ({entry['x']:.3f}, {entry['y']:.3f}), the outline has ({x:.3f}, {y:.3f})")
         if entry["orient"] != orient:
             faults.append(f"{name} is {entry['orient']}, the floorplan has {orient}")
@@ -258,7 +262,7 @@ def judge_level(level, build, masters, south_order, partition_chains):
     with open(folder / "outline.json") as source:
         outline = json.load(source)
     core = outline["core"]
-    settings = flow_settings(Path("flow") / f"{level}.mk")
+    settings = {**flow_settings(Path("flow") / "config.mk"), **flow_settings(Path("flow") / f"{level}.mk")}
 
     if level in PLANNED:
         start = utilization(Layout(folder / "floorplan.def"), masters)
