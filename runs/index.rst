@@ -150,3 +150,43 @@ excerpts.
      - 5
      - 0
      - 3,204
+   * - r09
+     - 4bf333e
+     - grs_lane
+     - GDS, SIGNOFF PASS
+     - +17.1 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 2
+     - 0
+     - 3,205
+   * - r09
+     - 4bf333e
+     - grs_tile_fetch
+     - GDS, sign-off run
+     - -28.8
+     - -28.8
+     - +9.0
+     - see record
+     - 35
+     - see record
+   * - r09
+     - 4bf333e
+     - grs_top
+     - GDS, sign-off run
+     - +42.3 (sign-off)
+     - 0
+     - -53.3 (shift, sign-off)
+     - 0
+     - 0
+     - 4,838
+   * - r10
+     - 4bf333e variant
+     - grs_tile_fetch
+     - GDS
+     - -26.3
+     - see record
+     - +9.0
+     - see record
+     - 27
+     - see record

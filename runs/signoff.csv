@@ -13,3 +13,19 @@ grs_lane,setup_slack_ns,0.01713
 grs_lane,synth_cells,19874
 grs_lane,timed_endpoints,15838
 grs_lane,wire_length_um,97044.5
+grs_top,bench_line_units,8
+grs_top,bench_pixels_per_cycle,31.4774
+grs_top,cell_area_um2,4837.79
+grs_top,core_area_um2,41729.1
+grs_top,die_area_um2,70016.7
+grs_top,excepted_endpoints,1106
+grs_top,exceptions,12
+grs_top,hold_slack_ns,-0.053272
+grs_top,max_delays_ns,2.68
+grs_top,period_ns,0.68
+grs_top,power_mw,192.47
+grs_top,setup_slack_ns,0.042308
+grs_top,synth_cells,21325
+grs_top,throughput_ratio,0.999999
+grs_top,timed_endpoints,31774
+grs_top,wire_length_um,210396
