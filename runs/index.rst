@@ -164,8 +164,8 @@ excerpts.
      - 4bf333e
      - grs_tile_fetch
      - GDS, sign-off run
-     - -28.8
-     - -28.8
+     - -10.6 (sign-off), -28.8 (flow)
+     - -12.5 (sign-off)
      - +9.0
      - see record
      - 35

@@ -25,7 +25,7 @@ command then ran on each level, with ``--record``.
      - -28.8
      - +9.0
      - 35 (the ECO stage made it worse and kept the routed layout)
-     - see below
+     - SIGNOFF FAIL, 22 checks passed
    * - grs_top
      - +34.9
      - +9.4
@@ -60,3 +60,10 @@ The minimum period is the tile fetch's miss seen through its view. The hold
 misses are scan shift paths, which the flow does not repair because it
 repairs in the functional mode only. Setup repair at the top removed five
 port buffers. The excerpt is in ``runs/signoff/grs_top.txt``.
+
+The tile fetch failed five checks, all from its routing: 22 shorts and one
+open net (a scan enable branch) in LVS and routing, partial parasitics on
+that net, 74 pins over the slew limit, and setup at -10.6 ps on five
+endpoints from the walker's active list to the link data registers. Drop,
+DRC, clocks, gate-level simulation, equivalence and the rest passed. The
+excerpt is in ``runs/signoff/grs_tile_fetch.txt``.

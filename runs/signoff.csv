@@ -13,6 +13,20 @@ grs_lane,setup_slack_ns,0.01713
 grs_lane,synth_cells,19874
 grs_lane,timed_endpoints,15838
 grs_lane,wire_length_um,97044.5
+grs_tile_fetch,bench_line_units,8
+grs_tile_fetch,bench_pixels_per_cycle,31.4774
+grs_tile_fetch,cell_area_um2,3508.47
+grs_tile_fetch,core_area_um2,14997.1
+grs_tile_fetch,die_area_um2,15530.8
+grs_tile_fetch,excepted_endpoints,0
+grs_tile_fetch,exceptions,4
+grs_tile_fetch,hold_slack_ns,0.007792
+grs_tile_fetch,period_ns,0.68
+grs_tile_fetch,power_mw,93.1742
+grs_tile_fetch,setup_slack_ns,-0.010644
+grs_tile_fetch,synth_cells,19999
+grs_tile_fetch,timed_endpoints,15844
+grs_tile_fetch,wire_length_um,283747
 grs_top,bench_line_units,8
 grs_top,bench_pixels_per_cycle,31.4774
 grs_top,cell_area_um2,4837.79
