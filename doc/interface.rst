@@ -250,7 +250,7 @@ Tile fetch (``grs_tile_fetch``)
      - 1
      - in
      - north
-     - core clock
+     - core clock, under the H-tree root
    * - ``rst_n``, ``test_mode``, ``scan_en``
      - 1
      - in
@@ -269,7 +269,7 @@ Tile fetch (``grs_tile_fetch``)
    * - ``linkK_data``, ``linkK_valid``, ``linkK_kind``, ``linkK_credit``
      - 64, 1, 2, 1
      - out, out, out, in
-     - north
+     - east, facing the middle channel (the floorplan document gives the reason)
      - row link to lane K, K = 0 to 3
    * - ``cfg_start``
      - 1
