@@ -51,13 +51,17 @@ if { [catch {
   read_verilog $build/grs_tile_fetch/$stage.v
   read_verilog $build/grs_top/$stage.v
   link_design grs_top
-  read_sdc $sdc
 
   # parasitics of each level
   read_spef $build/grs_top/$stage.spef
   foreach { instance level } $partitions {
     read_spef -path $instance $build/$level/$stage.spef
   }
+
+  # port budgets count from the mean arrival once the tree is built, as in
+  # the sign-off command's timing
+  set ::clock_tree_built 1
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
 } message] } {
   give_up "could not load the design: $message"
