@@ -25,7 +25,7 @@ commit 4bf333e), recorded in `runs/`.
 | core clock | 680 ps (1.47 GHz), SS with 5% OCV, hold also at FF | lane: setup +17.1 ps, hold +10.3 ps (sign-off); top: setup +34.9 ps, hold +9.4 ps (flow); tile fetch: setup -10.6 ps (sign-off; -28.8 ps in the flow), **missed** |
 | throughput | at least 0.998 of 4U x 4096 / (4096 + 8U + 4) pixels a cycle | 31.477 pixels a cycle at U = 8, ratio 1.000 (testbench workload) |
 | partition tap spread | 15 ps | 2.0 ps (SS), 1.9 ps (TT), 1.8 ps (FF) |
-| skew over both levels | 120 ps | 81.6 ps (SS) |
+| skew over both levels | 120 ps | 81.6 ps (SS, flow report), 79.4 ps (flat check) |
 | insertion delay | 650 ps | 400.4 ps (SS) |
 | hold buffers | under 7% of cell area | 1.43% lane, 4.63% tile fetch, 2.74% top |
 | SLVT share | at most 25% of cells at each level | 10.0% lane, 9.2% tile fetch, 4.1% top |
@@ -34,6 +34,7 @@ commit 4bf333e), recorded in `runs/`.
 | starting utilization | 62% lanes, 61% tile fetch | 61.7% and 60.8% from the synthesized netlists; 67.5% and 63.0% after the scan swap |
 | layers | partitions M1 to M5, top signals to M7 | met (floorplan rules) |
 | router DRC, DRC, LVS | clean | lane and top clean; tile fetch DRC clean but 35 router faults, 22 LVS shorts and one open, **missed** |
+| hold across partitions | met in both modes at SS and FF, flat | functional +24.7 ps (SS), +9.1 ps (FF); shift -34.9 ps on scan inputs, **missed** (run r11) |
 | hub clock window | given to the hub | 320.5 to 332.2 ps (SS), 241.7 to 251.6 ps (TT), 197.8 to 206.6 ps (FF) from the `clk` pin |
 | cells | about 260,000 planned | about 122,000 synthesized at U = 8, the plan corrected (run r01) |
 | mutants, coverage | sign-off bars, 90% lines and branches | met at every level (run r05; lane 93% and 95% of mutants, 100% coverage) |
