@@ -22,8 +22,9 @@ of 30:
      - 11
 
 The lane came out exactly as in run r09. The tile fetch came out at -28.1 ps
-and 22 router faults (run r09: -28.8 ps and 35), because run r09 had taken
-its ECO stage twice, once in the older step order, and the top, which reads
-the tile fetch's views, at +31.1 ps setup and +11.3 ps hold. Both misses of
+and 22 router faults (run r09: -28.8 ps and 35), and the top, which reads
+the tile fetch's views, at +31.1 ps setup and +11.3 ps hold. The difference
+was not traced; run r09 had taken the tile fetch's ECO stage twice, once in
+an older step order. Both misses of
 the tile fetch are listed as open, so the flow gate passed. Running the two
 partitions side by side would save about 15 minutes.
