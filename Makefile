@@ -88,7 +88,8 @@ peer-synth:
 endif
 PARTITION_NETLISTS = $(BUILD)/grs_lane/synth.v $(BUILD)/grs_tile_fetch/synth.v
 
-OUTLINE_SETTINGS = LANE_UTILIZATION FETCH_UTILIZATION TOP_UTILIZATION TOP_CELL_AREA DIE_ASPECT PARTITION_CHANNEL
+OUTLINE_SETTINGS = LANE_UTILIZATION FETCH_UTILIZATION TOP_UTILIZATION TOP_CELL_AREA DIE_ASPECT PARTITION_CHANNEL \
+  TAP_CELL_NAME TAP_DISTANCE
 OUTLINE_INPUTS = flow/outline.py $(R)/synth.v $(PEER_NETLIST) $(PARTITION_LEF_FILES)
 $(R)/outline.key: $(OUTLINE_INPUTS) FORCE
 	@$(call write_key,$(OUTLINE_SETTINGS),$(OUTLINE_INPUTS))
@@ -101,6 +102,7 @@ $(R)/outline.tcl: $(R)/outline.key
 	  --lane-utilization $(LANE_UTILIZATION) --fetch-utilization $(FETCH_UTILIZATION) \
 	  --top-utilization $(TOP_UTILIZATION) --top-cell-area $(TOP_CELL_AREA) \
 	  --aspect $(DIE_ASPECT) --channel $(PARTITION_CHANNEL) \
+	  --tap-cell $(TAP_CELL_NAME) --tap-distance $(TAP_DISTANCE) \
 	  --json $(R)/outline.json --tcl $@ > $(LOGS)/outline.log
 
 FLOORPLAN_SETTINGS = TAP_DISTANCE MACRO_HALO SCAN_CHAINS MAX_ROUTING_LAYER ASAP7_USE_VT

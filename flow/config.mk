@@ -55,7 +55,7 @@ export SYNTH_EFFORT = medium
 # channel needs to route.
 export LANE_UTILIZATION = 62
 export FETCH_UTILIZATION = 61
-export TOP_UTILIZATION = 33
+export TOP_UTILIZATION = 32
 export TOP_CELL_AREA = 3470
 export PARTITION_CHANNEL = 12
 export DIE_ASPECT = 1.3

@@ -17,6 +17,7 @@ MIN_CHANNEL = 11
 INGRESS_STRIP = 5.4
 AHB_STRIP = 10.8
 M6_PITCH = 5.4
+FLOP = re.compile(r"^DFFHQNx(\d)_ASAP7_75t_(\w+)$")
 
 
 def snap_up(value, grid):
@@ -69,18 +70,44 @@ def netlist_area(path, sizes, top):
                     total[master] = total.get(master, 0) + count * number
         return total
 
-    area = {"cells": 0, "cell_area": 0.0, "macros": {}, "macro_area": 0.0}
+    area = {"cells": 0, "cell_area": 0.0, "scan_area": 0.0, "macros": {}, "macro_area": 0.0}
     for master, count in masters_of(top).items():
         width, height = sizes[master]
         if "_ASAP7_" in master:
             area["cells"] += count
             area["cell_area"] += count * width * height
+            # the floorplan swaps each such flop for its scan twin
+            flop = FLOP.match(master)
+            if flop:
+                twin = sizes[f"SDFHx{flop.group(1)}_ASAP7_75t_{flop.group(2)}"]
+                area["scan_area"] += count * (twin[0] * twin[1] - width * height)
         else:
             area["macros"][master] = count
             area["macro_area"] += count * width * height
     area["cell_area"] = round(area["cell_area"], 2)
+    area["scan_area"] = round(area["scan_area"], 2)
     area["macro_area"] = round(area["macro_area"], 2)
     return area
+
+
+def placed_load(area):
+    """What the floorplan places before taps: the netlist's cells with the scan
+    flops swapped in, and the macros."""
+    return area["cell_area"] + area["scan_area"] + area["macro_area"]
+
+
+def core_needed(area, utilization, sizes, taps):
+    """Core area at which the placed load and the taps fill the share asked for.
+    Taps stand in every row, one each tap distance and one at the row's end;
+    the row's width is taken as the side of a square core."""
+    tap_cell, tap_distance = taps
+    tap_width = sizes[tap_cell][0]
+    share = utilization / 100
+    core = placed_load(area) / share
+    for _ in range(20):
+        tap_share = tap_width * (1 / tap_distance + 1 / math.sqrt(core))
+        core = placed_load(area) / (share - tap_share)
+    return core
 
 
 def fetch_offset(die_width, fetch_width, sizes, channel):
@@ -97,8 +124,9 @@ def partition_plan(args, sizes):
     asked for, with the band's top-level logic at the top's utilization."""
     lane = netlist_area(args.lane_netlist, sizes, "grs_lane")
     fetch = netlist_area(args.fetch_netlist, sizes, "grs_tile_fetch")
-    lane_core = (lane["cell_area"] + lane["macro_area"]) / (args.lane_utilization / 100)
-    fetch_core = (fetch["cell_area"] + fetch["macro_area"]) / (args.fetch_utilization / 100)
+    taps = (args.tap_cell, args.tap_distance)
+    lane_core = core_needed(lane, args.lane_utilization, sizes, taps)
+    fetch_core = core_needed(fetch, args.fetch_utilization, sizes, taps)
     sram_width, sram_height = sizes["fakeram_256x128"]
     band_load = args.top_cell_area + 2 * sram_width * sram_height
     channel = args.channel
@@ -154,7 +182,7 @@ def partition_outline(args, sizes):
     plan = partition_plan(args, sizes)
     width, height, area = plan[args.level]
     utilization = args.lane_utilization if args.level == "grs_lane" else args.fetch_utilization
-    core_area = (area["cell_area"] + area["macro_area"]) / (utilization / 100)
+    core_area = core_needed(area, utilization, sizes, (args.tap_cell, args.tap_distance))
     extra = {"band_height": plan["band_height"], "core_area_needed": round(core_area, 1),
              "clock_x": plan["clock_x"][args.level]}
     return width, height, area, extra
@@ -212,6 +240,8 @@ def main():
                         help="cells and SRAMs of the top over the band beside the tile fetch, percent")
     parser.add_argument("--top-cell-area", type=float, default=3500,
                         help="the top's own cell area in um2, which the top's outline checks")
+    parser.add_argument("--tap-cell", default="TAPCELL_ASAP7_75t_R")
+    parser.add_argument("--tap-distance", type=float, default=25, help="um")
     parser.add_argument("--aspect", type=float, default=1.3)
     parser.add_argument("--channel", type=float, default=12)
     parser.add_argument("--json", required=True)
@@ -234,7 +264,8 @@ def main():
                "utilization_target": utilization, **area, **extra}
     if args.level != "grs_top":
         core_area = (core[2] - core[0]) * (core[3] - core[1])
-        outline["utilization"] = round(100 * (area["cell_area"] + area["macro_area"]) / core_area, 1)
+        outline["utilization"] = round(100 * placed_load(area) / core_area, 1)
+        outline["utilization_synthesized"] = round(100 * (area["cell_area"] + area["macro_area"]) / core_area, 1)
     elif abs(outline["band_utilization"] - args.top_utilization) > 5:
         print(f"Warning: the band is {outline['band_utilization']}% full against {args.top_utilization}%; "
               f"set the top's cell area to {area['cell_area']}", file=sys.stderr)
