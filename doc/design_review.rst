@@ -142,3 +142,37 @@ yet, the last column says so.
        low until the reset ends, and then served.
      - Bench run reset_ahb, with a write in the first cycle after
        ``hresetn`` rises.
+
+Changes to the plan after the review
+------------------------------------
+
+Two floorplan changes were made during layout, for routability, after the
+plan had been reviewed. They have not been reviewed. The floorplan rules check
+still holds the plan's placement and reports both as misses, which stand in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - id
+     - change
+     - reason
+     - evidence
+   * - C1
+     - The tile fetch's link pins stand on its east edge, facing the middle
+       channel between its macro rows, not on its north edge facing the
+       lanes. The top routes the links from there to the lanes' south pins.
+     - With the link pins on the north edge the senders were drawn into the
+       pockets between the north macros, whose mouths into the middle channel
+       overflowed in global routing.
+     - Run r06: global routing first overflowed by 37,715 tracks; this
+       change, C2 and a routing adjustment of the tile fetch's own brought it
+       to 68.
+   * - C2
+     - The tile fetch's staging banks stand in two rows around a channel that
+       runs across the partition, banks b and b + 4 in one column, not in
+       columns from edge to edge.
+     - Columns of macros from edge to edge left only the strips above and
+       below them for wires that cross the partition.
+     - Run r06, as for C1.
