@@ -3,7 +3,7 @@ BUILD ?= build
 export NUM_CORES ?= 4
 
 LEVELS = grs_lane grs_tile_fetch grs_top
-STAGES = synth outline floorplan place cts route eco final gds abstract clock-report
+STAGES = all synth outline floorplan place cts route eco final gds abstract clock-report
 
 # Settings of the top alone are cleared here, because the top's make passes
 # its environment on to the partitions' runs.
@@ -61,12 +61,19 @@ partition-views:
 	$(foreach p,$(PARTITIONS),$(MAKE) LEVEL=$(p) gds abstract &&) true
 endif
 
+# every level to GDS, the two partitions side by side once both are synthesized
+.PHONY: layouts
+layouts:
+	$(MAKE) -j 2 grs_lane-synth grs_tile_fetch-synth
+	$(MAKE) -j 2 grs_lane-all grs_tile_fetch-all
+	$(MAKE) LEVEL=grs_top all
+
 # A stage depends on a key file, which holds its settings and the hashes of its
 # inputs and is rewritten only when these change. A stage therefore reruns when
 # the content of an input changed, never for a new date alone.
 write_key = mkdir -p $(@D) $(LOGS) && \
-  { printf '%s\n' $(foreach v,$(1),'$(v)=$($(v))'); sha256sum $(2); } > $@.new && \
-  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+  { printf '%s\n' $(foreach v,$(1),'$(v)=$($(v))'); sha256sum $(2); } > $@.new.$$$$ && \
+  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 SYNTH_SETTINGS = LINE_UNITS ASAP7_USE_VT DONT_USE_CELLS SYNTH_LATE_DERATE SYNTH_EFFORT \
   SYNTH_BLACKBOXES SYNCHRONIZER_MODULES MACROS

@@ -4,19 +4,16 @@ CI_PYTHON = $(CI_OUT)/venv/bin/python
 PLACED_LEVELS = grs_lane grs_tile_fetch grs_top
 CI_GROUPS = lock,design,bench,coverage,mutants
 
-.PHONY: $(addprefix ci-function-,$(LEVELS)) ci ci-python ci-model ci-check-selftest ci-formal formal ci-function ci-flow ci-early ci-floorplan ci-equivalence
+.PHONY: $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(PLACED_LEVELS)) ci ci-python ci-model ci-check-selftest ci-formal formal ci-function ci-flow ci-early ci-floorplan ci-equivalence
 
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/results
 	-@$(MAKE) --no-print-directory ci-model
 	-@$(MAKE) --no-print-directory ci-check-selftest
-	-@$(MAKE) --no-print-directory ci-formal
-	-@$(MAKE) --no-print-directory ci-function
+	-@$(MAKE) --no-print-directory -k -j 2 ci-formal ci-function
 	-@$(MAKE) --no-print-directory ci-flow
-	-@$(MAKE) --no-print-directory ci-early
-	-@$(MAKE) --no-print-directory ci-floorplan
-	-@$(MAKE) --no-print-directory ci-equivalence
+	-@$(MAKE) --no-print-directory -k -j 5 $(addprefix ci-early-,$(PLACED_LEVELS)) ci-floorplan ci-equivalence
 	@python3 -c "import sys; lines = open('$(CI_OUT)/results').read().split(); \
 	  passed = lines.count('PASS'); failed = lines.count('FAIL'); \
 	  print(f'{passed} passed, {failed} failed'); sys.exit(1 if failed or not passed else 0)"
@@ -45,11 +42,13 @@ $(addprefix ci-function-,$(LEVELS)):
 
 # every level through detailed routing and the ECO stage, to GDS and views
 ci-flow:
-	@$(call ci_step,flow,$(MAKE) --no-print-directory LEVEL=grs_top all)
+	@$(call ci_step,flow,$(MAKE) --no-print-directory layouts)
 	@$(call ci_step,flow_gate,python3 checks/flow_gate.py --stage final $(PLACED_LEVELS))
 
-ci-early:
-	@$(foreach l,$(PLACED_LEVELS),$(call ci_step,early_$(l),signoff run signoff/$(l).toml -j 4 --early $(BUILD)/$(l)/place.def --out $(CI_OUT)/early_$(l));)
+ci-early: $(addprefix ci-early-,$(PLACED_LEVELS))
+
+$(addprefix ci-early-,$(PLACED_LEVELS)):
+	@$(call ci_step,early_$(@:ci-early-%=%),signoff run signoff/$(@:ci-early-%=%).toml -j 3 --early $(BUILD)/$(@:ci-early-%=%)/place.def --out $(CI_OUT)/early_$(@:ci-early-%=%))
 
 ci-floorplan:
 	@$(call ci_step,floorplan_rules,CHECK_PENDING=signoff/pending python3 checks/floorplan_rules.py --build $(BUILD) --lef $(CHECK_LEFS))

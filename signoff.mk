@@ -14,7 +14,7 @@ signoff: signoff-layouts
 	  print('\n'.join(verdicts)); sys.exit(0 if verdicts and all(v.startswith('SIGNOFF PASS') for v in verdicts) else 1)"
 
 signoff-layouts:
-	$(MAKE) --no-print-directory LEVEL=grs_top all
+	$(MAKE) --no-print-directory layouts
 
 # one whole run at a time: each takes most of the machine's memory
 signoff-partitions:
