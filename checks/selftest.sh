@@ -385,6 +385,73 @@ for level in ("grs_top", "grs_lane", "grs_tile_fetch"):
     (folder / "final.v").write_text("module grs_top (\n")
     (folder / "final.spef").write_text("not parasitics\n")
 (work / "flat_missing").mkdir(parents=True, exist_ok=True)
+
+# a flat design of one flop a partition, in a ring through the top; the bad
+# copy leaves the net of a top-level gate without parasitics
+spef_head = """*SPEF "IEEE 1481-1998"
+*DESIGN "{design}"
+*DATE ""
+*VENDOR ""
+*PROGRAM ""
+*VERSION ""
+*DESIGN_FLOW ""
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER [ ]
+*T_UNIT 1 PS
+*C_UNIT 1 FF
+*R_UNIT 1 KOHM
+*L_UNIT 1 UH
+
+"""
+
+
+def d_net(name, driver, loads):
+    source = driver.split()[1]
+    resistors = [f"{k + 1} {source} {load.split()[1]} 0.01" for k, load in enumerate(loads)]
+    lines = [f"*D_NET {name} 0.5", "*CONN", driver] + loads + ["*CAP", f"1 {source} 0.5", "*RES"] + resistors + ["*END", ""]
+    return "\n".join(lines) + "\n"
+
+
+partition_netlist = """module {design} (clk, data_in, data_out);
+  input clk;
+  input data_in;
+  output data_out;
+  DFFHQNx1_ASAP7_75t_R stage (.CLK(clk), .D(data_in), .QN(data_out));
+endmodule
+"""
+partition_parasitics = (spef_head + "*PORTS\nclk I\ndata_in I\ndata_out O\n\n"
+                        + d_net("clk", "*P clk I", ["*I stage:CLK I"])
+                        + d_net("data_in", "*P data_in I", ["*I stage:D I"])
+                        + d_net("data_out", "*I stage:QN O", ["*P data_out O"]))
+instances = ["u_lane_0", "u_lane_1", "u_lane_2", "u_lane_3", "u_tile_fetch"]
+ring = [f"ring_{k}" for k in range(len(instances))]
+top_netlist = "module grs_top (clk);\n  input clk;\n  wire " + ", ".join(ring + ["carry"]) + ";\n"
+for k, name in enumerate(instances):
+    design = "grs_tile_fetch" if name == "u_tile_fetch" else "grs_lane"
+    top_netlist += f"  {design} {name} (.clk(clk), .data_in({ring[k - 1]}), .data_out({ring[k]}));\n"
+top_netlist += "  HAxp5_ASAP7_75t_R spare (.A(ring_0), .B(ring_1), .SN(carry));\n"
+top_netlist += "  DFFHQNx1_ASAP7_75t_R sink (.CLK(clk), .D(carry), .QN());\nendmodule\n"
+top_nets = [d_net("clk", "*P clk I", [f"*I {name}:clk I" for name in instances] + ["*I sink:CLK I"]),
+            d_net("carry", "*I spare:SN O", ["*I sink:D I"])]
+for k, name in enumerate(instances):
+    loads = [f"*I {instances[(k + 1) % len(instances)]}:data_in I"]
+    loads += {0: ["*I spare:A I"], 1: ["*I spare:B I"]}.get(k, [])
+    top_nets.append(d_net(ring[k], f"*I {name}:data_out O", loads))
+for case in ("good", "bad"):
+    folder = work / f"flat_{case}"
+    (folder / "constraints").mkdir(parents=True, exist_ok=True)
+    for mode in ("func", "shift"):
+        (folder / f"constraints/grs_top.{mode}.sdc").write_text(
+            "create_clock -name clk -period 680 [get_ports clk]\n")
+    for design in ("grs_lane", "grs_tile_fetch"):
+        (folder / design).mkdir(exist_ok=True)
+        (folder / design / "final.v").write_text(partition_netlist.format(design=design))
+        (folder / design / "final.spef").write_text(partition_parasitics.format(design=design))
+    (folder / "grs_top").mkdir(exist_ok=True)
+    (folder / "grs_top/final.v").write_text(top_netlist)
+    nets = top_nets if case == "good" else top_nets[:1] + top_nets[2:]
+    (folder / "grs_top/final.spef").write_text(spef_head.format(design="grs_top") + "*PORTS\nclk I\n\n" + "".join(nets))
 EOF
 
 # layout files
@@ -436,6 +503,12 @@ for check in flat_timing clock_tree; do
   must_fail "${check}_missing" "$check" flat "$check" flat_missing
   must_fail "${check}_garbage" "$check" flat "$check" flat_garbage
 done
+flat_design() (
+  export CHECK_BUILD=$work/flat_$1 CHECK_CONSTRAINTS=$work/flat_$1/constraints
+  pnr checks/flat_timing.tcl
+)
+must_pass flat_timing_annotated flat_timing.func.ss.annotation flat_design good
+must_fail flat_timing_unannotated flat_timing.func.ss.annotation flat_design bad
 
 # flow reports
 gate_case() {

@@ -160,8 +160,12 @@ Timing sessions
 The flat session reads the final netlists of the three levels as one design,
 the top's SPEF, and each partition's SPEF with ``read_spef -path`` for every
 instance. A net that crosses a partition edge without parasitics would be
-timed as an ideal wire, so an unannotated driver fails the ``annotation``
-item. The clock tap of a partition is the first pin inside it on the clock
+timed as an ideal wire, so an unannotated driver with a load fails the
+``annotation`` item. Outputs that drive no net, such as unused carry outputs
+and the error row SRAMs' unused read bits, have no wire and are counted apart
+(166 in run r09). A top-level net whose driver sits inside a partition stays
+annotated by the partition's SPEF even when the top's SPEF lacks it, so the
+item does not catch that case. The clock tap of a partition is the first pin inside it on the clock
 path back from one of its registers. Skew and insertion are taken over the
 clock pins of every register and macro of both levels, for each clock.
 
@@ -174,8 +178,8 @@ judge and why, and exits 0.
 The timing scripts take their inputs from the environment: ``CHECK_BUILD``
 (default ``build``), ``CHECK_STAGE`` (default ``final``, the stem of the
 ``.v`` and ``.spef`` files), ``MODE`` (``func`` or ``shift``), ``CORNER``
-(``ss``, ``tt`` or ``ff``) and, for the clock slew, ``LEVEL`` and
-``CHECK_CONSTRAINTS``. The simulations take the simulator command from
+(``ss``, ``tt`` or ``ff``), ``CHECK_CONSTRAINTS`` (default
+``constraints``) and, for the clock slew, ``LEVEL``. The simulations take the simulator command from
 ``SIM_RUN``, which must accept ``-f FILE`` and ``--top NAME``. Both commands
 are set in the make include in ``tools/``.
 
@@ -187,5 +191,7 @@ runs every check on them. Each check must fail on a bad input with a FAIL line
 for the item concerned. Where a good input can be made from a few cells (SLVT
 share, hold buffers, utilization, scan shift, reset simulation and clock
 slew), the check must also pass on it. The flat timing and clock tree checks
-are fed missing and unreadable layouts. The script ends with a line
+are fed missing and unreadable layouts, and the flat timing check also a flat
+design of one flop a partition, whole and with the parasitics of one
+top-level gate's net left out. The script ends with a line
 ``N passed, N failed``.
