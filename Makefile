@@ -124,8 +124,8 @@ $(R)/floorplan.odb: $(R)/floorplan.key
 	$(call run_pnr,flow/floorplan.tcl,$(LOGS)/floorplan.log)
 
 PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAINS SYNCHRONIZER_MODULES SLVT_LIMIT
-PLACE_INPUTS = flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/vt_report.tcl $(CONSTRAINT_FILES) \
-  $(R)/floorplan.odb
+PLACE_INPUTS = flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/channel.tcl \
+  flow/vt_report.tcl $(CONSTRAINT_FILES) $(R)/floorplan.odb
 $(R)/place.key: $(PLACE_INPUTS) FORCE
 	@$(call write_key,$(PLACE_SETTINGS),$(PLACE_INPUTS))
 
@@ -135,7 +135,8 @@ $(R)/place.odb: $(R)/place.key
 # the top's H-tree is planned from the partitions' clock pins
 CTS_SETTINGS = CORNERS HOLD_SLACK_MARGIN CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_BUFFERS CLOCK_INSERTION \
   HTREE_BUFFER HTREE_PAD_BUFFER HTREE_LAYERS
-CTS_INPUTS = flow/load.tcl flow/cts.tcl flow/clock_tools.tcl flow/vt_report.tcl $(CONSTRAINT_FILES) \
+CTS_INPUTS = flow/load.tcl flow/cts.tcl flow/clock_tools.tcl flow/shift_hold.tcl flow/channel.tcl flow/vt_report.tcl \
+  $(CONSTRAINT_FILES) \
   $(R)/place.odb $(if $(PARTITIONS),flow/htree.py $(PARTITION_LEF_FILES) $(PARTITION_LIB_FILES))
 $(R)/cts.key: $(CTS_INPUTS) FORCE
 	@$(call write_key,$(CTS_SETTINGS),$(CTS_INPUTS))

@@ -173,7 +173,12 @@ def top_macro_rules(layout, masters, core, boxes, outline):
     return faults
 
 
-def check_keepouts(layout, masters, boxes, band_top):
+# the channel between the band and the lanes holds the clock tree's buffers,
+# the repeaters of the lane links and the taps of its rows, and no logic
+CHANNEL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP|BUF|INV|HB)")
+
+
+def check_keepouts(layout, masters, boxes, band_top, channel_top):
     faults = []
     for name in standard_cells(layout, masters, physical=True):
         if layout.components[name]["x"] is None:
@@ -182,8 +187,13 @@ def check_keepouts(layout, masters, boxes, band_top):
         for block, block_box in boxes.items():
             if overlaps(box, block_box):
                 faults.append(f"{name} lies on {block}")
-        if band_top is not None and box[3] > band_top + TOLERANCE:
-            faults.append(f"{name} lies above the south band ({box[3]:.3f} > {band_top:.3f})")
+        if band_top is None or box[3] <= band_top + TOLERANCE:
+            continue
+        master = layout.components[name]["master"]
+        if box[3] > channel_top + TOLERANCE:
+            faults.append(f"{name} lies between the lanes ({box[3]:.3f} > {channel_top:.3f})")
+        elif not CHANNEL_CELL.match(master):
+            faults.append(f"{name} ({master}) is logic in the channel above the band ({box[3]:.3f} > {band_top:.3f})")
     return faults
 
 
@@ -284,7 +294,8 @@ def judge_level(level, build, masters, south_order, partition_chains):
     findings.item("macro_placement", faults)
 
     band_top = core[1] + outline["band_height"] if level == "grs_top" else None
-    findings.item("keepouts", check_keepouts(layout, masters, boxes, band_top))
+    channel_top = outline["channel_y"][1] if level == "grs_top" else None
+    findings.item("keepouts", check_keepouts(layout, masters, boxes, band_top, channel_top))
 
     findings.item("pin_sides", check_pins(level, layout, south_order))
 

@@ -40,11 +40,20 @@ estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/cts_skew.rpt
 report_clock_latency -digits 1 > $reports/cts_latency.rpt
 
+# scan shift hold at the top, ahead of the functional repair
+if { [llength $::env(PARTITIONS)] } {
+  source flow/shift_hold.tcl
+}
+
 # setup and hold repair at both corners
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
+if { [llength $::env(PARTITIONS)] } {
+  source flow/channel.tcl
+  clear_soft_blockages
+}
 check_placement
 
 estimate_parasitics -placement

@@ -7,6 +7,12 @@ file mkdir $reports
 
 # first placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+if { [llength $::env(PARTITIONS)] } {
+  source flow/channel.tcl
+  block_channel
+  place_out_of_channel
+  clear_soft_blockages
+}
 
 # port buffers and port registers
 # A register that takes an input port, with the port buffer before it, is
@@ -17,6 +23,8 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # beside the macro, the wires ran along the core edge under the macros and
 # overflowed there.
 buffer_ports -inputs -outputs
+source flow/port_buffers.tcl
+keep_port_buffers
 if { ![llength $::env(PARTITIONS)] } {
 
   set dbu [$block getDefUnits]
@@ -95,26 +103,20 @@ if { ![llength $::env(PARTITIONS)] } {
 
 # scan chains
 source flow/scan_stitch.tcl
+buffer_bare_ports $::env(SCAN_OUT_BUFFER)
+keep_port_buffers
 
 # electrical and setup repair, legal placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
-# buffer_ports leaves scan_en out, because case analysis holds it, and the
-# stitch drives the scan outputs, so each of them gets its buffer here
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set name [$bterm getName]
-  set net [$bterm getNet]
-  if { ($name eq "scan_en" || [string match {scan_out*} $name]) && $net ne "NULL" } {
-    insert_buffer -buffer_cell $::env(SCAN_OUT_BUFFER) -net [$net getName] \
-      -buffer_name port_buffer -net_name port_net
-  }
-}
-
 # setup repair removes buffers that slew still needs
 repair_design
 detailed_placement
+if { [llength $::env(PARTITIONS)] } {
+  clear_soft_blockages
+}
 optimize_mirroring
 check_placement
 
