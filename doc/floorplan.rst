@@ -17,8 +17,12 @@ Areas
 ~~~~~
 
 The area of a level is the sum of the LEF sizes of the standard cells and
-macros in its synthesized netlist. Scan flops, taps, clock buffers and repair
-buffers are added later and are covered by the utilization targets.
+macros in its synthesized netlist, with two additions that the floorplan makes
+before placement. Every ``DFFHQN`` flop is counted at the size of its ``SDFH``
+scan twin (0.073 um2 more a flop), and the taps are counted at one cell every
+25 um of each row and one at each row's end, with the row taken as the side of
+a square core. Clock buffers and repair buffers come later and are covered by
+the utilization targets.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -31,7 +35,7 @@ buffers are added later and are covered by the utilization targets.
      - 61%
    * - top utilization, cells and error row SRAMs over the band beside the
        tile fetch and the ingress strip
-     - 33%
+     - 32%
    * - die aspect, width over height
      - 1.3
    * - channel between partitions
@@ -51,9 +55,12 @@ source pins. With A the area of a level, the die is W wide and H high, where
 
 .. math::
 
-   (w - 2.16)(h - 2.16) = A_{lane} / 0.62, \qquad
-   (w_f - 2.16)(h_f - 2.16) = A_{fetch} / 0.61, \qquad
+   (w - 2.16)(h - 2.16) = \frac{A_{lane}}{0.62 - t_{lane}}, \qquad
+   (w_f - 2.16)(h_f - 2.16) = \frac{A_{fetch}}{0.61 - t_{fetch}}, \qquad
    b = h_f + 5.4
+
+where t is the taps' share of the core, 0.108 um x (1/25 um + 1/s) for a core
+of side s (about 0.6%).
 
    W = 4 w + 3 \cdot 12 + 2 \cdot 2.16, \qquad
    H = h + 11.88 + b + 2 \cdot 2.16, \qquad
@@ -68,7 +75,7 @@ it,
 
 .. math::
 
-   \frac{A_{top} + 2809}{(W - 4.32 - 24 - w_f)\, b + 5.4\, w_f} = 0.33
+   \frac{A_{top} + 2809}{(W - 4.32 - 24 - w_f)\, b + 5.4\, w_f} = 0.32
 
 A wider lane makes the die wider and the band taller, and the band's
 utilization falls, so the lane's width is found by bisection. Widths are then
@@ -254,9 +261,14 @@ error row SRAMs stand in the west part of the band below lane 0's error input, t
 that holds the error row logic. The SRAMs are centred in the band's height.
 
 The top has rows in the band and in the channel between the band and the
-lanes, which holds the H-tree's buffers. Rows above that channel are removed,
-so no top-level cell is placed between the lanes, and the channels there carry
-wires alone. Long nets are estimated on M6 and M7, on which the
+lanes, which holds the H-tree's buffers and the repeaters of the lane links,
+but no logic. Rows above that channel are removed, so no top-level cell is
+placed between the lanes, and the channels there carry wires alone. The
+channel gets a soft blockage after the first global placement, and logic
+found there is placed again with the channel's buffers held. Blocked from the
+start, the links from the tile fetch to lane 0 went round through the ingress
+strip. Each later legalization moves out any logic that repair has put into
+the channel. Long nets are estimated on M6 and M7, on which the
 inter-partition buses run.
 
 .. list-table:: Top pins
