@@ -5,8 +5,10 @@ export NUM_CORES ?= 4
 LEVELS = grs_lane grs_tile_fetch grs_top
 STAGES = all synth outline floorplan place cts route eco final gds abstract clock-report
 
-# Settings of the top alone are cleared here, because the top's make passes
-# its environment on to the partitions' runs.
+# Settings of one level alone are cleared here, because a make passes its
+# environment on to the other levels' runs.
+export PADDED_CELLS =
+export ROUTE_SLEW_MARGIN = 0
 export SYNTH_BLACKBOXES =
 export PARTITIONS =
 unexport SIGNAL_WIRE_LAYERS
@@ -123,7 +125,7 @@ $(R)/floorplan.odb: $(R)/floorplan.key
 	  --south-order flow/pin_order_south.txt --tcl $(R)/pins.tcl
 	$(call run_pnr,flow/floorplan.tcl,$(LOGS)/floorplan.log)
 
-PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAINS SYNCHRONIZER_MODULES SLVT_LIMIT
+PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAINS SYNCHRONIZER_MODULES SLVT_LIMIT PADDED_CELLS
 PLACE_INPUTS = flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/channel.tcl \
   flow/vt_report.tcl $(CONSTRAINT_FILES) $(R)/floorplan.odb
 $(R)/place.key: $(PLACE_INPUTS) FORCE
@@ -133,7 +135,7 @@ $(R)/place.odb: $(R)/place.key
 	$(call run_pnr,flow/place.tcl,$(LOGS)/place.log)
 
 # the top's H-tree is planned from the partitions' clock pins
-CTS_SETTINGS = CORNERS HOLD_SLACK_MARGIN CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_BUFFERS CLOCK_INSERTION \
+CTS_SETTINGS = CORNERS HOLD_SLACK_MARGIN CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_BUFFERS CLOCK_INSERTION PADDED_CELLS \
   HTREE_BUFFER HTREE_PAD_BUFFER HTREE_LAYERS
 CTS_INPUTS = flow/load.tcl flow/cts.tcl flow/clock_tools.tcl flow/shift_hold.tcl flow/channel.tcl flow/vt_report.tcl \
   $(CONSTRAINT_FILES) \
@@ -147,8 +149,9 @@ $(R)/cts.odb: $(R)/cts.key
 	$(call run_pnr,flow/cts.tcl,$(LOGS)/cts.log)
 
 ROUTE_SETTINGS = CORNERS HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT DIODE_CELL \
+  PADDED_CELLS ROUTE_SLEW_MARGIN \
   ROUTE_TIME_LIMIT REROUTE_TIME_LIMIT
-ROUTE_INPUTS = flow/load.tcl flow/route.tcl flow/vt_report.tcl $(CONSTRAINT_FILES) $(R)/cts.odb
+ROUTE_INPUTS = flow/load.tcl flow/route.tcl flow/channel.tcl flow/vt_report.tcl $(CONSTRAINT_FILES) $(R)/cts.odb
 $(R)/route.key: $(ROUTE_INPUTS) FORCE
 	@$(call write_key,$(ROUTE_SETTINGS),$(ROUTE_INPUTS))
 

@@ -53,6 +53,12 @@ def near(a, b):
     return abs(a - b) <= TOLERANCE
 
 
+# a macro stands flush with an edge when its pins' track snapping is all that
+# lies between them; macros_inside keeps it from crossing the edge
+def flush(a, b):
+    return abs(a - b) <= TRACK_SNAP
+
+
 def overlaps(a, b):
     return a[0] < b[2] - TOLERANCE and b[0] < a[2] - TOLERANCE and a[1] < b[3] - TOLERANCE and b[1] < a[3] - TOLERANCE
 
@@ -113,7 +119,7 @@ def lane_macro_rules(layout, masters, core, boxes):
     for name, orient in zip(stores, ("R0", "MY")):
         if layout.components[name]["orient"] != orient:
             faults.append(f"{name} is {layout.components[name]['orient']}, the floorplan has {orient}")
-        if not near(boxes[name][3], core[3]):
+        if not flush(boxes[name][3], core[3]):
             faults.append(f"{name} top at {boxes[name][3]:.3f} is not flush with the north core edge {core[3]:.3f}")
     if not (near(boxes[stores[0]][2], boxes[stores[1]][0]) and abs(boxes[stores[0]][2] - middle) <= site):
         faults.append(f"the row stores do not meet back to back at the core middle {middle:.3f}")
@@ -131,13 +137,13 @@ def tile_fetch_macro_rules(layout, masters, core, boxes):
     table = tables[0]
     if layout.components[table]["orient"] != "MY":
         faults.append(f"{table} is {layout.components[table]['orient']}, the floorplan has MY")
-    if not (near(boxes[table][0], core[0]) and near(boxes[table][3], core[3])):
+    if not (flush(boxes[table][0], core[0]) and flush(boxes[table][3], core[3])):
         faults.append(f"{table} is not in the north-west corner of the core")
     for index, name in enumerate(banks):
         orient = "MY" if (index // 2) % 2 else "R0"
         if layout.components[name]["orient"] != orient:
             faults.append(f"{name} is {layout.components[name]['orient']}, the floorplan has {orient}")
-        if index % 2 == 0 and not near(boxes[name][3], core[3]):
+        if index % 2 == 0 and not flush(boxes[name][3], core[3]):
             faults.append(f"{name} is not flush with the north core edge")
         if index % 2 == 1 and not (near(boxes[name][3], boxes[banks[index - 1]][1])
                                    and near(boxes[name][0], boxes[banks[index - 1]][0])):
@@ -167,8 +173,8 @@ def top_macro_rules(layout, masters, core, boxes, outline):
         if entry["orient"] != orient:
             faults.append(f"{name} is {entry['orient']}, the floorplan has {orient}")
     lanes = [name for name in boxes if layout.components[name]["master"] == "grs_lane"]
-    faults += [f"{name} is not flush with the north core edge" for name in lanes if not near(boxes[name][3], core[3])]
-    if memories and not near(boxes[memories[0]][0], core[0]):
+    faults += [f"{name} is not flush with the north core edge" for name in lanes if not flush(boxes[name][3], core[3])]
+    if memories and not flush(boxes[memories[0]][0], core[0]):
         faults.append(f"{memories[0]} is not flush with the west core edge")
     return faults
 

@@ -98,8 +98,16 @@ file copy -force $reports/eco_check.rpt $reports/eco_drc.rpt
 # mostly knots at a cell's pins, with more nets than tracks, which no reroute
 # opens: the cells under each fault first get two free sites on each side and
 # are legalized again, and every net of a cell that moved is rerouted. Then
-# the faults' own nets go, and last all nets within 2.5 um of a fault.
-foreach step {cells nets area} {
+# the faults' own nets go. A knot can also sit in a column of pin-dense cells
+# stacked row on row that share their nets, where the cell alone moved and
+# met the same knot again, so the cells within 0.6 um of each fault, in the
+# rows above and below too, are then spread the same way. The shorts left
+# after that were between two pins of one OA332x1 or AO332x1, so the cells
+# under each fault next take the next drive strength, whose pins lie
+# elsewhere, or are mirrored, and their nets are rerouted. Last, all nets
+# within 2.5 um of a fault go.
+set flips {R0 MY MY R0 MX R180 R180 MX}
+foreach step {cells nets spread resize mirror area} {
   if { [llength $faults] == 0 } {
     break
   }
@@ -112,11 +120,13 @@ foreach step {cells nets area} {
         lappend names {*}[lindex $fault 0]
       }
     }
-    cells {
+    cells - spread {
+      set reach [expr { $step eq "cells" ? 0 : 0.6 }]
       set cells {}
       foreach fault $faults {
-        lappend cells {*}[cells_near [lindex $fault 1] 0]
+        lappend cells {*}[cells_near [lindex $fault 1] $reach]
       }
+      set cells [lsort -unique $cells]
       set moved {}
       if { [llength $cells] > 0 } {
         set places {}
@@ -133,6 +143,49 @@ foreach step {cells nets area} {
       }
       puts "eco: [llength $cells] cells padded, [llength $moved] moved"
       set names [cell_nets $moved]
+    }
+    resize {
+      set resized {}
+      foreach fault $faults {
+        foreach inst [cells_near [lindex $fault 1] 0] {
+          set name [[$inst getMaster] getName]
+          if { [regexp {^(.*)x1(_ASAP7_.*)$} $name -> function library] } {
+            set stronger [[ord::get_db] findMaster ${function}x2$library]
+            if { $stronger ne "NULL" && [$inst swapMaster $stronger] } {
+              lappend resized $inst
+            }
+          }
+        }
+      }
+      set moved {}
+      if { [llength $resized] > 0 } {
+        set places {}
+        foreach inst [$block getInsts] {
+          dict set places [$inst getName] [$inst getLocation]
+        }
+        detailed_placement
+        foreach inst [$block getInsts] {
+          if { [$inst getLocation] ne [dict get $places [$inst getName]] } {
+            lappend moved $inst
+          }
+        }
+      }
+      puts "eco: [llength $resized] cells resized, [llength $moved] moved"
+      set names [cell_nets [concat $resized $moved]]
+    }
+    mirror {
+      set mirrored {}
+      foreach fault $faults {
+        foreach inst [cells_near [lindex $fault 1] 0] {
+          set orient [$inst getOrient]
+          if { [[$inst getMaster] getType] eq "CORE" && [dict exists $flips $orient] } {
+            $inst setOrient [dict get $flips $orient]
+            lappend mirrored $inst
+          }
+        }
+      }
+      puts "eco: [llength $mirrored] cells mirrored"
+      set names [cell_nets $mirrored]
     }
     area {
       foreach fault $faults {

@@ -11,6 +11,45 @@ set dbu [$block getDefUnits]
 # macros and partitions
 source $::env(MACRO_PLACEMENT_TCL)
 
+# place_macro moves a macro onto the tracks of its pins, which took macros
+# flush with the north core edge up to 36 nm past it. Such a macro is asked
+# for again a little further in at each try, until it lies inside the core.
+set core [$block getCoreArea]
+set step [expr { round(0.002 * $dbu) }]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  for { set tries 1 } { $tries <= 100 } { incr tries } {
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set inside 1
+    if { [$box xMin] < [$core xMin] } {
+      set x [expr { [$core xMin] + $tries * $step }]
+      set inside 0
+    } elseif { [$box xMax] > [$core xMax] } {
+      set x [expr { [$core xMax] - [$box dx] - $tries * $step }]
+      set inside 0
+    }
+    if { [$box yMin] < [$core yMin] } {
+      set y [expr { [$core yMin] + $tries * $step }]
+      set inside 0
+    } elseif { [$box yMax] > [$core yMax] } {
+      set y [expr { [$core yMax] - [$box dy] - $tries * $step }]
+      set inside 0
+    }
+    if { $inside } {
+      break
+    }
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -orientation [$inst getOrient] \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+  }
+  if { $tries > 100 } {
+    error "[$inst getName] stays outside the core"
+  }
+}
+
 # taps
 tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL_NAME) \

@@ -6,3 +6,6 @@ export MACRO_PLACEMENT_TCL = flow/grs_lane_macros.tcl
 export SCAN_CHAINS = clk:0,1,2,3
 OUTLINE_PEER = grs_tile_fetch
 export CLOCK_WIRE_LAYER = M5
+# pin-dense cells padded in placement, and the slew and load margin of the repair on global routes
+export PADDED_CELLS = AO332x1_ASAP7_75t_* OA332x1_ASAP7_75t_*
+export ROUTE_SLEW_MARGIN = 20

@@ -1,5 +1,5 @@
 MACROS = fakeram_256x64
-export PLACE_DENSITY = 0.68
+export PLACE_DENSITY = 0.55
 export MAX_ROUTING_LAYER = M5
 export PDN_TCL = flow/pdn_partition.tcl
 export MACRO_PLACEMENT_TCL = flow/grs_tile_fetch_macros.tcl
@@ -8,3 +8,5 @@ OUTLINE_PEER = grs_lane
 export CLOCK_WIRE_LAYER = M5
 # the macros leave the logic one channel across the partition, which needs more of each layer
 export ROUTING_ADJUSTMENT = 0.15
+# slew and load margin of the repair on global routes, in percent
+export ROUTE_SLEW_MARGIN = 20

@@ -5,6 +5,12 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
+# Pin-dense cells of a partition can keep a free site on each side, where
+# their pins took more nets than the M2 tracks over the cell hold.
+if { $::env(PADDED_CELLS) ne "" } {
+  set_placement_padding -masters [get_lib_cells $::env(PADDED_CELLS)] -left 1 -right 1
+}
+
 # first placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 if { [llength $::env(PARTITIONS)] } {

@@ -16,12 +16,41 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/grt_wns.rpt
 report_worst_slack -min -digits 1 > $reports/grt_whs.rpt
+# Slew and load keep a margin for the detailed route. Nets that met their
+# limits narrowly on the global routes missed them by up to 150 ps after
+# detailed routing, where they detoured round the crowded channel. The
+# electrical repair runs again behind the hold repair, whose buffers it has
+# not seen.
+if { $::env(PADDED_CELLS) ne "" } {
+  set_placement_padding -masters [get_lib_cells $::env(PADDED_CELLS)] -left 1 -right 1
+}
+set margin $::env(ROUTE_SLEW_MARGIN)
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $margin -cap_margin $margin
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_design -slew_margin $margin -cap_margin $margin
 detailed_placement
+if { [llength $::env(PARTITIONS)] } {
+  source flow/channel.tcl
+  clear_soft_blockages
+}
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# Legalizing and rerouting after the repair moved registers on the clock
+# nets, and one input port's path of the tile fetch lost 8 ps of hold. A
+# second hold repair runs where hold fell under half its margin.
+estimate_parasitics -global_routing
+if { [worst_slack -min] < $::env(HOLD_SLACK_MARGIN) / 2.0 } {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_design -slew_margin $margin -cap_margin $margin
+  detailed_placement
+  if { [llength $::env(PARTITIONS)] } {
+    clear_soft_blockages
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/grt_repaired_wns.rpt
