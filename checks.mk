@@ -12,7 +12,7 @@ check-selftest:
 	PNR_EXE="$(PNR_EXE)" SIM_RUN="$(SIM_RUN)" bash checks/selftest.sh
 
 check-floorplan:
-	python3 checks/floorplan_rules.py --build $(BUILD) --lef $(CHECK_LEFS)
+	CHECK_PENDING=signoff/pending python3 checks/floorplan_rules.py --build $(BUILD) --lef $(CHECK_LEFS)
 
 check-utilization:
 	python3 checks/utilization.py $(BUILD)/grs_lane/floorplan.def $(BUILD)/grs_tile_fetch/floorplan.def --lef $(CHECK_LEFS)

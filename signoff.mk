@@ -1,17 +1,25 @@
 # full sign-off: every level from a clean build to GDS, then the sign-off
-# command at each level and the own checks
+# command at each level, the own checks and the equivalence of the routed
+# netlists; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-layouts signoff-partitions signoff-top
 
 signoff: signoff-layouts
+	@rm -f $(SIGNOFF_OUT)/verdicts
 	-@$(MAKE) --no-print-directory signoff-partitions
 	-@$(MAKE) --no-print-directory signoff-top
-	-@$(MAKE) --no-print-directory checks
-	-@$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=final.v
+	-@$(MAKE) --no-print-directory -k checks > $(SIGNOFF_OUT)/checks.out 2>&1 \
+	  && echo "checks PASS" >> $(SIGNOFF_OUT)/verdicts || echo "checks FAIL (see $(SIGNOFF_OUT)/checks.out)" >> $(SIGNOFF_OUT)/verdicts
+	-@$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=final.v > $(SIGNOFF_OUT)/equivalence.out 2>&1 \
+	  && echo "equivalence PASS" >> $(SIGNOFF_OUT)/verdicts || echo "equivalence FAIL (see $(SIGNOFF_OUT)/equivalence.out)" >> $(SIGNOFF_OUT)/verdicts
 	@python3 -c "import sys, glob; \
 	  verdicts = [open(f).read().strip().splitlines()[-1] for f in sorted(glob.glob('$(SIGNOFF_OUT)/*.log'))]; \
-	  print('\n'.join(verdicts)); sys.exit(0 if verdicts and all(v.startswith('SIGNOFF PASS') for v in verdicts) else 1)"
+	  verdicts += open('$(SIGNOFF_OUT)/verdicts').read().split('\n'); verdicts = [v for v in verdicts if v]; \
+	  print('\n'.join(verdicts)); \
+	  passed = len(verdicts) == 5 and all(v.startswith(('SIGNOFF PASS', 'checks PASS', 'equivalence PASS')) for v in verdicts); \
+	  sys.exit(0 if passed else 1)"
 
 signoff-layouts:
 	$(MAKE) --no-print-directory layouts
@@ -19,9 +27,9 @@ signoff-layouts:
 # one whole run at a time: each takes most of the machine's memory
 signoff-partitions:
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/grs_lane.toml -j 4 > $(SIGNOFF_OUT)/grs_lane.log 2>&1; tail -3 $(SIGNOFF_OUT)/grs_lane.log
-	signoff run signoff/grs_tile_fetch.toml -j 4 > $(SIGNOFF_OUT)/grs_tile_fetch.log 2>&1; tail -3 $(SIGNOFF_OUT)/grs_tile_fetch.log
+	signoff run signoff/grs_lane.toml -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/grs_lane.log 2>&1; tail -3 $(SIGNOFF_OUT)/grs_lane.log
+	signoff run signoff/grs_tile_fetch.toml -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/grs_tile_fetch.log 2>&1; tail -3 $(SIGNOFF_OUT)/grs_tile_fetch.log
 
 signoff-top:
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/grs_top.toml -j 4 > $(SIGNOFF_OUT)/grs_top.log 2>&1; tail -3 $(SIGNOFF_OUT)/grs_top.log
+	signoff run signoff/grs_top.toml -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/grs_top.log 2>&1; tail -3 $(SIGNOFF_OUT)/grs_top.log
