@@ -135,10 +135,12 @@ taken from the floorplan DEF, before placement adds repair buffers.
        from the north edge in columns of two, R0, MY, R0 and MY. At the top
        each partition and error row SRAM stands where the outline puts it,
        the partitions R0 and the SRAMs MY then R0, with the lanes flush with
-       the north edge and the first SRAM with the west edge.
+       the north edge and the first SRAM with the west edge. Flush allows
+       the 54 nm by which placement may move a macro onto its pins' tracks.
    * - ``keepouts``
-     - no standard cell on a macro or partition, and at the top none above
-       the south band
+     - no standard cell on a macro or partition; at the top no cell between
+       the lanes, and in the channel between the band and the lanes only
+       buffers, inverters, taps and fillers
    * - ``pin_sides``
      - The lane has ``err_in_*`` on the west edge, ``err_out_*`` on the east
        and all others on the south. The tile fetch has ``clk`` and ``link*``

@@ -60,6 +60,11 @@ Modes
 Both inputs are held by case analysis in each mode. Every port budget below
 applies in both modes, except where a table names one mode.
 
+The layout flow repairs timing with the functional constraints. At the top
+a hold repair with the shift constraints runs first, after the clock tree,
+because the functional mode cuts the paths from the scan inputs, and the
+buffers that it adds behind the scan inputs are kept from later repair.
+
 Corners and variation
 ---------------------
 
