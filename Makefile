@@ -151,7 +151,7 @@ $(R)/cts.odb: $(R)/cts.key
 ROUTE_SETTINGS = CORNERS HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT DIODE_CELL \
   PADDED_CELLS ROUTE_SLEW_MARGIN \
   ROUTE_TIME_LIMIT REROUTE_TIME_LIMIT
-ROUTE_INPUTS = flow/load.tcl flow/route.tcl flow/channel.tcl flow/vt_report.tcl $(CONSTRAINT_FILES) $(R)/cts.odb
+ROUTE_INPUTS = flow/load.tcl flow/route.tcl flow/vt_report.tcl $(CONSTRAINT_FILES) $(R)/cts.odb
 $(R)/route.key: $(ROUTE_INPUTS) FORCE
 	@$(call write_key,$(ROUTE_SETTINGS),$(ROUTE_INPUTS))
 
@@ -159,12 +159,14 @@ $(R)/route.odb: $(R)/route.key
 	$(call run_pnr,flow/route.tcl,$(LOGS)/route.log)
 
 # the router's last faults, rerouted on the routed database
-ECO_SETTINGS = CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT REROUTE_TIME_LIMIT
-ECO_INPUTS = flow/load.tcl flow/eco.tcl $(CONSTRAINT_FILES) $(R)/route.odb
+ECO_SETTINGS = CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT REROUTE_TIME_LIMIT EXTRACTION_RULES \
+  ECO_SETUP_MARGIN
+ECO_INPUTS = flow/load.tcl flow/eco_timing.tcl flow/eco.tcl $(CONSTRAINT_FILES) $(R)/route.odb
 $(R)/eco.key: $(ECO_INPUTS) FORCE
 	@$(call write_key,$(ECO_SETTINGS),$(ECO_INPUTS))
 
 $(R)/eco.odb: $(R)/eco.key
+	$(call run_pnr,flow/eco_timing.tcl,$(LOGS)/eco_timing.log)
 	$(call run_pnr,flow/eco.tcl,$(LOGS)/eco.log)
 
 FINAL_SETTINGS = CORNERS FILL_CELLS EXTRACTION_RULES

@@ -71,6 +71,8 @@ export SDC_HELPER_DIR = /opt/signoff
 # timing corners of repair and reports
 export CORNERS = ss ff
 export HOLD_SLACK_MARGIN = 10
+# setup margin that the timing step on the routed layout aims at, in ps
+export ECO_SETUP_MARGIN = 10
 
 # clock trees
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L

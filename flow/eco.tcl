@@ -1,5 +1,5 @@
 set corners $::env(CORNERS)
-set design_database $::env(RESULTS_DIR)/route.odb
+set design_database $::env(RESULTS_DIR)/timed.odb
 source flow/load.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -91,7 +91,7 @@ puts "eco: $faults_before routing faults before"
 # better, because a reroute can leave more faults than it found. It is kept
 # under another name until the end, so that a session that stops halfway
 # leaves no eco.odb behind for make to take as done.
-set kept $results/route
+set kept $results/timed
 file copy -force $reports/eco_check.rpt $reports/eco_drc.rpt
 
 # Steps, each only while faults are left. The router's last faults are
@@ -208,10 +208,10 @@ foreach step {cells nets spread resize mirror area} {
     file copy -force $reports/eco_check.rpt $reports/eco_drc.rpt
   }
 
-  # the next step would start from a worse layout
+  # a later step can still open the knots that this one tightened, as the
+  # resize step did after the spread step in run r14's first build
   if { [llength $faults] > $faults_kept } {
-    puts "eco: $step left more faults than the kept layout, no further steps"
-    break
+    puts "eco: $step left more faults than the kept layout"
   }
 }
 

@@ -14,10 +14,12 @@ source $::env(MACRO_PLACEMENT_TCL)
 # place_macro moves a macro onto the tracks of its pins, which took macros
 # flush with the north core edge up to 36 nm past it. Such a macro is asked
 # for again a little further in at each try, until it lies inside the core.
+# The top's partitions stay where they are, because the H-tree taps their
+# clock pins where the outline puts them.
 set core [$block getCoreArea]
 set step [expr { round(0.002 * $dbu) }]
 foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
+  if { ![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $::env(PARTITIONS) } {
     continue
   }
   for { set tries 1 } { $tries <= 100 } { incr tries } {

@@ -18,9 +18,9 @@ report_worst_slack -max -digits 1 > $reports/grt_wns.rpt
 report_worst_slack -min -digits 1 > $reports/grt_whs.rpt
 # Slew and load keep a margin for the detailed route. Nets that met their
 # limits narrowly on the global routes missed them by up to 150 ps after
-# detailed routing, where they detoured round the crowded channel. The
-# electrical repair runs again behind the hold repair, whose buffers it has
-# not seen.
+# detailed routing, where they detoured round the crowded channel. In the
+# partitions the electrical repair runs again behind the hold repair, whose
+# buffers it has not seen.
 if { $::env(PADDED_CELLS) ne "" } {
   set_placement_padding -masters [get_lib_cells $::env(PADDED_CELLS)] -left 1 -right 1
 }
@@ -29,26 +29,22 @@ global_route -start_incremental
 repair_design -slew_margin $margin -cap_margin $margin
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-repair_design -slew_margin $margin -cap_margin $margin
-detailed_placement
-if { [llength $::env(PARTITIONS)] } {
-  source flow/channel.tcl
-  clear_soft_blockages
+if { ![llength $::env(PARTITIONS)] } {
+  repair_design -slew_margin $margin -cap_margin $margin
 }
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 
 # Legalizing and rerouting after the repair moved registers on the clock
 # nets, and one input port's path of the tile fetch lost 8 ps of hold. A
 # second hold repair runs where hold fell under half its margin.
+# The partitions only: at the top these steps were not tried.
 estimate_parasitics -global_routing
-if { [worst_slack -min] < $::env(HOLD_SLACK_MARGIN) / 2.0 } {
+if { ![llength $::env(PARTITIONS)] && [worst_slack -min] < $::env(HOLD_SLACK_MARGIN) / 2.0 } {
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   repair_design -slew_margin $margin -cap_margin $margin
   detailed_placement
-  if { [llength $::env(PARTITIONS)] } {
-    clear_soft_blockages
-  }
   global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 }
 
