@@ -86,8 +86,9 @@ rows), and the band to the nearest 0.54 um. The die comes out within 0.002 of
 The top's utilization is low on purpose. The band is as high as the tile
 fetch plus the strip, and the tile fetch routes only when the channel between
 its two rows of macros is tall enough (see "Tile fetch"). At 45% the tile
-fetch was 109.6 um high and overflowed in global routing. At 33% it is 123.1
-um high and 126.1 um wide, still at 61%.
+fetch was 109.6 um high and overflowed in global routing. At 33%, with the
+outline sized before the scan swap, it was 123.1 um high and routed. At 32%
+it is 122.6 um high and 130.9 um wide, still at 61%.
 
 Both partitions are solved together from both netlists, so each one's outline
 step reads the other's netlist. The top's cell area is not known until the
@@ -119,30 +120,35 @@ Results
    * - level
      - cells
      - cell area
+     - scan swap
      - macro area
      - die
-     - utilization
+     - utilization at the floorplan
    * - ``grs_lane``
-     - 19,895
-     - 2,755 um2
+     - 19,874
+     - 2,756 um2
+     - +281 um2
      - 562 um2
-     - 65.23 x 87.48 um
-     - 61.6%
+     - 66.96 x 92.88 um
+     - 61.8%
    * - ``grs_tile_fetch``
      - 19,999
      - 2,804 um2
+     - +252 um2
      - 6,320 um2
-     - 126.14 x 123.12 um
-     - 60.8%
+     - 130.90 x 122.58 um
+     - 61.0%
    * - ``grs_top``
-     - 21,317
-     - 3,473 um2
+     -
+     - 3,474 um2
+     -
      - 2,809 um2 (SRAMs)
-     - 301.54 x 232.20 um
-     - 32.1% of the band
+     - 308.45 x 237.06 um
+     - 31.7% of the band
 
-The die is 1.299:1. The band is 128.52 um high, and the channel between the
-band and the lanes runs from 130.68 to 142.56 um.
+The utilization at the floorplan counts the scan flops and taps. The die is
+1.301:1. The band is 127.98 um high, and the channel between the band and the
+lanes runs from 130.14 to 142.02 um.
 
 Partitions
 ----------

@@ -711,3 +711,30 @@ gates.
 The static IR drop limit of 2.5% is shared as 1.5% at the top and 1.0% in
 each partition, and the power sources are the parent chip's bumps as the
 integration notes state.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e4b8362, the last change of ``rtl/``. From then
+on a change to the RTL needs a reason from a report, a review finding or a
+failing test, and the commit that makes it names that reason. The outline is
+fixed from the synthesized areas of the frozen RTL at the utilization targets
+(62% for the lanes, 61% for the tile fetch, each flop counted at its scan
+twin's size and the taps included) and the 1.3:1 die, as derived in
+"Mattole-GRS floorplan", section "Outline".
+
+.. list-table:: Outline at the freeze, U = 8
+   :header-rows: 1
+
+   * - level
+     - die
+     - utilization at the floorplan
+   * - ``grs_lane``
+     - 66.96 x 92.88 um
+     - 61.8%
+   * - ``grs_tile_fetch``
+     - 130.896 x 122.58 um
+     - 61.0%
+   * - ``grs_top``
+     - 308.448 x 237.06 um (1.301:1)
+     - 31.7% of the band
