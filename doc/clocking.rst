@@ -138,8 +138,8 @@ Measured arrivals
 
 The flow's clock report step measures every arrival on the extracted layouts
 at each corner, and ``flow/htree.py`` tabulates them in
-``reports/clock_arrivals.rpt`` of the top. The figures below are from run r09
-(commit 4bf333e), in ps from the ``clk`` pin. Register arrivals cover both
+``reports/clock_arrivals.rpt`` of the top. The figures below are from run r14
+(commit ed33d77), in ps from the ``clk`` pin. Register arrivals cover both
 levels, each partition's own arrivals being added to its tap.
 
 .. list-table::
@@ -156,38 +156,38 @@ levels, each partition's own arrivals being added to its tap.
      - skew
      - hub window
    * - SS
-     - 147.6
-     - 147.5
-     - 146.3
-     - 146.2
-     - 148.2
-     - 2.0
-     - 318.8 to 400.4
-     - 81.6
-     - 320.5 to 332.2
+     - 152.6
+     - 152.4
+     - 151.8
+     - 151.5
+     - 154.7
+     - 3.2
+     - 334.3 to 398.4
+     - 64.1
+     - 345.4 to 358.3
    * - TT
-     - 111.9
-     - 111.8
-     - 110.8
-     - 110.7
-     - 112.6
-     - 1.9
-     - 240.0 to 296.4
-     - 56.4
-     - 241.7 to 251.6
+     - 115.5
+     - 115.3
+     - 114.8
+     - 114.5
+     - 117.3
+     - 2.8
+     - 251.6 to 296.0
+     - 44.4
+     - 258.3 to 269.8
    * - FF
-     - 91.8
-     - 91.8
-     - 90.8
-     - 90.7
-     - 92.5
-     - 1.8
-     - 195.7 to 238.5
-     - 42.8
-     - 197.8 to 206.6
+     - 94.7
+     - 94.5
+     - 94.1
+     - 93.8
+     - 96.5
+     - 2.7
+     - 205.0 to 238.7
+     - 33.7
+     - 209.1 to 219.6
 
 Against the targets of 15 ps tap spread, 120 ps skew and 650 ps insertion,
-the largest figures are 2.0 ps, 81.6 ps and 400.4 ps, all at SS. The hub
+the largest figures are 3.2 ps, 64.1 ps and 398.4 ps, all at SS. The hub
 window is the arrival at the top's registers behind the source and exposure
 stream ports, which the hub's own boundary registers must match (see the
 integration notes).

@@ -25,9 +25,9 @@ The source and exposure stream budgets (300 ps input delay and 270 ps output
 delay at the slow corner) count from the mean clock arrival at the block's
 port registers, not from the ``clk`` pin. The hub must therefore clock its own
 boundary registers within the arrival window that the block reports for each
-corner, measured after the block's clock tree is built. In run r09 the
-window was 320.5 to 332.2 ps from the ``clk`` pin at SS, 241.7 to 251.6 ps at
-TT and 197.8 to 206.6 ps at FF. The clocking document tabulates it with the
+corner, measured after the block's clock tree is built. In run r14 the
+window was 345.4 to 358.3 ps from the ``clk`` pin at SS, 258.3 to 269.8 ps at
+TT and 209.1 to 219.6 ps at FF. The clocking document tabulates it with the
 other arrivals.
 
 Resets
@@ -51,3 +51,10 @@ over the tile fetch, whose SRAMs draw about 2.4 W/mm2, would be about 4%.
 
 The SRAM power used for the grid is 5 mW for each 256x64, 8 mW for each
 256x128 and 4 mW for each 128x64 macro.
+
+The partitions' LEF views give each M5 supply strap as pieces of 5.4 um (one
+M6 pitch of the top), overlapping by 0.25 um at each end; the metal is whole.
+A drop analysis that loads a hardened block at the centre of each supply pin
+shape then spreads the block's current along its straps. With whole straps
+such an analysis put each lane's 52 mA on one row across its middle and read
+4.9% at the top (run r13).
