@@ -190,3 +190,63 @@ excerpts.
      - see record
      - 27
      - see record
+   * - r13
+     - f572a61 with the changes of ae99702 and 038d2b1
+     - grs_tile_fetch
+     - GDS, timing, routing and LVS groups of the sign-off run
+     - +9.1 (sign-off), +12.7 (flow)
+     - 0
+     - +9.4
+     - 85 first, see record
+     - 0
+     - see record
+   * - r13
+     - f572a61 with the changes of ae99702 and 038d2b1
+     - grs_lane
+     - GDS
+     - +10.1
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - see record
+   * - r13
+     - f572a61 with the changes of ae99702
+     - grs_top
+     - GDS, timing and electrical groups of the sign-off run
+     - +12.4 (sign-off)
+     - 0
+     - +10.9 (both modes, sign-off)
+     - see record
+     - 0
+     - see record
+   * - r14
+     - ed33d77
+     - grs_lane
+     - GDS, SIGNOFF PASS
+     - +0.9 (sign-off), +3.5 (flow)
+     - 0
+     - +5.9 (sign-off)
+     - 1
+     - 0
+     - 3,220
+   * - r14
+     - ed33d77
+     - grs_tile_fetch
+     - GDS, sign-off run
+     - +12.5 (sign-off), +4.3 (flow)
+     - 0
+     - -0.1 (sign-off)
+     - 77
+     - 0
+     - 3,530
+   * - r14
+     - ed33d77
+     - grs_top
+     - GDS, sign-off run
+     - +41.1 (sign-off), +44.4 (flow)
+     - 0
+     - +9.8 (sign-off, both modes)
+     - 4
+     - 0
+     - 5,007

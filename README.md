@@ -10,34 +10,39 @@ exposure stream. It is built in ASAP7 at a 1.47 GHz core clock as a top level
 (`grs_top`) with four hardened lanes (`grs_lane`) and one hardened tile fetch
 (`grs_tile_fetch`), 19 SRAM macros in all.
 
-**Status: not signed off.** The lane partition gives SIGNOFF PASS. The tile
-fetch and the top do not yet: their misses are listed under "What is closed
-and what is open" and in `signoff/pending`. Every level is built at full size
-to GDS. The figures below come from run r09 (layouts built by the flow of
-commit 4bf333e), recorded in `runs/`.
+**Status: not signed off.** The lane gives SIGNOFF PASS. The tile fetch
+misses hold at the fast corner by 0.1 ps on one input and has three pins over
+the slew limit, so it and the top, whose sign-off needs it, are not signed
+off. The misses are listed under "What is closed and what is open" and in
+`signoff/pending`. Every level is built at full size to GDS. The figures
+below come from run r14: `make signoff` on a fresh clone of commit ed33d77,
+recorded in `runs/`. The top's sign-off passes every check but `levels`;
+the own checks pass apart from three listed floorplan items, and every
+level's routed netlist is equivalent to its RTL.
 
 ![Top-level layout](doc/layout.png)
 
 ## Targets and results
 
-| target | requirement | measured (run r09 unless named) |
+| target | requirement | measured in run r14 |
 |---|---|---|
-| core clock | 680 ps (1.47 GHz), SS with 5% OCV, hold also at FF | lane: setup +17.1 ps, hold +10.3 ps (sign-off); top: setup +34.9 ps, hold +9.4 ps (flow); tile fetch: setup -10.6 ps (sign-off; -28.8 ps in the flow), **missed** |
+| core clock | 680 ps (1.47 GHz), SS with 5% OCV, hold also at FF | sign-off over both modes and three corners: lane setup +0.9 ps, hold +5.9 ps; tile fetch setup +12.5 ps, hold **-0.1 ps** at FF (one input), **missed**; top setup +41.1 ps, hold +9.8 ps |
 | throughput | at least 0.998 of 4U x 4096 / (4096 + 8U + 4) pixels a cycle | 31.477 pixels a cycle at U = 8, ratio 1.000 (testbench workload) |
-| partition tap spread | 15 ps | 2.0 ps (SS), 1.9 ps (TT), 1.8 ps (FF) |
-| skew over both levels | 120 ps | 81.6 ps (SS, flow report), 79.4 ps (flat check) |
-| insertion delay | 650 ps | 400.4 ps (SS) |
-| hold buffers | under 7% of cell area | 1.43% lane, 4.63% tile fetch, 2.74% top |
-| SLVT share | at most 25% of cells at each level | 10.0% lane, 9.2% tile fetch, 4.1% top |
-| static IR drop | 2.5% per rail, shared 1.0% partitions and 1.5% top | lane 0.53%, tile fetch 0.27%; top 4.93% VDD and 5.03% VSS, **missed** |
-| outline | rectangle 1.3:1, channels at most 12 um | 301.54 x 232.20 um (1.299:1), channels 11.88 and 12.00 um |
-| starting utilization | 62% lanes, 61% tile fetch | 61.7% and 60.8% from the synthesized netlists; 67.5% and 63.0% after the scan swap |
+| partition tap spread | 15 ps | 3.2 ps (SS), 2.8 ps (TT), 2.7 ps (FF) |
+| skew over both levels | 120 ps | 64.1 ps (SS, flow's clock report) |
+| insertion delay | 650 ps | 398.4 ps (SS) |
+| hold buffers | under 7% of cell area | 1.72% lane, 5.21% tile fetch, 3.11% top |
+| SLVT share | at most 25% of cells at each level | 8.8% lane, 13.4% tile fetch, 5.9% top |
+| static IR drop | 2.5% per rail, shared 1.0% partitions and 1.5% top | lane 0.78%, tile fetch 0.42%, top 0.92% |
+| slew, capacitance | Liberty and SDC limits | lane and top met; tile fetch 3 pins over 320 ps at SS (worst 371 ps), **missed** |
+| outline | rectangle 1.3:1, channels at most 12 um | 308.45 x 237.06 um (1.301:1), channels 12.00 um between lanes and 11.88 um under them |
+| starting utilization | 62% lanes, 61% tile fetch | 61.8% and 61.0% at the floorplan, scan flops and taps counted |
 | layers | partitions M1 to M5, top signals to M7 | met (floorplan rules) |
-| router DRC, DRC, LVS | clean | lane and top clean; tile fetch DRC clean but 35 router faults, 22 LVS shorts and one open, **missed** |
-| hold across partitions | met in both modes at SS and FF, flat | functional +24.7 ps (SS), +9.1 ps (FF); shift -34.9 ps on scan inputs, **missed** (run r11) |
-| hub clock window | given to the hub | 320.5 to 332.2 ps (SS), 241.7 to 251.6 ps (TT), 197.8 to 206.6 ps (FF) from the `clk` pin |
+| router DRC, DRC, LVS | clean | every level: 0 router faults, DRC and LVS clean at sign-off |
+| hold across partitions | met in both modes at SS and FF, flat | flat check over both levels: functional and shift hold +22.7 ps (SS) and +7.7 ps (FF), setup +9.7 ps (SS); every loaded driver annotated |
+| hub clock window | given to the hub | 345.4 to 358.3 ps (SS), 258.3 to 269.8 ps (TT), 209.1 to 219.6 ps (FF) from the `clk` pin |
 | cells | about 260,000 planned | about 122,000 synthesized at U = 8, the plan corrected (run r01) |
-| mutants, coverage | sign-off bars, 90% lines and branches | met at every level (run r05; lane 93% and 95% of mutants, 100% coverage) |
+| mutants, coverage | sign-off bars, 90% lines and branches | met at every level (mutants caught: 93% at every level; control mutants 95% lane and tile fetch, 85% top; coverage 100%) |
 
 ## What is closed and what is open
 
@@ -46,54 +51,62 @@ Closed:
 - the specification (`doc/plan.rst` and the interface, timing, floorplan,
   clock tree and verification documents) and the design review table;
 - the bit-exact reference model and its cases;
-- the RTL of every level at full size, U = 8;
+- the RTL of every level at full size, U = 8, frozen at commit e4b8362
+  (see "RTL freeze" in the plan); the outline is derived from the frozen
+  RTL's synthesized areas in the floorplan description;
 - the self-checking testbench, ten runs that pass at every level in
   Verilator and in the four-state simulator, with coverage and mutants above
   the sign-off bars;
 - k-induction proofs of the residual range and of the credit counters;
 - constraints by mode, sign-off configurations, and the flow to GDS at every
-  level with the H-tree script, partition views and an ECO stage;
+  level with scan, the H-tree script, partition views, hold repair in both
+  modes and an ECO stage (timing step and router fault steps);
 - equivalence of every level's routed netlist with its RTL;
-- the lane's sign-off: SIGNOFF PASS.
+- the lane's sign-off (SIGNOFF PASS), the top's static drop (run r13 found
+  that whole supply straps in the partitions' views put each lane's current
+  on one row; the views now give them in pieces) and the top's scan shift
+  hold, port buffers and channel.
 
 Open (each with its figure in `signoff/pending`):
 
-- the tile fetch misses setup by 10.6 ps at sign-off (28.8 ps in the flow)
-  and keeps 35 router faults, which give 22 LVS shorts, one open net and 74
-  pins over the slew limit;
-  its placement is sensitive: a scratch run of nearly the same flow reached
-  +13.7 ps and 9 faults, and a variant without the `scan_en` buffer -26.3 ps
-  and 27 faults (run r10);
-- the top's static drop is 4.9% at lane 0 against its 1.5% share;
-- the top misses hold by up to 53 ps in scan shift mode on three scan inputs,
-  because the flow repairs hold in the functional mode only;
-- five top ports lost their port buffers in setup repair;
-- the top places about 2,000 logic cells in the channel under the lanes,
-  which the plan keeps plain, and the tile fetch's link pins face east
-  rather than north;
-- the lanes' utilization is 67.5% once the scan flops are swapped in,
-  because the outline is sized on the netlist before the swap;
-- the sign-off run of the top is open while the tile fetch is.
-
-The RTL is not frozen yet.
+- the tile fetch misses hold at FF by 0.1 ps on `src_data[166]` (the flow
+  read +4.9 ps) and has three pins over the slew limit (worst 371 ps against
+  320 ps) on a net that the ECO stage's timing step rerouted; no slew or hold
+  repair follows that step yet, which is the next change;
+- the top's sign-off waits for the tile fetch's (`levels`);
+- the four lanes stand 12 nm past the top's north core edge, where
+  placement puts them onto their pins' tracks;
+- the tile fetch's link pins face east and its banks stand in two rows, two
+  changes to the reviewed plan (design review, "Changes to the plan after
+  the review") that the floorplan rules report;
+- setup margins are thin in places (lane +0.9 ps at sign-off) and the
+  route stage varies from build to build, so a small flow change can move
+  them by 10 ps or more (runs r10, r13);
+- the own clock slew check finds nothing to judge, because no SDC sets a
+  slew limit on clock paths; the sign-off command's electrical check applies
+  a 320 ps limit of its own, as its tile fetch findings show.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the reference model's unit test, the own checks' self-test,
-the formal proofs, the testbench, coverage and mutants at every level through
-the sign-off command, the flow at full size through detailed routing and the
-ECO stage at every level, the flow gate on the routed layouts, the early
-sign-off run on every placed layout, the floorplan and scan rules, and the
-equivalence check of the placed netlists. It ends with a line of passed and
-failed steps.
+needs. It runs the reference model's unit test and the own checks'
+self-test, then the formal proofs beside the testbench, coverage and mutants
+at every level through the sign-off command, then the flow at full size
+through detailed routing and the ECO stage at every level (the two
+partitions side by side) with the flow gate on the routed layouts, and last
+the early sign-off run on every placed layout, the floorplan and scan rules
+and the equivalence check of the routed netlists side by side. It ends with
+a line of passed and failed steps.
 
-`make signoff` rebuilds every level from a clean checkout to GDS and runs the
-sign-off command at each level, the own checks and the equivalence check of
-the routed netlists. `make LEVEL-STAGE` runs one stage of one level (for
-example `make grs_lane-place`); a stage is redone when the content of its
-inputs changes. `build/` may be a link to a folder elsewhere, and every
-result rebuilds from the committed files.
+`make signoff` rebuilds every level from a clean checkout to GDS, runs the
+sign-off command at each level (partitions first, whose power the top's run
+takes), the own checks and the equivalence check of the routed netlists, and
+ends with a verdict line for each; `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`. `make layouts` builds every level to GDS alone, and
+`make LEVEL-STAGE` one stage of one level (for example `make
+grs_lane-place`); a stage is redone when the content of its inputs changes.
+`build/` may be a link to a folder elsewhere, and every result rebuilds
+from the committed files.
 
 The project needs:
 
