@@ -61,12 +61,24 @@ Its static drop, 4.93% in run r09, read 0.92% with the partitions' supply
 straps in pieces and the tile fetch's own power (93 mW) included; shift-mode
 hold +34.1 ps at SS and +9.8 ps at FF.
 
-The own checks and the equivalence check were run on the same build with
-``make -k checks`` and ``make equivalence EQUIVALENCE_NETLIST=final.v`` while
-the top's sign-off run was still in progress, because the session's time was
-short; ``make signoff`` then runs them again. All passed apart from three
-floorplan items listed in ``signoff/pending`` (the tile fetch's bank rows and
-east link pins, and the lanes 12 nm past the top's north core edge):
+The own checks and the equivalence check were first run on the same build
+with ``make -k checks`` and ``make equivalence EQUIVALENCE_NETLIST=final.v``
+while the top's sign-off run was still in progress, and ``make signoff`` then
+ran them again. All passed apart from three floorplan items listed in
+``signoff/pending`` (the tile fetch's bank rows and east link pins, and the
+lanes 12 nm past the top's north core edge). ``make signoff`` ended with
+these lines and exit status 2 from make, because two levels are not signed
+off:
+
+.. code-block:: text
+
+   SIGNOFF PASS grs_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF FAIL grs_tile_fetch (not signed off): 25 passed; failed: slack, electrical; ...
+   SIGNOFF FAIL grs_top (not signed off): 28 passed; failed: levels; ...
+   checks PASS
+   equivalence PASS
+
+The figures of the own checks:
 
 .. list-table::
    :header-rows: 1
