@@ -69,3 +69,7 @@ macro_mw.fakeram_256x128 = 8.0
 figure = "throughput_ratio"
 value = "bench_pixels_per_cycle * (4096 + 8 * bench_line_units + 4) / (4 * bench_line_units * 4096)"
 min = 0.998
+
+[[goal]]
+figure = "die_area_um2"
+max = 73300
