@@ -54,9 +54,7 @@ if { ![file readable $sdc] } {
 }
 set limit [clock_slew_limit $sdc]
 if { $limit eq "" } {
-  puts "$check_name: nothing to judge for $level in $mode mode, because $sdc sets no\
-    set_max_transition -clock_path"
-  exit 0
+  give_up "$sdc sets no set_max_transition -clock_path"
 }
 
 # inputs
@@ -103,12 +101,10 @@ if { [catch {
 }
 
 # a clock net without parasitics would show an ideal slew
-with_output_to_variable annotation { report_parasitic_annotation }
-if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
-  give_up "no count of unannotated drivers in: $annotation"
-}
-if { $unannotated > 0 } {
-  puts $annotation
+source [file join [file dirname [info script]] annotation.tcl]
+lassign [unannotated_loads] loaded unused
+if { [llength $loaded] > 0 } {
+  puts "$check_name: without parasitics: [join $loaded {, }]"
   puts "CHECK $item FAIL unannotated -"
   exit 1
 }

@@ -69,42 +69,13 @@ if { [catch {
 puts "$check_name: grs_top with its partitions, $stage netlists, mode $mode, corner $corner"
 
 # A net that crosses a partition edge and misses its parasitics would be timed
-# as an ideal wire, so every driver with a load must be annotated. Unused
-# outputs (carry outputs, spare SRAM bits) drive no net and have no wire.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if { ![regexp {Found (\d+) unannotated drivers} $annotation -> listed] } {
-  give_up "no count of unannotated drivers in: $annotation"
+# as an ideal wire, so every driver with a load must be annotated.
+source [file join [file dirname [info script]] annotation.tcl]
+lassign [unannotated_loads] loaded unused
+foreach name $loaded {
+  puts "$check_name: $name drives a load without parasitics"
 }
-set unannotated 0
-set unused 0
-set section none
-foreach line [split $annotation \n] {
-  set name [string trim $line]
-  if { [regexp {^Found \d+ (\w+) } $name -> section] || $name eq "" } {
-    continue
-  }
-  if { $section ne "unannotated" } {
-    give_up "unexpected line in the annotation report: $name"
-  }
-  set pin [get_pins -quiet $name]
-  if { $pin eq "" } {
-    set pin [get_ports -quiet $name]
-  }
-  if { $pin eq "" } {
-    give_up "unannotated driver $name not found"
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if { $net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + \
-       [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0 } {
-    incr unused
-  } else {
-    incr unannotated
-    puts "$check_name: $name drives a load without parasitics"
-  }
-}
-if { $unannotated + $unused != $listed } {
-  give_up "read $unannotated + $unused of $listed unannotated drivers"
-}
+set unannotated [llength $loaded]
 puts "$check_name: $unused unused outputs without a net are not counted"
 set annotated [expr { $unannotated == 0 }]
 puts "CHECK $check_name.[string tolower $mode].[string tolower $corner].annotation [expr { $annotated ? "PASS" : "FAIL" }] $unannotated 0"

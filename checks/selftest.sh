@@ -488,12 +488,7 @@ slew() (
 )
 must_pass clock_slew_good clock_slew.grs_lane.func.tt slew good
 must_fail clock_slew_bad clock_slew.grs_lane.func.tt slew bad
-if slew none > "$work/clock_slew_none.log" 2>&1 && grep -q "nothing to judge" "$work/clock_slew_none.log" \
-  && ! grep -q "^CHECK" "$work/clock_slew_none.log"; then
-  note clock_slew_none ok
-else
-  note clock_slew_none "no plain answer without a limit, see $work/clock_slew_none.log"
-fi
+must_fail clock_slew_none clock_slew slew none
 
 flat() (
   export CHECK_BUILD=$work/$2
