@@ -3,7 +3,7 @@ BUILD ?= build
 export NUM_CORES ?= 4
 
 LEVELS = grs_lane grs_tile_fetch grs_top
-STAGES = all synth outline floorplan place cts route eco final gds abstract clock-report
+STAGES = all synth outline floorplan place cts route eco final gds picture abstract clock-report
 
 # Settings of one level alone are cleared here, because a make passes its
 # environment on to the other levels' runs.
@@ -37,7 +37,7 @@ PARTITION_GDS_FILES = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
 export MACRO_LEF_FILES += $(PARTITION_LEF_FILES)
 export MACRO_LIB_FILES += $(filter %_ss.lib,$(PARTITION_LIB_FILES))
 
-.PHONY: all synth outline floorplan place cts route eco final gds abstract clock-report clean FORCE partition-views
+.PHONY: all synth outline floorplan place cts route eco final gds picture abstract clock-report clean FORCE partition-views
 all: gds clock-report $(if $(PARTITIONS),,abstract)
 
 synth: $(R)/synth.v
@@ -69,6 +69,15 @@ layouts:
 	$(MAKE) -j 2 grs_lane-synth grs_tile_fetch-synth
 	$(MAKE) -j 2 grs_lane-all grs_tile_fetch-all
 	$(MAKE) LEVEL=grs_top all
+
+# every level's pictures drawn again from its final layout, and copied to doc/
+.PHONY: pictures
+pictures:
+	$(foreach l,$(LEVELS),$(MAKE) LEVEL=$(l) picture &&) true
+	cp $(BUILD)/grs_top/final.png doc/layout.png
+	cp $(BUILD)/grs_top/final_small.png doc/layout_small.png
+	cp $(BUILD)/grs_lane/final.png doc/layout_lane.png
+	cp $(BUILD)/grs_tile_fetch/final.png doc/layout_tile_fetch.png
 
 # A stage depends on a key file, which holds its settings and the hashes of its
 # inputs and is rewritten only when these change. A stage therefore reruns when
@@ -190,7 +199,16 @@ $(R)/final.gds: $(R)/gds.key
 	  -rd gds="$(abspath $(CELL_GDS_FILES) $(PARTITION_GDS_FILES))" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$@ > $(LOGS)/gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/gds.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	$(draw_picture)
+
+# Pictures of the final layout, drawn from its DEF. The viewer only warns when
+# it cannot write a picture, so the files are checked.
+draw_picture = rm -f $(R)/final.png $(R)/final_small.png && \
+  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 && \
+  test -s $(R)/final.png && test -s $(R)/final_small.png || { tail -20 $(LOGS)/picture.log; exit 1; }
+picture:
+	mkdir -p $(LOGS)
+	$(draw_picture)
 
 # a partition's views, one corner a session
 ABSTRACT_INPUTS = flow/load.tcl flow/abstract.tcl $(CONSTRAINT_FILES) $(R)/final.odb
