@@ -14,6 +14,9 @@ run_pnr_corner = CORNER=$(3) $(call run_pnr,$(1),$(2))
 SIM_RUN ?= poppy sim --seed 1 -nospecify
 export SIM_RUN PNR_EXE
 
+# settings of the router's own, read by every layout session
+export PNR_HOOKS = tools/pnr_hooks.tcl
+
 # one own check in a layout session: $(1) script, $(2) time limit in seconds
 run_check = timeout $(2) $(PNR_EXE) -threads $(NUM_CORES) -no_splash -exit $(1)
 
