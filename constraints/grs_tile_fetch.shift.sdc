@@ -2,6 +2,7 @@
 create_clock -name clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+set_max_transition -clock_path 80 [all_clocks]
 
 # scan shift mode
 set_case_analysis 1 [get_ports test_mode]

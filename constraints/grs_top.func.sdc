@@ -4,6 +4,7 @@ create_clock -name hclk -period 2000 [get_ports hclk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -setup 60 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+set_max_transition -clock_path 80 [all_clocks]
 
 # functional mode, with scan and test logic held off
 set_case_analysis 0 [get_ports test_mode]

@@ -133,6 +133,29 @@ Port budgets count from the mean arrival at the registers. The constraints
 are therefore read again once the trees stand, with ``::clock_tree_built``
 set, before timing repair.
 
+Clock-path slew
+---------------
+
+Every level's constraints limit the slew on clock paths to 80 ps in both
+modes (``set_max_transition -clock_path``). The limit follows from the
+registers' clock-to-output delay. At the slow corner the delay of a
+``DFFHQNx1`` rises from 92.6 ps at a clock slew of 40 ps, about what a leaf
+of the trees gives, to 98.5 ps at 80 ps, and by a further 7.7 ps at 160 ps.
+A clock edge of 80 ps thus costs a path at most about 6 ps, under 1% of the
+680 ps period, and it leaves the rest of the tree's budget to skew and
+insertion. The limit is also the point of the kit's characterization tables
+nearest that figure, so no timing is read off an extrapolated value.
+
+The trees are built to meet the limit at the slow corner. Each memory's own
+buffer is the strongest of the tree, because a register file's two clock pins held an
+8x buffer at 89 ps (run r14). The own clock slew check reads the slew at
+every pin of each tree (buffers, gates, memory and register clock pins, and
+at the top the H-tree and the partitions' clock pins) in each mode at SS, TT
+and FF, and ``make signoff`` fails where one is over. Before the limit was
+set, run r14's layouts read worst slews at SS of 89.1 ps in the lane (the
+clock pins of a register file), 58.5 ps in the tile fetch and 66.5 ps at the
+top (the H-tree's root input).
+
 Measured arrivals
 -----------------
 

@@ -15,7 +15,9 @@ proc detach_memory_clocks {} {
 
 # A memory clock pin loads like fifty register pins, which would slow the
 # leaf that it joins. Each memory gets a buffer of its own instead, fed from
-# the net above the leaf of its nearest register.
+# the net above the leaf of its nearest register. The tree's strongest buffer
+# is given, because a register file's two clock pins held the next size at
+# 89 ps of slew, over the clock-path limit.
 proc attach_memory_clocks { detached cell } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
