@@ -17,6 +17,8 @@ MIN_CHANNEL = 11
 INGRESS_STRIP = 5.4
 AHB_STRIP = 10.8
 M6_PITCH = 5.4
+# place_macro puts a partition onto the tracks of its pins, on M4 and M5
+PIN_TRACK = 0.048
 FLOP = re.compile(r"^DFFHQNx(\d)_ASAP7_75t_(\w+)$")
 
 
@@ -195,13 +197,13 @@ def top_outline(args, area, sizes):
     band = round(fetch_height + INGRESS_STRIP, 4)
     width = snap_up(4 * lane_width + 3 * channel + 2 * TOP_MARGIN, X_GRID)
     height = round(lane_height + snap_down(channel, Y_GRID) + band + 2 * TOP_MARGIN, 4)
-    lane_y = round(height - TOP_MARGIN - lane_height, 4)
+    lane_y = snap_down(height - TOP_MARGIN - lane_height, PIN_TRACK)
     blocks = {}
     for k in range(4):
         blocks[f"u_lane_{k}"] = [round(TOP_MARGIN + k * (lane_width + channel), 4), lane_y]
     # tile fetch above the ingress strip, east of the error row SRAMs and bus logic
     fetch_x = fetch_offset(width, fetch_width, sizes, channel)
-    blocks["u_tile_fetch"] = [fetch_x, round(TOP_MARGIN + INGRESS_STRIP, 4)]
+    blocks["u_tile_fetch"] = [fetch_x, snap_up(TOP_MARGIN + INGRESS_STRIP, PIN_TRACK)]
     west = [TOP_MARGIN, round(fetch_x - channel, 4)]
     east = [round(fetch_x + fetch_width + channel, 4), round(width - TOP_MARGIN, 4)]
     sram_width, sram_height = sizes["fakeram_256x128"]
