@@ -124,7 +124,7 @@ $(R)/outline.tcl: $(R)/outline.key
 	  --json $(R)/outline.json --tcl $@ > $(LOGS)/outline.log
 
 FLOORPLAN_SETTINGS = TAP_DISTANCE MACRO_HALO SCAN_CHAINS MAX_ROUTING_LAYER ASAP7_USE_VT
-FLOORPLAN_INPUTS = flow/load.tcl flow/floorplan.tcl flow/pins.py $(if $(PARTITIONS),flow/pin_order_south.txt) \
+FLOORPLAN_INPUTS = flow/load.tcl $(PNR_HOOKS) flow/floorplan.tcl flow/pins.py $(if $(PARTITIONS),flow/pin_order_south.txt) \
   flow/scan_swap.tcl $(MACRO_PLACEMENT_TCL) $(PDN_TCL) $(R)/outline.tcl $(R)/synth.v $(PARTITION_LEF_FILES)
 $(R)/floorplan.key: $(FLOORPLAN_INPUTS) FORCE
 	@$(call write_key,$(FLOORPLAN_SETTINGS),$(FLOORPLAN_INPUTS))
@@ -134,8 +134,8 @@ $(R)/floorplan.odb: $(R)/floorplan.key
 	  --south-order flow/pin_order_south.txt --tcl $(R)/pins.tcl
 	$(call run_pnr,flow/floorplan.tcl,$(LOGS)/floorplan.log)
 
-PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAINS SYNCHRONIZER_MODULES SLVT_LIMIT PADDED_CELLS
-PLACE_INPUTS = flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/channel.tcl \
+PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAINS SCAN_OUT_BUFFER SYNCHRONIZER_MODULES SLVT_LIMIT PADDED_CELLS
+PLACE_INPUTS = flow/load.tcl $(PNR_HOOKS) flow/place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/channel.tcl \
   flow/vt_report.tcl $(CONSTRAINT_FILES) $(R)/floorplan.odb
 $(R)/place.key: $(PLACE_INPUTS) FORCE
 	@$(call write_key,$(PLACE_SETTINGS),$(PLACE_INPUTS))
@@ -146,7 +146,7 @@ $(R)/place.odb: $(R)/place.key
 # the top's H-tree is planned from the partitions' clock pins
 CTS_SETTINGS = CORNERS HOLD_SLACK_MARGIN CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_BUFFERS CLOCK_INSERTION PADDED_CELLS \
   HTREE_BUFFER HTREE_PAD_BUFFER HTREE_LAYERS
-CTS_INPUTS = flow/load.tcl flow/cts.tcl flow/clock_tools.tcl flow/shift_hold.tcl flow/channel.tcl flow/vt_report.tcl \
+CTS_INPUTS = flow/load.tcl $(PNR_HOOKS) flow/cts.tcl flow/clock_tools.tcl flow/shift_hold.tcl flow/channel.tcl flow/vt_report.tcl \
   $(CONSTRAINT_FILES) \
   $(R)/place.odb $(if $(PARTITIONS),flow/htree.py $(PARTITION_LEF_FILES) $(PARTITION_LIB_FILES))
 $(R)/cts.key: $(CTS_INPUTS) FORCE
@@ -157,10 +157,10 @@ $(R)/cts.odb: $(R)/cts.key
 	  --lef $(PARTITION_LEF_FILES) --buffer $(HTREE_BUFFER) --layers $(HTREE_LAYERS) --tcl $(R)/htree.tcl)
 	$(call run_pnr,flow/cts.tcl,$(LOGS)/cts.log)
 
-ROUTE_SETTINGS = CORNERS HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT DIODE_CELL \
+ROUTE_SETTINGS = CORNERS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT DIODE_CELL \
   PADDED_CELLS ROUTE_SLEW_MARGIN \
   ROUTE_TIME_LIMIT REROUTE_TIME_LIMIT
-ROUTE_INPUTS = flow/load.tcl flow/route.tcl flow/vt_report.tcl $(CONSTRAINT_FILES) $(R)/cts.odb
+ROUTE_INPUTS = flow/load.tcl $(PNR_HOOKS) flow/route.tcl flow/vt_report.tcl $(CONSTRAINT_FILES) $(R)/cts.odb
 $(R)/route.key: $(ROUTE_INPUTS) FORCE
 	@$(call write_key,$(ROUTE_SETTINGS),$(ROUTE_INPUTS))
 
@@ -169,8 +169,8 @@ $(R)/route.odb: $(R)/route.key
 
 # the router's last faults, rerouted on the routed database
 ECO_SETTINGS = CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT REROUTE_TIME_LIMIT EXTRACTION_RULES \
-  ECO_SETUP_MARGIN
-ECO_INPUTS = flow/load.tcl flow/eco_timing.tcl flow/eco.tcl $(CONSTRAINT_FILES) $(R)/route.odb
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ROUTE_SLEW_MARGIN
+ECO_INPUTS = flow/load.tcl $(PNR_HOOKS) flow/eco_timing.tcl flow/eco.tcl $(CONSTRAINT_FILES) $(R)/route.odb
 $(R)/eco.key: $(ECO_INPUTS) FORCE
 	@$(call write_key,$(ECO_SETTINGS),$(ECO_INPUTS))
 
@@ -180,7 +180,7 @@ $(R)/eco.odb: $(R)/eco.key
 
 FINAL_SETTINGS = CORNERS FILL_CELLS EXTRACTION_RULES
 export ROUTED_DATABASE = $(R)/eco.odb
-FINAL_INPUTS = flow/load.tcl flow/final.tcl $(CONSTRAINT_FILES) $(ROUTED_DATABASE)
+FINAL_INPUTS = flow/load.tcl $(PNR_HOOKS) flow/final.tcl $(CONSTRAINT_FILES) $(ROUTED_DATABASE)
 $(R)/final.key: $(FINAL_INPUTS) FORCE
 	@$(call write_key,$(FINAL_SETTINGS),$(FINAL_INPUTS))
 
@@ -211,7 +211,7 @@ picture:
 	$(draw_picture)
 
 # a partition's views, one corner a session
-ABSTRACT_INPUTS = flow/load.tcl flow/abstract.tcl $(CONSTRAINT_FILES) $(R)/final.odb
+ABSTRACT_INPUTS = flow/load.tcl $(PNR_HOOKS) flow/abstract.tcl $(CONSTRAINT_FILES) $(R)/final.odb
 $(R)/abstract.key: $(ABSTRACT_INPUTS) FORCE
 	@$(call write_key,,$(ABSTRACT_INPUTS))
 

@@ -75,6 +75,60 @@ typical Liberty view for all corners, so their cell delays are derated by 10%
 instead. At the top, the partitions are timed by their own views for each
 corner.
 
+Flow margins
+------------
+
+The layout flow times each layout with both corners loaded in one session,
+and sign-off times each corner in a session of its own. On the layouts of
+run r14 the two read the same endpoints a few ps apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and check
+     - endpoint
+     - flow
+     - sign-off
+     - sign-off less flow
+   * - lane, setup at SS
+     - ``port_link_data[26]`` from ``link_data[26]``
+     - +3.5 ps
+     - +0.9 ps
+     - -2.6 ps
+   * - tile fetch, hold at FF
+     - ``u_source.data_q[166]`` from ``src_data[166]``
+     - +4.9 ps
+     - -0.1 ps
+     - -5.0 ps
+   * - tile fetch, setup at SS
+     - ``link1_data[27]`` from ``g_lane[1].u_lane.link_data[27]``
+     - +4.3 ps
+     - +20.6 ps
+     - +16.3 ps
+
+Both optimistic readings are port paths, and two causes account for them.
+The port budgets count from a register at the level's mean clock arrival,
+which the constraints' helper picks in each session, and the flow's pick
+arrived 1.7 ps (lane, SS) and 3.0 ps (tile fetch, FF) later than sign-off's.
+The constraints also name the ports' driving cell without a library, so with
+both corners loaded the fast corner's input ports are driven by the slow
+corner's buffer, and an input port with its input buffer read 2.1 ps more at
+FF in the flow. The extractions differ too, although both read the kit's
+rules file with the same via resistances: on the tile fetch of run r14 the
+router's own extraction gave 58.7 pF of wire capacitance over its 26,354
+nets, sign-off's 54.2 pF (8% less), and the resistances agree within 2%.
+The flow therefore reads setup pessimistically on paths with long wires,
+which the tile fetch's output ports show. Timed in the flow with sign-off's
+parasitics, the path to ``link1_data[27]`` gains 4.2 ps; the rest of the
+gap is the choice of reference register.
+
+The flow therefore aims past the sign-off targets by the measured
+differences. The ECO stage's timing step repairs setup on the extracted
+wires to 15 ps (10 ps aimed at sign-off, plus 2.6 ps, rounded up), and
+every hold repair aims at 10 ps (3 ps aimed at sign-off, plus 5.0 ps,
+rounded up). The pessimistic reading of the tile fetch's outputs needs no
+allowance.
+
 Clock tree
 ----------
 

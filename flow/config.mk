@@ -25,7 +25,7 @@ PRIMARY_VT_TAG = $(call VT_TAG,$(lastword $(ASAP7_USE_VT)))
 export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_$(PRIMARY_VT_TAG) H
 export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_$(PRIMARY_VT_TAG) L
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_$(PRIMARY_VT_TAG)
-export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 export PLACE_SITE = asap7sc7p5t
 
 # DFFHQx4 has no scan twin, and scan flops are swapped in after the floorplan
@@ -70,9 +70,11 @@ export SDC_HELPER_DIR = /opt/signoff
 
 # timing corners of repair and reports
 export CORNERS = ss ff
+# Margins in ps over the flow's own timing, which read up to 2.6 ps of setup
+# and 5.1 ps of hold better than sign-off on the layouts of run r14; the
+# derivation is in the timing document.
 export HOLD_SLACK_MARGIN = 10
-# setup margin that the timing step on the routed layout aims at, in ps
-export ECO_SETUP_MARGIN = 10
+export SETUP_SLACK_MARGIN = 15
 
 # clock trees
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L

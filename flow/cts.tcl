@@ -20,7 +20,7 @@ if { [llength $::env(PARTITIONS)] } {
 set memory_clocks [detach_memory_clocks]
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) end] \
   -clk_nets [lmap net $tree_nets { $net getName }] -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
-attach_memory_clocks $memory_clocks [lindex $::env(CTS_BUFFERS) 1]
+attach_memory_clocks $memory_clocks [lindex $::env(CTS_BUFFERS) end]
 
 # Port budgets count from the mean arrival at the registers, so the
 # constraints are read again once the tree stands.
@@ -51,7 +51,7 @@ if { $::env(PADDED_CELLS) ne "" } {
 }
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_repair_options
 detailed_placement
 if { [llength $::env(PARTITIONS)] } {
   source flow/channel.tcl

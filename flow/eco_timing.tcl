@@ -39,52 +39,100 @@ proc destroy_wires { names } {
   return $destroyed
 }
 
-# setup on the extracted wires of both corners
-proc extracted_setup { spef } {
+# worst setup and hold over both corners and the electrical misses, on the
+# extracted wires
+proc extracted_figures { spef } {
   global corners
   extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -allow_connection_faults
   write_spef $spef
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
-  return [worst_slack -max]
+  set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+  return [dict create setup [worst_slack -max] hold [worst_slack -min] electrical $electrical]
+}
+
+# Whether a layout is better than another: fewer electrical misses first,
+# then hold up to its margin, then setup. Hold comes ahead of setup because
+# the flow reads hold up to 5 ps better than sign-off and setup mostly worse,
+# and a layout whose setup falls under 0 ps is never taken for hold.
+proc better { after before } {
+  global hold_margin
+  if { [dict get $after electrical] != [dict get $before electrical] } {
+    return [expr { [dict get $after electrical] < [dict get $before electrical] }]
+  }
+  set hold_after [expr { min([dict get $after hold], $hold_margin) }]
+  set hold_before [expr { min([dict get $before hold], $hold_margin) }]
+  set setup_after [dict get $after setup]
+  set setup_before [dict get $before setup]
+  if { $setup_after < min($setup_before, 0.0) } {
+    return 0
+  }
+  if { abs($hold_after - $hold_before) > 0.05 } {
+    return [expr { $hold_after > $hold_before }]
+  }
+  return [expr { $setup_after > $setup_before }]
+}
+
+proc describe { figures } {
+  return [format "setup %.1f ps, hold %.1f ps, %d electrical misses" \
+    [dict get $figures setup] [dict get $figures hold] [dict get $figures electrical]]
 }
 
 # Detailed routing can take a net well past its global route round a crowded
-# channel, and paths that met setup on the global routes then miss it (the
-# tile fetch's staging bank reads, -23 ps in run r14's first build). On the
-# extracted wires the cells of the failing paths take other sizes, without
-# new buffers or moves, and the nets of every changed cell are routed again.
-# The step aims at a margin, because sign-off reads setup a few ps apart from
-# the flow. The result is kept only if it is better, else the routed layout
-# goes on.
+# channel, and paths that met their limits on the global routes then miss
+# them (the tile fetch's staging bank reads, -23 ps of setup, and three nets
+# over the slew limit in run r14). On the extracted wires the stage repairs as
+# the route stage does: slew and load with their margin, setup by sizing and
+# by taking out buffers, then hold, then slew and load again for the hold
+# buffers. The nets of every new, changed or removed cell are routed again.
+# The margins cover the difference between the flow's and sign-off's timing
+# of the same layout, derived in the timing document. The result is kept only
+# if it is better, else the routed layout goes on.
 set_extraction_rules_file $::env(EXTRACTION_RULES)
-set margin $::env(ECO_SETUP_MARGIN)
-set setup_before [extracted_setup $results/eco_extracted.spef]
-puts "eco: setup [format %.1f $setup_before] ps after routing"
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set slew_margin $::env(ROUTE_SLEW_MARGIN)
+set before [extracted_figures $results/eco_extracted.spef]
+puts "eco: [describe $before] after routing"
 set kept $results/route
-if { $setup_before < $margin } {
-  set masters {}
+if { [dict get $before setup] < $setup_margin || [dict get $before hold] < $hold_margin
+     || [dict get $before electrical] > 0 } {
+  set cells {}
   foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [cell_nets [list $inst]]]
   }
+
   global_route -start_incremental
-  repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_pin_swap -skip_gate_cloning
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   detailed_placement
+
+  # new, resized and moved cells, and the nets that removed cells left
   set changed {}
+  set names {}
   foreach inst [$block getInsts] {
-    if { ![dict exists $masters [$inst getName]]
-         || [dict get $masters [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    set name [$inst getName]
+    if { ![dict exists $cells $name] } {
+      lappend changed $inst
+    } elseif { [lrange [dict get $cells $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
       lappend changed $inst
     }
+    dict unset cells $name
   }
-  set destroyed [destroy_wires [cell_nets $changed]]
+  dict for { name record } $cells {
+    lappend names {*}[lindex $record 2]
+  }
+  set destroyed [destroy_wires [concat [cell_nets $changed] $names]]
   global_route -end_incremental
-  puts "eco: timing, [llength $changed] cells changed, $destroyed nets rerouted"
+  puts "eco: timing, [llength $changed] cells changed, [dict size $cells] removed, $destroyed nets rerouted"
   detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 -droute_time_limit $::env(REROUTE_TIME_LIMIT)
-  set setup_after [extracted_setup $results/eco_extracted.spef]
-  puts "eco: setup [format %.1f $setup_after] ps after the timing step"
-  if { $setup_after > $setup_before } {
+
+  set after [extracted_figures $results/eco_extracted.spef]
+  puts "eco: [describe $after] after the timing step"
+  if { [better $after $before] } {
     set kept $results/timed_work
     write_def $kept.def
     write_db $kept.odb
@@ -96,4 +144,3 @@ foreach suffix {def odb} {
   file copy -force $kept.$suffix $results/timed.$suffix
   file mtime $results/timed.$suffix [clock seconds]
 }
-

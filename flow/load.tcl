@@ -51,3 +51,9 @@ if { [info exists ::env(SIGNAL_WIRE_LAYERS)] } {
 }
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# the router's own settings, where it has any
+set hold_repair_options {}
+if { [info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne "" } {
+  source $::env(PNR_HOOKS)
+}

@@ -8,7 +8,7 @@ unset_path_exceptions -from [get_ports scan_in*]
 unset_path_exceptions -to [get_ports scan_out*]
 estimate_parasitics -placement
 report_worst_slack -min -digits 1 > $reports/cts_shift_whs_before.rpt
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_repair_options
 
 # The functional repair sees no path from the scan inputs, so it would take
 # out the buffers that were just added behind them. Every buffer in a string
