@@ -39,8 +39,10 @@ proc destroy_wires { names } {
   return $destroyed
 }
 
-# worst setup and hold over both corners and the electrical misses, on the
-# extracted wires
+# Worst setup and hold over both corners and the electrical misses, on the
+# extracted wires. The constraints are read again on the extracted wires,
+# because the port budgets count from a register that the constraints pick
+# at the mean clock arrival, as sign-off picks it.
 proc extracted_figures { spef } {
   global corners
   extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -allow_connection_faults
@@ -48,6 +50,8 @@ proc extracted_figures { spef } {
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
   set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
   return [dict create setup [worst_slack -max] hold [worst_slack -min] electrical $electrical]
 }

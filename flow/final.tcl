@@ -26,6 +26,12 @@ foreach corner $corners {
   read_spef -corner $corner $results/final.spef
 }
 
+# The port budgets count from a register at the mean clock arrival, which
+# the constraints pick when they are read. Read again on the extracted wires,
+# they pick it as sign-off does.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
 # final timing, worst over both corners, and the worst paths of each corner
 report_worst_slack -max -digits 1 > $reports/final_wns.rpt
 report_worst_slack -min -digits 1 > $reports/final_whs.rpt
