@@ -236,3 +236,4 @@ include tools/equivalence.mk
 include ci.mk
 include checks.mk
 include signoff.mk
+include handoff.mk

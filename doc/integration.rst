@@ -58,3 +58,108 @@ A drop analysis that loads a hardened block at the centre of each supply pin
 shape then spreads the block's current along its straps. With whole straps
 such an analysis put each lane's 52 mA on one row across its middle and read
 4.9% at the top (run r13).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of every level from its final layout into
+``build/handoff/LEVEL/``, where LEVEL is ``grs_lane``, ``grs_tile_fetch`` or
+``grs_top``. The layouts must be built first (``make layouts``), because the
+hand-off never starts the flow. A level's views are written again only when
+the content of its final database, DEF, GDS or SPEF, of the constraints or of
+the scripts changes. The views are not committed.
+
+.. list-table:: Files of one level
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - the merged layout with the kit's cells and, at the top, the
+       partitions' own layouts. The memories are the kit's stand-in macros,
+       which have no layout, so their cells are empty.
+   * - ``LEVEL.lef``
+     - the abstract for the next level. Every layer that the block uses is
+       blocked over the whole block. The partitions' M5 supply straps are
+       given in pieces (see "Power"), and the top's M9 straps are whole.
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - the timing model at one corner each, written in a layout session of
+       its own from the functional constraints without ``set_driving_cell``
+   * - ``LEVEL.v``
+     - the netlist without physical-only cells (fill, decap and tap cells),
+       for timing and simulation
+   * - ``LEVEL.pg.v``
+     - the netlist with every cell and its ``VDD`` and ``VSS`` connections,
+       for LVS and power analysis
+   * - ``LEVEL_typical.spef``
+     - the parasitics of the routed layout
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of the functional and the scan shift mode
+   * - ``SHA256SUMS``
+     - the checksums of the files above
+
+.. list-table:: Liberty corners
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - voltage
+     - temperature
+   * - SS
+     - slow
+     - 0.63 V
+     - 100 C
+   * - TT
+     - typical
+     - 0.70 V
+     - 25 C
+   * - FF
+     - fast
+     - 0.77 V
+     - 0 C
+
+The kit's extraction rules hold one model, the typical interconnect, so each
+level has one SPEF, which serves every Liberty corner as it does in the flow.
+No worst-case or best-case RC corner can be extracted with these rules.
+
+The SDC files are written from the final layout after the mode's constraints
+in ``constraints/`` are read, so the top's files include its I/O
+constraints and need no other file. The port budgets count from the mean
+clock arrival at the block's registers. The written files give this as
+``-reference_pin``, naming the register whose clock arrival is nearest the
+mean at all three corners. The sign-off command chooses its own register at
+each corner, so a port's slack can differ by several picoseconds between
+the two.
+
+The partitions' LEF and Liberty are written by the same script as the
+flow's abstract step, which the top was built with, and are identical to
+those files. Path exceptions written with ``-to`` are not carried into a
+timing model. The top's models therefore time ``scan_out`` in functional
+mode, and hold between ``clk`` and ``hclk``, which its constraints cut.
+
+``make handoff-check`` reads every view back in a fresh session and writes
+one log a step into ``build/handoff/check/LEVEL/`` and one line a step
+(``HANDOFF LEVEL STEP PASS|FAIL``). It exits non-zero if any step fails, and
+``HANDOFF=DIR`` reads the views from another folder. Slack is reported and
+not judged.
+
+.. list-table:: Read-back
+   :header-rows: 1
+
+   * - step
+     - reads
+     - passes when
+   * - ``lef-liberty``
+     - the technology LEF and the block's LEF, then its three Liberty files
+     - no error, and the macro and the cell are found
+   * - ``timing-MODE-CORNER`` (func and shift, at SS and FF)
+     - the netlist linked from Liberty alone (the partitions from their
+       hand-off Liberty), the SPEF and the mode's SDC
+     - no error, no warning while the SPEF and SDC are read, and every
+       driver with a load annotated
+   * - ``liberty-ports``
+     - each Liberty file and the netlist's top module
+     - the same port names, directions and bus ranges
+   * - ``physical-netlist``
+     - ``LEVEL.pg.v`` over the technology, cell, memory and partition LEF
+     - every instance is linked

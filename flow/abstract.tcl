@@ -1,6 +1,9 @@
 set corner $::env(CORNER)
 set level $::env(DESIGN_NAME)
 set views $::env(RESULTS_DIR)/abstract
+if { [info exists ::env(VIEWS_DIR)] } {
+  set views $::env(VIEWS_DIR)
+}
 
 # The views are written from constraints without set_driving_cell, because the
 # clock port's driver would be counted into every arc.
@@ -60,7 +63,11 @@ proc split_supply_pins { block length overlap } {
   }
 }
 
+# The top keeps its M9 straps whole, because the pieces follow the top's own
+# M6 pitch and the parent's grid is not known here.
 if { $corner eq "ss" } {
-  split_supply_pins [ord::get_db_block] 5.4 0.25
+  if { $::env(PARTITIONS) eq "" } {
+    split_supply_pins [ord::get_db_block] 5.4 0.25
+  }
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }

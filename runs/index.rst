@@ -250,3 +250,33 @@ excerpts.
      - 4
      - 0
      - 5,007
+   * - r15
+     - ed33d77 databases, with the hand-off files
+     - grs_lane
+     - hand-off views, read back
+     - -0.3 (hand-off SDC)
+     - -0.3
+     - +7.7
+     - as r14
+     - as r14
+     - as r14
+   * - r15
+     - ed33d77 databases, with the hand-off files
+     - grs_tile_fetch
+     - hand-off views, read back
+     - -5.5 (hand-off SDC)
+     - -7.5
+     - +2.7
+     - as r14
+     - as r14
+     - as r14
+   * - r15
+     - ed33d77 databases, with the hand-off files
+     - grs_top
+     - hand-off views, read back
+     - +44.3 (hand-off SDC)
+     - 0
+     - +11.2
+     - as r14
+     - as r14
+     - as r14

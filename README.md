@@ -112,9 +112,11 @@ ends with a verdict line for each; `SIGNOFF_FLAGS=--record` renews
 `make LEVEL-STAGE` one stage of one level (for example `make
 grs_lane-place`); a stage is redone when the content of its inputs changes.
 `make pictures` draws every level's final layout again from its DEF and
-copies the pictures into `doc/`.
-`build/` may be a link to a folder elsewhere, and every result rebuilds
-from the committed files.
+copies the pictures into `doc/`. `make handoff` writes the views for chip
+integration (GDS, LEF, Liberty, netlists, SPEF and SDC) of every built level
+into `build/handoff/`, and `make handoff-check` reads each of them back; the
+integration notes list the files. `build/` may be a link to a folder
+elsewhere, and every result rebuilds from the committed files.
 
 The project needs:
 
