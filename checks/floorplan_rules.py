@@ -140,15 +140,37 @@ def tile_fetch_macro_rules(layout, masters, core, boxes):
     if not (flush(boxes[table][0], core[0]) and flush(boxes[table][3], core[3])):
         faults.append(f"{table} is not in the north-west corner of the core")
     for index, name in enumerate(banks):
-        orient = "MY" if (index // 2) % 2 else "R0"
+        column = index % 4
+        orient = "MY" if column % 2 else "R0"
         if layout.components[name]["orient"] != orient:
             faults.append(f"{name} is {layout.components[name]['orient']}, the floorplan has {orient}")
-        if index % 2 == 0 and not flush(boxes[name][3], core[3]):
+        if index < 4 and not flush(boxes[name][3], core[3]):
             faults.append(f"{name} is not flush with the north core edge")
-        if index % 2 == 1 and not (near(boxes[name][3], boxes[banks[index - 1]][1])
-                                   and near(boxes[name][0], boxes[banks[index - 1]][0])):
-            faults.append(f"{name} does not hang from {banks[index - 1]}")
+        if index >= 4:
+            above = banks[column]
+            if not flush(boxes[name][1], core[1]):
+                faults.append(f"{name} is not flush with the south core edge")
+            if not near(boxes[name][0], boxes[above][0]):
+                faults.append(f"{name} does not stand in the column of {above}")
+
+    # columns 2 and 3, and 4 and 5, back to back
+    for left, right in ((banks[0], banks[1]), (banks[2], banks[3])):
+        if not near(boxes[left][2], boxes[right][0]):
+            faults.append(f"{left} and {right} do not stand back to back")
+    if not (boxes[table][2] < boxes[banks[0]][0] and boxes[banks[1]][2] < boxes[banks[2]][0]):
+        faults.append("the columns are not in the floorplan's order from west to east")
     return faults
+
+
+def row_channel(layout, boxes, core):
+    """Bottom and top of the channel between the tile fetch's macro rows."""
+    middle = (core[1] + core[3]) / 2
+    memories = [box for name, box in boxes.items() if layout.components[name]["master"] == "fakeram_256x64"]
+    south = [box[3] for box in memories if box[3] < middle]
+    north = [box[1] for box in memories if box[1] > middle]
+    if not south or not north:
+        return None
+    return max(south), min(north)
 
 
 def top_macro_rules(layout, masters, core, boxes, outline):
@@ -209,13 +231,39 @@ def expected_edge(level, port):
             return "W"
         return "E" if port.startswith("err_out_") else "S"
     if level == "grs_tile_fetch":
-        if port == "clk" or port.startswith("link"):
+        if port == "clk":
             return "N"
+        if port.startswith("link"):
+            return "E"
         return "S" if port.startswith("src_") else "W"
     return None
 
 
-def check_pins(level, layout, south_order):
+# tile fetch link pins in the row channel, link0 southmost
+def check_link_pins(layout, channel):
+    if channel is None:
+        return ["no channel between two rows of macros"]
+    faults = []
+    links = {}
+    for port, entry in layout.pins.items():
+        match = re.match(r"link(\d)_", port)
+        if not match:
+            continue
+        links.setdefault(int(match.group(1)), []).append(entry["y"])
+        if entry["layer"] != "M4":
+            faults.append(f"pin {port} is on {entry['layer']}, the plan has M4")
+        if not channel[0] - TOLERANCE <= entry["y"] <= channel[1] + TOLERANCE:
+            faults.append(f"pin {port} at y {entry['y']:.3f} is outside the row channel "
+                          f"{channel[0]:.3f} to {channel[1]:.3f}")
+    if sorted(links) != [0, 1, 2, 3]:
+        faults.append(f"link pins of lanes {sorted(links)}, the plan has 0 to 3")
+    for lane in sorted(links)[:-1]:
+        if lane + 1 in links and max(links[lane]) >= min(links[lane + 1]):
+            faults.append(f"link{lane}_* pins do not all lie south of link{lane + 1}_*")
+    return faults
+
+
+def check_pins(level, layout, south_order, channel=None):
     faults = []
     ports = [port for port, entry in layout.pins.items() if entry["direction"] in ("INPUT", "OUTPUT", "INOUT")
              and not port.startswith(("VDD", "VSS"))]
@@ -229,6 +277,8 @@ def check_pins(level, layout, south_order):
             edge = layout.pin_edge(port)
             if edge != expected_edge(level, port):
                 faults.append(f"pin {port} is on the {edge} edge, the plan has {expected_edge(level, port)}")
+        if level == "grs_tile_fetch":
+            faults += check_link_pins(layout, channel)
         return faults
     south = [port for port in ports if layout.pin_edge(port) == "S"]
     south.sort(key=lambda port: layout.pins[port]["x"])
@@ -303,7 +353,8 @@ def judge_level(level, build, masters, south_order, partition_chains):
     channel_top = outline["channel_y"][1] if level == "grs_top" else None
     findings.item("keepouts", check_keepouts(layout, masters, boxes, band_top, channel_top))
 
-    findings.item("pin_sides", check_pins(level, layout, south_order))
+    channel = row_channel(layout, boxes, core) if level == "grs_tile_fetch" else None
+    findings.item("pin_sides", check_pins(level, layout, south_order, channel))
 
     faults, highest = check_layers(level, layout)
     findings.item("routing_layers", faults, highest, f"M{TOP_LAYER[level]}")

@@ -138,6 +138,30 @@ for stage in ("place", "floorplan"):
 outline = {"level": "grs_lane", "die": [0, 0, 40, 40], "core": list(core), "band_height": 0}
 (work / "floorplan/grs_lane/outline.json").write_text(json.dumps(outline))
 
+# a tile fetch laid out as reviewed, except that bank 5 hangs from bank 1 as
+# in the first plan and link2_valid stands on the north edge
+die = (130.896, 122.58)
+core = (1.08, 1.08, 129.816, 121.5)
+fetch_rows = [(1.08, 1.08 + 0.27 * index, 2403) for index in range(4)]
+north = core[3] - 42
+columns = [(32.812, "N"), (49.532, "FN"), (86.286, "N"), (103.006, "FN")]
+memories = [("u_walker.u_table.u_macro", "fakeram_256x64", core[0], north, "FN")]
+for bank in range(8):
+    x, orient = columns[bank % 4]
+    y = north if bank < 4 else core[1]
+    if bank == 5:
+        y = north - 42
+    memories.append((f"u_staging.g_bank\\[{bank}\\].u_bank.u_macro", "fakeram_256x64", x, y, orient))
+fetch_pins = [("clk", "INPUT", "M5", 65.244, die[1]), ("src_data[0]", "INPUT", "M5", 0.252, 0),
+              ("rst_n", "INPUT", "M4", 0, 2.22), ("link2_valid", "OUTPUT", "M5", 80, die[1])]
+for lane in range(4):
+    fetch_pins.append((f"link{lane}_data[0]", "OUTPUT", "M4", die[0], 47 + 7.5 * lane))
+    fetch_pins.append((f"link{lane}_credit", "INPUT", "M4", die[0], 48 + 7.5 * lane))
+for stage in ("place", "floorplan"):
+    write_def(work / f"floorplan/grs_tile_fetch/{stage}.def", "grs_tile_fetch", die, fetch_rows, memories, fetch_pins)
+outline = {"level": "grs_tile_fetch", "die": [0, 0, *die], "core": list(core), "band_height": 0}
+(work / "floorplan/grs_tile_fetch/outline.json").write_text(json.dumps(outline))
+
 # a chain of three scan flops, one inverter and the output buffer
 chain_cells = [("f0", "SDFHx1_ASAP7_75t_R", 2.16, 1.08, "N"), ("f1", "SDFHx1_ASAP7_75t_R", 4.32, 1.08, "N"),
                ("inverter", "INVx1_ASAP7_75t_R", 6.48, 1.08, "N"), ("f2", "SDFHx1_ASAP7_75t_R", 2.16, 1.35, "FS"),
@@ -468,6 +492,10 @@ must_fail utilization_bad utilization.grs_lane python3 checks/utilization.py "$w
 for item in macro_placement pin_sides scan_chains; do
   must_fail "floorplan_rules_$item" "floorplan_rules.grs_lane.$item" \
     python3 checks/floorplan_rules.py --build "$work/floorplan" --levels grs_lane --lef $lefs
+done
+for item in macro_placement pin_sides; do
+  must_fail "floorplan_rules_tile_fetch_$item" "floorplan_rules.grs_tile_fetch.$item" \
+    python3 checks/floorplan_rules.py --build "$work/floorplan" --levels grs_tile_fetch --lef $lefs
 done
 
 # simulations

@@ -131,22 +131,27 @@ taken from the floorplan DEF, before placement adds repair buffers.
    * - ``macro_placement``
      - In the lane the two row stores are flush with the north core edge and
        meet back to back at its middle, R0 then MY. In the tile fetch the
-       copy table is MY in the north-west corner, and the staging banks hang
-       from the north edge in columns of two, R0, MY, R0 and MY. At the top
-       each partition and error row SRAM stands where the outline puts it,
-       the partitions R0 and the SRAMs MY then R0, with the lanes flush with
-       the north edge and the first SRAM with the west edge. Flush allows
-       the 54 nm by which placement may move a macro onto its pins' tracks.
+       copy table is MY in the north-west corner, banks 0 to 3 are flush
+       with the north core edge, R0, MY, R0 and MY from west to east, bank
+       b + 4 stands below bank b with its orientation, flush with the south
+       core edge, and banks 0 and 1, and 2 and 3, stand back to back. At
+       the top each partition and error row SRAM stands where the outline
+       puts it, the partitions R0 and the SRAMs MY then R0, with the lanes
+       flush with the north edge and the first SRAM with the west edge.
+       Flush allows the 54 nm by which placement may move a macro onto its
+       pins' tracks.
    * - ``keepouts``
      - no standard cell on a macro or partition; at the top no cell between
        the lanes, and in the channel between the band and the lanes only
        buffers, inverters, taps and fillers
    * - ``pin_sides``
      - The lane has ``err_in_*`` on the west edge, ``err_out_*`` on the east
-       and all others on the south. The tile fetch has ``clk`` and ``link*``
-       on the north edge, ``src_*`` on the south and all others on the west.
-       The top's south edge follows ``flow/pin_order_south.txt`` from west to
-       east, and all other top pins are on the west edge.
+       and all others on the south. The tile fetch has ``clk`` on the north
+       edge, ``link*`` on the east, ``src_*`` on the south and all others on
+       the west. Its link pins are on M4 within the row channel between the
+       macro rows, link0 to link3 from south to north. The top's south edge
+       follows ``flow/pin_order_south.txt`` from west to east, and all other
+       top pins are on the west edge.
    * - ``routing_layers``
      - signal wires and pins on M5 or below in the partitions and on M7 or
        below at the top

@@ -143,36 +143,184 @@ yet, the last column says so.
      - Bench run reset_ahb, with a write in the first cycle after
        ``hresetn`` rises.
 
-Changes to the plan after the review
-------------------------------------
+Floorplan changes C1 and C2
+---------------------------
 
-Two floorplan changes were made during layout, for routability, after the
-plan had been reviewed. They have not been reviewed. The floorplan rules check
-still holds the plan's placement and reports both as misses, which stand in
-``signoff/pending``.
+Two changes to the tile fetch's floorplan were made during layout, for
+routability, after the plan had been reviewed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 40 34 20
+   :widths: 6 54 40
 
    * - id
      - change
      - reason
-     - evidence
    * - C1
-     - The tile fetch's link pins stand on its east edge, facing the middle
-       channel between its macro rows, not on its north edge facing the
-       lanes. The top routes the links from there to the lanes' south pins.
+     - The tile fetch's link pins stand on its east edge, facing the row
+       channel between its two macro rows, and no longer on its north edge
+       facing the lanes. The top routes the links from there to the lanes'
+       south edges.
      - With the link pins on the north edge the senders were drawn into the
-       pockets between the north macros, whose mouths into the middle channel
-       overflowed in global routing.
-     - Run r06: global routing first overflowed by 37,715 tracks; this
-       change, C2 and a routing adjustment of the tile fetch's own brought it
-       to 68.
+       pockets between the north macros, whose mouths overflowed in global
+       routing.
    * - C2
-     - The tile fetch's staging banks stand in two rows around a channel that
-       runs across the partition, banks b and b + 4 in one column, not in
-       columns from edge to edge.
+     - The staging banks stand in two rows around a row channel across the
+       partition, banks b and b + 4 in one column, and no longer in columns
+       from edge to edge.
      - Columns of macros from edge to edge left only the strips above and
        below them for wires that cross the partition.
-     - Run r06, as for C1.
+
+Both changes were then reviewed in two independent reviews, each given only
+the requirements and the plan with the changed sections. Their findings are
+merged below, one row for each distinct finding, and each was checked
+against the layouts of run r14 (commit ed33d77). The findings concern the
+documents, the floorplan rules check and the timing budgets, and none of
+them needs a change to the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The floorplan rules check still held the plan's north link pins and
+       banks in columns of two, and reported C1 and C2 as misses listed in
+       ``signoff/pending``. A move of the link pins back to the north edge
+       or a bank out of its row would have passed unseen.
+     - major
+     - The check now holds the reviewed layout: ``link*`` on the east edge
+       on M4 within the row channel, link0 to link3 from south to north,
+       ``clk`` on the north edge, banks 0 to 3 flush with the north core
+       edge and bank b + 4 below bank b flush with the south edge. Its two
+       entries in ``signoff/pending`` are no longer needed.
+     - Run r14's tile fetch passes every item of the check. The self-test
+       cases ``floorplan_rules_tile_fetch_macro_placement`` and
+       ``floorplan_rules_tile_fetch_pin_sides`` fail a layout with bank 5
+       hanging from bank 1 and ``link2_valid`` on the north edge.
+   * - F2
+     - The evidence for both changes was run r06's global routing overflow
+       (37,715 tracks down to 68), taken together with an unexplained
+       routing adjustment, with no detailed route figure.
+     - minor
+     - "Mattole-GRS floorplan" now gives the adjustment (15% of each layer
+       held back instead of 25%) and run r14's routing of the tile fetch.
+     - Run r14: global routing overflow 41,367 tracks at first and 122 on 94
+       gcell edges after repair, all within the tracks held back. Detailed
+       routing left 8 shorts, the ECO stage 0, and sign-off found 0 router
+       violations and 0 opens.
+   * - F3
+     - Every wire that crosses a macro column must pass the row channel, so
+       a lower channel or more crossing nets could overflow it, and the
+       channel's height is set only by the top's utilization.
+     - minor
+     - No layout change. In run r14, 4 of the 70 gcells that still
+       overflow after repair lie in the row channel and 50 in channel B's
+       south pocket, whose mouth is the tightest area (124% of what the
+       router can fill). The rules check now fails when the row channel is
+       lower than the link pin window.
+     - Run r14. Open: no check holds the channel to a height derived from
+       its crossing nets.
+   * - F4
+     - After C1 the links of lanes 0 to 2 run along the channel between the
+       band and the lanes instead of crossing it, and the floorplan said both
+       that the channel holds the link repeaters and that legalization moves
+       logic out of it. The top route of the links was not described.
+     - minor
+     - "Mattole-GRS floorplan" now gives the links' top route. The channel's
+       legalization holds buffers and inverters where they stand and moves
+       only other cells, as the floorplan now says.
+     - Run r14: 861 repeaters on the 272 link nets, 386 of them in the
+       channel. Every buffer was kept at each of the three legalizations.
+       Worst slew at the lanes' link pins 58.1 ps at SS. The rules check's
+       keep-out item passes at the top.
+   * - F5
+     - One set of lane port budgets must now cover top routes from about
+       90 um (lane 3) to about 390 um (lane 0).
+     - minor
+     - Not changed. The budgets give the top 198 ps, and in run r14 the top
+       takes up to 209.8 ps on lane 0's links and 215.0 ps on lane 1's
+       credit at SS, as "Mattole-GRS timing" now records under
+       "Partition ports".
+     - Flat timing of run r14's link paths: setup at SS at least +78.3 ps
+       (lane 0), hold at FF at least +120.7 ps (lane 3). Open: the budgets
+       have not been derived again.
+   * - F6
+     - The side channel east of the tile fetch carries the links, the clock
+       trunk from the top's ``clk`` pin and the top's power straps, so the
+       strap short that once hit the north link pins could recur at the
+       east pins, and the trunk couples to the link bundle.
+     - note
+     - No layout change. In run r14 the trunk rises on M7 5.3 um east of
+       the tile fetch, and the M7 strap pair nearest the edge lies 1.0 and
+       1.6 um from it.
+     - Run r14: no router violation and no short at the top. Three of the
+       four DRC windows along the east pins were drawn, and they hold only
+       markers of the stock rules that are not judged. Tap spread 4.0 ps of
+       15 ps. Open: crosstalk is not analyzed.
+   * - F7
+     - The order of the links within the east pin window was not given,
+       and a poor order could cross the buses at the corner of the two
+       channels.
+     - minor
+     - "Mattole-GRS floorplan" now gives the order (link0 at the south,
+       bits ascending to the north), which the rules check holds.
+     - Run r14: the corner is the top's tightest routing area, at 98% of
+       what the router can fill, with no router violation.
+   * - F8
+     - Half of the ``src_data`` pins lie under a south bank, where their port
+       registers cannot stand, while the floorplan said each quarter rises
+       from its pins straight into its column.
+     - minor
+     - "Mattole-GRS floorplan" now says where those registers stand. In run
+       r14, 134 of the 256 stand in the row channel, about 47 um from their
+       pins, and the rest at their pins.
+     - Run r14: setup on those inputs at least +24.1 ps at SS. The worst
+       source input (+12.5 ps) and the one hold miss (-0.1 ps, listed in
+       ``signoff/pending``) lie under channel B.
+   * - F9
+     - The band's figures did not follow from the outline. The west part's
+       minimum is 65.84 um, not 66.84 um, and a centred tile fetch starts at
+       88.776 um, not 87.7 um.
+     - minor
+     - Corrected in "Mattole-GRS floorplan", which gives the tile fetch at
+       88.992 um after rounding and the band's parts as 74.832 and 74.40 um.
+     - Run r14's top outline.
+   * - F10
+     - The tile fetch's clock pin on the die's centre line falls over bank 1,
+       next to channel B, so its first buffer cannot stand under it.
+     - note
+     - No change, because the pin must stay under the H-tree root. The input
+       buffer stands in the row channel 48.6 um below the pin, as
+       "Mattole-GRS floorplan" now says.
+     - Run r14: the tile fetch's tap arrives at 167.3 ps against 163.2 to
+       164.4 ps for the lanes.
+   * - F11
+     - "Middle channel" named both the row channel and channel B, and the
+       column table put the links in channels B and C, although their port
+       registers stand at the east pins.
+     - minor
+     - The documents now use "row channel" and channels A, B and C, with
+       their positions in the column table, and say where the logic stands.
+     - Document review.
+   * - F12
+     - The power grid gave the old link pins' vias as the reason for having
+       no M6 strap along the tile fetch's north edge.
+     - minor
+     - The reason is now the H-tree's tap wire, which reaches the ``clk``
+       pin on M6 along that edge. The comment in the top's power grid script
+       still gives the old reason and changes with the next layout change,
+       because it is an input of the top's layout stages.
+     - Run r14's routing of the tap wire, at 130.13 um between straps at
+       127.44 and 132.84 um.
+   * - F13
+     - Scan slabs within a macro row are joined only through the row
+       channel, so some chain segments detour round a column pair.
+     - note
+     - None needed.
+     - Run r14: the scan shift simulation passes every chain, and chains
+       hold 864 or 865 flops.

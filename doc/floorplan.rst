@@ -84,8 +84,8 @@ rows), and the band to the nearest 0.54 um. The die comes out within 0.002 of
 1.3:1.
 
 The top's utilization is low on purpose. The band is as high as the tile
-fetch plus the strip, and the tile fetch routes only when the channel between
-its two rows of macros is tall enough (see "Tile fetch"). At 45% the tile
+fetch plus the strip, and the tile fetch routes only when the row channel
+between its two rows of macros is tall enough (see "Tile fetch"). At 45% the tile
 fetch was 109.6 um high and overflowed in global routing. At 33%, with the
 outline sized before the scan swap, it was 123.1 um high and routed. At 32%
 it is 122.6 um high and 130.9 um wide, still at 61%.
@@ -102,14 +102,18 @@ Band
 The band's west part must hold the two error row SRAMs, the 21.6 um channel
 between them that holds the error row logic, and a strip of 10.8 um for the
 AHB-Lite register block, the reset synchronizers and the crossings. That is
-66.84 um, and with the 12 um channel to the tile fetch and the top margin the
-tile fetch may not start west of 81.0 um. It is centred in the die where that
-leaves room, and moved east to the limit where it does not. At U = 8 the
-centred tile fetch starts at 87.7 um, so both parts of the band are 73.5 um
-wide. The east part holds the deskew, the packer and the output FIFO.
+2 x 16.72 + 21.6 + 10.8 = 65.84 um, and with the top margin and the 12 um
+channel to the tile fetch the tile fetch may not start west of 80.0 um. It is
+centred in the die where that leaves room, and moved east to the limit where
+it does not, and its x is rounded up to the 0.432 um grid. At U = 8 the
+centred tile fetch would start at (308.448 - 130.896) / 2 = 88.776 um and
+stands at 88.992 um. The band's west part is then 74.832 um wide and its
+east part 74.40 um. The east part holds the deskew, the packer and the
+output FIFO.
 
 The tile fetch's clock pin is placed on the die's centre line, under the
-H-tree root (see the clock tree description).
+H-tree root (see the clock tree description). That is x = 65.244 um in the
+tile fetch, over bank 1 and 1.0 um west of channel B (see "Tile fetch").
 
 Results
 ~~~~~~~
@@ -189,51 +193,76 @@ Tile fetch
 ~~~~~~~~~~
 
 The nine ``fakeram_256x64`` (16.72 x 42 um) stand in two rows, one hanging
-from the north core edge and one on the south core edge, so that a channel
-runs across the whole partition between them. Wires that cross a column of
-macros can only pass through that channel, because the macros block M1 to M4.
-M5 is free over the macros, so the pins of both edges reach the channel over
-them. The copy table is the SRAM that is written from the ``cfg_table_*``
-ports, and stands in the north row at the west edge, MY, above the
-configuration pins. The eight staging banks form four columns of a north and
-a south bank. Banks b and b + 4 share a column, because they take the same
-64-bit quarter of a written beat, which then rises from the source pins
-straight into its column. Columns stand back to back in pairs, so that each
-column's pins face a channel of logic.
+from the north core edge and one on the south core edge. Between the rows
+runs the row channel, across the whole partition (y 43.10 to 79.49 um in run
+r14, 36.38 um high). The macros block M1 to M4, so every wire that crosses a
+column of macros passes through the row channel. M5 is free over the macros,
+so the pins of the north and south edges reach the row channel over them.
 
-.. list-table:: Tile fetch columns, west to east
+The copy table is the SRAM that is written from the ``cfg_table_*`` ports. It
+stands in the north row at the west edge, MY, above the configuration pins.
+The eight staging banks form four columns, bank b in the north row and bank
+b + 4 below it in the south row, because both take the same 64-bit quarter
+of a written beat. The columns stand back to back in pairs, so that each
+macro's pins face a column channel. Each column channel is divided by the
+row channel into a north and a south pocket.
+
+.. list-table:: Tile fetch columns, west to east, run r14
    :header-rows: 1
 
    * - column
-     - north, south
+     - x (um)
+     - north row, south row
      - orientation
    * - 1
+     - 1.08 to 17.80
      - copy table, logic
      - MY
-   * - channel
-     - configuration, walker, bank writes
+   * - channel A
+     - 17.80 to 32.81
+     - logic
      -
    * - 2, 3
-     - banks 0 and 4, banks 1 and 5
+     - 32.81 to 66.25
+     - banks 0 and 1, banks 4 and 5
      - R0, MY
-   * - channel
-     - bank reads, descriptors, links
+   * - channel B
+     - 66.25 to 86.29
+     - logic
      -
    * - 4, 5
-     - banks 2 and 6, banks 3 and 7
+     - 86.29 to 119.73
+     - banks 2 and 3, banks 6 and 7
      - R0, MY
-   * - channel
-     - bank reads, links
+   * - channel C
+     - 119.73 to 129.82
+     - logic
      -
 
-The three channels share the width that the macros leave in the ratio 3 : 4 :
-2 of the macros whose pins face them. Every lane reads every staging bank, so
-the lanes' senders belong in the middle channel, and the link pins stand on
-the east edge facing it. With the link pins on the north edge the senders
-were drawn into the pockets between the north macros, whose mouths into the
-middle channel then overflowed. Every macro is placed with ``place_macro``,
-which puts its pins on the routing tracks, because the router finds no way
-into a pin that lies between tracks.
+The column channels share the 45.14 um that the five columns leave in the
+ratio 3 : 4 : 2 of the macros whose pins face them. A and B are rounded down
+to the site, and C takes the rest. Every macro is placed with
+``place_macro``, which puts its pins on the routing tracks, because the
+router finds no way into a pin that lies between tracks.
+
+The placer is free within the channels. In run r14 the walker stands in
+column 1's part of the row channel and in channel A's north pocket, the
+descriptor builders mostly in the row channel, and the active lists along
+the row channel, in channel B's south pocket and in column 1's south part.
+The link port registers stand in channel C at the east pins.
+
+The source pins are spread along the whole south edge, and in run r14, 134
+of the 256 ``src_data`` pins lie under a south bank. Their port registers
+stand in the row channel just above the south row, about 47 um from their
+pins, and the others stand at their pins. The inputs under the banks meet
+setup at SS by at least 24.1 ps and the others by at least 12.5 ps.
+
+Every lane reads every staging bank, so the lanes' senders belong in the row
+channel, and the link pins stand on the east edge facing it. With the link
+pins on the north edge the senders were drawn into the pockets between the
+north macros, whose mouths into the channel then overflowed. Columns of
+macros from edge to edge, the plan's first layout, left only the strips above
+and below them for wires that cross the partition.
 
 .. list-table:: Tile fetch pins
    :header-rows: 1
@@ -246,8 +275,8 @@ into a pin that lies between tracks.
      - ``clk`` under the H-tree root
    * - east
      - M4
-     - ``link0_*`` to ``link3_*``, over 30 um centred on the edge, facing
-       the middle channel
+     - ``link0_*`` to ``link3_*`` over 30 um centred on the edge, within the
+       row channel
    * - west
      - M4
      - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
@@ -256,26 +285,109 @@ into a pin that lies between tracks.
      - M5
      - ``src_data``, ``src_valid``, ``src_last``, ``src_first``, ``src_ready``
 
+The link pins run from link0 at the south to link3 at the north, and within
+each link ``valid``, ``kind``, ``data`` and ``credit`` with the bits
+ascending to the north. In run r14 they span y 46.33 to 76.24 um, which
+leaves 3.2 um of the row channel clear at each end. The rules check fails a
+link pin outside the row channel, so the channel cannot become lower than
+the pin window unnoticed.
+
+The clock pin lies over bank 1 (see "Band"), so its input buffer cannot stand
+under it. In run r14 the buffer stands in the row channel, 48.6 um below the
+pin, with the root of the partition's tree beside it.
+
+The tile fetch's global routing holds back 15% of each layer's tracks
+(``ROUTING_ADJUSTMENT``) instead of the flow's 25%, because all the crossing
+wires share the row channel.
+
+.. list-table:: Routing of the tile fetch, run r14
+   :header-rows: 1
+
+   * - step
+     - result
+   * - global routing, first routes
+     - overflow of 41,367 tracks
+   * - global routing, after its iterations
+     - 89 tracks on 74 gcell edges, the tightest area at channel B's south
+       mouth (124% of what detailed routing can fill)
+   * - global routing, after repair
+     - 122 tracks on 94 gcell edges, all within the tracks held back. Of the
+       70 gcells listed, 50 lie in channel B's south pocket, 11 where that
+       pocket meets the south core margin and 4 in the row channel.
+   * - detailed routing
+     - 8 shorts on M2 at cells' pins, 7 in the row channel and one in
+       channel B's south pocket
+   * - ECO stage and sign-off
+     - 0 router violations, 0 opens
+
 Top
 ---
 
 The lanes stand along the north edge, 2.16 um inside the die, 12 um apart. The
 tile fetch stands in the band above the ingress strip, 11.88 um below the
 lanes, centred or as far east as the band's west part needs (see "Band"). The
-error row SRAMs stand in the west part of the band below lane 0's error input, the first MY against the west core edge and the second R0
-21.6 um east of it, so that their pins face each other across the channel
-that holds the error row logic. The SRAMs are centred in the band's height.
+error row SRAMs stand in the west part of the band below lane 0's error
+input, the first MY against the west core edge and the second R0 21.6 um east
+of it, so that their pins face each other across the channel that holds the
+error row logic. The SRAMs are centred in the band's height.
 
 The top has rows in the band and in the channel between the band and the
-lanes, which holds the H-tree's buffers and the repeaters of the lane links,
-but no logic. Rows above that channel are removed, so no top-level cell is
+lanes. That channel holds the H-tree's buffers and the repeaters of the lane
+links, but no logic. Rows above it are removed, so no top-level cell is
 placed between the lanes, and the channels there carry wires alone. The
 channel gets a soft blockage after the first global placement, and logic
-found there is placed again with the channel's buffers held. Blocked from the
-start, the links from the tile fetch to lane 0 went round through the ingress
-strip. Each later legalization moves out any logic that repair has put into
-the channel. Long nets are estimated on M6 and M7, on which the
+found there is placed again with the channel's buffers held. With the
+blockage in place from the start, the link repeaters went round the tile
+fetch through the ingress strip. At each later legalization the buffers and
+inverters in the channel are held where they stand, and only other cells are
+moved out. Long nets are estimated on M6 and M7, on which the
 inter-partition buses run.
+
+The links leave the tile fetch's east edge into the 12 um side channel
+between the tile fetch and the band's east part. Lane 3's links turn east
+through the band's east part. Most of those of lanes 0 to 2 rise through
+the side channel and run west along the channel between the band and the
+lanes, where their repeaters stand. The top has no rows over the tile fetch, so a link
+that crosses it westward on M6 and M7 has its next repeater in the band's
+west part. In run r14 the router took that way for 31 of lane 0's links and
+3 of lane 1's, and one of lane 0's went round through the ingress strip.
+
+.. list-table:: Links at the top, run r14
+   :header-rows: 1
+
+   * - lane
+     - routed length
+     - repeaters
+     - setup at SS, hold at FF
+   * - 0
+     - 274 to 390 um
+     - 360, 3 to 9 a net
+     - +78.3 ps, +173.1 ps
+   * - 1
+     - 186 to 237 um
+     - 260, 3 to 6 a net
+     - +83.9 ps, +164.3 ps
+   * - 2
+     - 97 to 148 um
+     - 167, 1 to 4 a net
+     - +99.6 ps, +128.6 ps
+   * - 3
+     - 89 to 113 um
+     - 74, 1 to 3 a net
+     - +181.1 ps, +120.7 ps
+
+The slacks are those of the flat timing of run r14's final netlists through
+each lane's ``link*`` pins, from the tile fetch's port register to the
+lane's. The
+credits meet setup by at least 97.6 ps and hold by at least 137.1 ps. Of the
+861 repeaters, 386 stand in the channel between the band and the lanes, 227
+in the side channel, 174 in the band's west part and the side channel west of
+the tile fetch, 71 in the band's east part and 3 in the ingress strip. The
+worst slew at a lane's link pin is 58.1 ps at SS.
+
+The clock trunk from the top's ``clk`` pin shares the side channel. It rises
+on M7 5.3 um east of the tile fetch to the channel between the band and the
+lanes, and runs west on M6 to the H-tree root.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -344,11 +456,21 @@ Power grid
      - 21.6 um
 
 The M3 and M5 straps are parallel, so both are joined to the rails on M2.
-The M6 straps are offset so that they lie midway between the band's top edge
-and the next strap, 2.7 um from the tile fetch's north edge. A strap along
-that edge shorted the vias that take the link wires up from the tile fetch's
-pins. The
-partitions' supply pins are their M5 straps, which the top's M6 straps join.
+The partitions' supply pins are their M5 straps, which the top's M6 straps
+join.
+
+The M6 straps are offset so that the band's top edge, which is the tile
+fetch's north edge, lies midway between two straps, 2.7 um from each. The
+H-tree's tap wire reaches the tile fetch's ``clk`` pin on M6 along that edge
+and drops to the pin there (y 130.13 um in run r14). A strap along the edge
+once shorted the vias of the link pins that stood there before they moved to
+the east edge.
+
+On the east edge the nearest M7 straps stand 1.0 and 1.6 um from the tile
+fetch, along the whole link pin window, and five pairs of M6 straps cross
+the window. Run r14 routed the links past them with no router violation and
+no short.
+
 The vias from M6 to M7 are cut at a pitch of 0.078 um and those from M8 to M9
 at 0.114 um, because the default pitch breaks the via spacing rules. M8 and M9
 get a resistance of 8.4 and 8.9 mohm/um, which the platform's values lack.

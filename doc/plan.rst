@@ -698,6 +698,17 @@ above the exposure pins. The die is 1.3:1. The outlines are derived from the
 synthesized areas in "Mattole-GRS floorplan", which also gives the macro and
 pin placement, the power grid and the scan chains.
 
+The tile fetch holds its nine SRAMs in two rows, the copy table and banks 0
+to 3 along its north edge and banks 4 to 7 along its south edge, bank b + 4
+below bank b. The row channel between the rows crosses the whole partition
+and carries every wire that passes a column of macros. The lanes' senders
+stand in it, and the link pins stand on the tile fetch's east edge facing
+it, link0 at the south. At the top the links leave through the 12 um side
+channel east of the tile fetch. Lane 3's links turn east into the band's
+east part, and most of those of lanes 0 to 2 run west along the channel
+between the band and the lanes to the lanes' south edges, with their
+repeaters in that channel.
+
 The clock enters at the south edge and an H-tree on M6 and M7 drives the five
 partition taps with matched buffers and wire, as "Mattole-GRS clock tree"
 describes with its measured arrivals. Clocks, modes, I/O budgets, the

@@ -315,6 +315,15 @@ The estimate takes about 50 ps for each 100 um of repeated M6 at the slow
 corner, from the slow Liberty tables of ``BUFx4`` and the platform's layer
 resistance and capacitance, plus the 5% derate.
 
+The links leave the tile fetch's east edge, so their top routes differ from
+lane to lane (see "Mattole-GRS floorplan", "Top"). In run r14 the top's
+wiring took up to 209.8 ps on lane 0's links and 215.0 ps on lane 1's
+credit at SS, beyond the 198 ps allowed, and up to 193.7 ps and 159.6 ps for
+lanes 2 and 3. The flat timing of the same paths still meets setup by at
+least 78.3 ps, since both partitions take less than their shares. The
+budgets have not been derived again for these routes, so the flat timing is
+the check that covers them.
+
 Hold. The sending level keeps the old value on its port until 30 ps after its
 mean clock, and the 8 ps hold uncertainty comes off that. The receiving level
 tolerates a change from 10 ps before its own mean clock. A change therefore

@@ -82,9 +82,6 @@ Open (each with its figure in `signoff/pending`):
 - the top's sign-off waits for the tile fetch's (`levels`);
 - the four lanes stand 12 nm past the top's north core edge, where
   placement puts them onto their pins' tracks;
-- the tile fetch's link pins face east and its banks stand in two rows, two
-  changes to the reviewed plan (design review, "Changes to the plan after
-  the review") that the floorplan rules report;
 - setup margins are thin in places (lane +0.9 ps at sign-off) and the
   route stage varies from build to build, so a small flow change can move
   them by 10 ps or more (runs r10, r13);
