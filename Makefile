@@ -229,6 +229,11 @@ $(R)/reports/clock_arrivals.rpt: $(CLOCK_TEXTS) flow/htree.py
 	$(foreach p,$(PARTITIONS),$(MAKE) LEVEL=$(p) clock-report &&) true
 	python3 flow/htree.py report --arrivals $(CLOCK_TEXTS) --partitions $(BUILD) --out $@
 
+# the bench at both ends of the LINE_UNITS range, outside the U = 8 build
+.PHONY: bench-range
+bench-range:
+	bash tests/run_range.sh
+
 clean:
 	rm -rf $(R)
 

@@ -28,8 +28,9 @@ each lane. It is 8 in this implementation and accepted from 3 to 12. Every
 figure below follows from U and from the fixed line width.
 
 U is chosen from 3 to 8, because above 8 the 128-bit exposure stream cannot
-carry 4U pixels a cycle. The first estimate was 50,000 cells a lane, 35,000
-for the tile fetch and 25,000 for the top's own logic, about 260,000 in all.
+carry 4U pixels a cycle, as derived under "Throughput". The first estimate
+was 50,000 cells a lane, 35,000 for the tile fetch and 25,000 for the top's
+own logic, about 260,000 in all.
 Synthesis at U = 8 gives about 20,000 cells a lane, 21,000 for the tile fetch
 and 21,000 for the top's own logic, about 122,000 in all (run r01). U = 8 is
 the value nearest the lane estimate, so U stays at 8 and these counts replace
@@ -68,7 +69,7 @@ the estimate.
    * - pixels per step
      - 4U
      - 32
-   * - throughput, 4U x 4096 / P
+   * - throughput up to U = 8, 4U x 4096 / P
      - pixels per cycle
      - 31.48
 
@@ -391,6 +392,63 @@ Stalls at a band boundary (for example during the copy table walk) would show
 in this figure, which a measure from the first to the last beat of two bands
 would hide.
 
+A step gives one column of 4U levels, which is 16U bits. The exposure stream
+carries 128 bits a cycle, so it keeps up with one step a cycle only while
+16U is at most 128, that is up to U = 8. A band is 512U beats and therefore
+takes at least the larger of P and 512U cycles. Below U = 8 the stream is
+idle in part of the cycles. Above U = 8 the port limits the rate to 32 pixels
+a cycle whatever the number of line units, so the required 4U pixels a cycle
+cannot be met there.
+
+.. list-table:: Rate at the ends of the range
+   :header-rows: 1
+
+   * - quantity
+     - U = 3
+     - U = 8
+     - U = 12
+   * - lines a band, 4U
+     - 12
+     - 32
+     - 48
+   * - bits a step, 16U
+     - 48
+     - 128
+     - 192
+   * - steps a band, P
+     - 4,124
+     - 4,164
+     - 4,196
+   * - beats a band, 512U
+     - 1,536
+     - 4,096
+     - 6,144
+   * - least cycles a band
+     - 4,124
+     - 4,164
+     - 6,144
+   * - highest rate (pixels a cycle)
+     - 11.92
+     - 31.48
+     - 32.00
+   * - exposure stream share at that rate
+     - 37.2%
+     - 98.4%
+     - 100%
+   * - measured cycles a band (run r16)
+     - 4,124
+     - 4,164
+     - 6,994
+   * - measured rate (pixels a cycle)
+     - 11.92
+     - 31.48
+     - 28.11
+
+The stream share is the fraction of cycles that carry an exposure beat. Above
+U = 8 the flow controller also waits on its output room (see "Output"), so a
+band at U = 12 takes 850 cycles more than the port needs and the stream
+carries a beat in 87.8% of the cycles.
+
 Data movement
 -------------
 
@@ -682,8 +740,8 @@ pointers and the enable of the output register. The depth is derived under
 Above U = 8 a column can complete two beats, and the 128-bit port limits the
 rate. The flow controller then holds a column step while the packer would
 still hold a whole beat when the column arrives, and the FIFO of 9 beats
-does not cover the longer loop. The rate measured 28.4 pixels per cycle at
-U = 9 and U = 12.
+does not cover the longer loop. The resulting rate at U = 12 is given under
+"Throughput".
 
 Floorplan, clocks, power and test
 ---------------------------------

@@ -332,7 +332,7 @@ cycles for the four words of a row, so in the slow tiles it catches up with
 the ring and sends each row as soon as it is written. At a band end the lanes
 then still hold credits, so the next band's descriptors follow the last row
 word at once. The first beat of every later band is held until all but the
-last 32 beats of the previous band have been taken. By then every lane but
+last 32 columns (4U beats) of the previous band have been taken. By then every lane but
 lane 3 has released the rows of the old band, and the lanes wait for the
 first tile of the new band with the old band's last tiles still in their
 slots. The paced frame is the 4-band ``phases`` case, which follows a 3-band
@@ -345,6 +345,53 @@ is segment A in one tile and segment B in the next. The copies have different
 first and end lines inside the band, and the end line 31 lets the two bottom
 lines of lane 3 differ. A 49th entry meets no band, so every walk ends on a
 clipped end line.
+
+Other sizes
+~~~~~~~~~~~
+
+``make bench-range`` runs the bench at both ends of the range, U = 3 and
+U = 12, in a build of its own (``build/bench_range``), leaving the U = 8 build
+and its cases alone. For each size ``tests/run_range.sh`` generates the nine
+cases with ``tests/gen_cases.py --units U`` into the build folder and builds
+the bench with ``BENCH_LINE_UNITS`` set, which sizes the bench's constants and
+the top's ``LINE_UNITS``. The ``+cases`` plusarg points the bench at the new
+cases. The partitions take their size from ``DEFAULT_LINE_UNITS`` in
+``grs_pkg`` rather than from the top, so the runs use a copy of that package
+with the value set to U, as a hardened build sets ``LINE_UNITS`` at every
+level. All ten runs then run in Verilator and in the four-state simulator.
+Last, ``workload`` runs in the four-state simulator on the RTL as it stands,
+with only the top's parameter set.
+
+The runs check the same rules as at U = 8, with three scaled to the band.
+The paced source holds 32 columns, and the resets that cut a running frame
+come after 1500U/8 and 100U beats (1,500 and 800 at U = 8).
+
+.. list-table:: Results, run r16
+   :header-rows: 1
+
+   * - size
+     - every level at U, both simulators
+     - top's parameter alone
+   * - U = 3
+     - 20 of 20 pass, 11.92 pixels a cycle
+     - fail
+   * - U = 12
+     - 18 of 20 pass, ``workload`` fails in both
+     - fail
+
+Two misses stay listed:
+
+* ``workload`` at U = 12 requires every band to take P = 4,196 cycles, the
+  required rate of 4U pixels a cycle. The port carries at most 32 (see
+  "Throughput" in the design plan), and bands take 7,040 and 6,994 cycles.
+  The levels of every beat are correct.
+* With only the top's parameter set, ``grs_top`` instantiates the four lanes
+  and the tile fetch without ``LINE_UNITS``, so they stay at 8 while the top
+  runs at U. Each lane's 32-bit ``pix_data`` then drives a slice of 4U bits,
+  and the levels are wrong from beat 0 at U = 3 and from beat 30 at U = 12.
+  Passing ``LINE_UNITS`` to the five instances would mend it. The hardened
+  build is not affected, because synthesis sets ``LINE_UNITS`` at every
+  level as that level's own top parameter.
 
 Mutants
 ~~~~~~~
@@ -499,11 +546,14 @@ fetch level and 6.7 s at the top, on a loaded machine, against the limit of
 40 s. Run one after another outside that command, they took 4.3 s, of which
 ``backpressure`` took 1.0 s and ``copies`` 0.8 s. ``tests/run_bench.sh``
 passes all ten runs in Verilator and in the four-state simulator.
+``make bench-range`` takes under three minutes on three threads (run r16),
+most of it in the two Verilator builds.
 
 Not checked
 ~~~~~~~~~~~
 
 The bench checks cycle timing only in the band periods of the ``workload``
 run and in the wait states of the bus accesses. Latencies from ``START`` to
-the first beat and the length of a stall at a band start are not checked. No
-case is generated for a U other than 8.
+the first beat and the length of a stall at a band start are not checked.
+Sizes other than U = 3, 8 and 12 are not run, and the sign-off runs,
+coverage and mutants are at U = 8 only.

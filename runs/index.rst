@@ -280,3 +280,13 @@ excerpts.
      - as r14
      - as r14
      - as r14
+   * - r16
+     - the commit that adds r16
+     - grs_top
+     - RTL bench at U = 3 and U = 12, 38 of 42 runs pass
+     -
+     -
+     -
+     -
+     -
+     -

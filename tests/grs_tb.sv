@@ -31,7 +31,12 @@ module grs_tb;
 
   assign hready = hreadyout;
 
+  // a netlist of grs_top has no parameter, so the default build names none
+`ifdef BENCH_LINE_UNITS
+  grs_top #(.LINE_UNITS(UNITS)) dut (.*);
+`else
   grs_top dut (.*);
+`endif
 
   logic checks_on;
 
@@ -149,10 +154,13 @@ module grs_tb;
   endtask
 
   task automatic load_case(input string name);
+    string root;
     string folder;
     int source_total;
     int exposure_total;
-    folder = {"tests/cases/", name, "/"};
+    if (!$value$plusargs("cases=%s", root))
+      root = "tests/cases";
+    folder = {root, "/", name, "/"};
     case_name = name;
     check_file({folder, "params.hex"});
     check_file({folder, "copies.hex"});
@@ -1111,7 +1119,7 @@ module grs_tb;
     load_case("copies_one");
     program_case();
     start_frame();
-    wait (exposure_taken >= 1500);
+    wait (exposure_taken >= RESET_BEATS);
     @(negedge clk);
     rst_n = 1'b0;
     repeat (CORE_RESET_EDGES) @(posedge clk);
@@ -1214,7 +1222,7 @@ module grs_tb;
     load_case("copies_one");
     program_case();
     start_frame();
-    wait (exposure_taken >= 1500);
+    wait (exposure_taken >= RESET_BEATS);
     @(negedge hclk);
     #(HCLK_PERIOD / 3);
     bus_reset(bus_reset_length);
@@ -1307,7 +1315,7 @@ module grs_tb;
     // overlapping, core first, in a running frame
     program_case();
     start_frame();
-    wait (exposure_taken >= 800);
+    wait (exposure_taken >= OVERLAP_BEATS);
     @(negedge clk);
     #(clk_period / 5);
     rst_n = 1'b0;

@@ -3,7 +3,10 @@
 #
 # The four-state simulator is called through four_state_run LOG SEED
 # RANDOM_START PLUSARGS..., which tools/bench_sim.sh (or BENCH_SIM_HOOK)
-# defines.
+# defines. The hook reads rtl_list, defines, threads and build from here.
+#
+# For another LINE_UNITS, tests/run_range.sh sets BENCH_UNITS, BENCH_CASES,
+# BENCH_RTL_LIST and BENCH_BUILD.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -12,8 +15,20 @@ if [ ${#runs[@]} -eq 0 ]; then
   runs=(workload backpressure copies phases reload ahb_map reset_core reset_ahb reset_both source_errors)
 fi
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
+rtl_list=${BENCH_RTL_LIST:-tests/rtl.f}
+threads=${BENCH_THREADS:-4}
+simulators=${BENCH_SIMULATORS:-verilator four-state}
 mkdir -p "$build"
+
+# size of the bench and the folder of its cases
+defines=()
+case_folder=()
+if [ -n "${BENCH_UNITS:-}" ]; then
+  defines=("-DBENCH_LINE_UNITS=$BENCH_UNITS")
+  case_folder=("+cases=$BENCH_CASES")
+fi
+
 failed=0
 passed=0
 
@@ -35,47 +50,52 @@ random_start() {
   [ "$1" = reset_both ]
 }
 
-echo "building the bench in Verilator"
-start=$(date +%s)
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --x-initial unique --x-assign unique -j 4 --Mdir "$build/verilator" -o bench \
-    --top-module grs_tb -f tests/rtl.f -f tests/bench.f > "$build/verilator.log" 2>&1; then
-  echo "FAIL build ($build/verilator.log)"
-  grep -m 5 '%Error' "$build/verilator.log"
-  exit 1
-fi
-echo "built in $(( $(date +%s) - start )) s"
-
-start=$(date +%s)
-for run in "${runs[@]}"; do
-  log="$build/verilator.$run.log"
-  start_state=()
-  if random_start "$run"; then
-    start_state=(+verilator+rand+reset+2 +verilator+seed+7)
+if [[ " $simulators " == *" verilator "* ]]; then
+  echo "building the bench in Verilator"
+  start=$(date +%s)
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+      --x-initial unique --x-assign unique -j "$threads" --Mdir "$build/verilator" -o bench "${defines[@]}" \
+      --top-module grs_tb -f "$rtl_list" -f tests/bench.f > "$build/verilator.log" 2>&1; then
+    echo "FAIL build ($build/verilator.log)"
+    grep -m 5 '%Error' "$build/verilator.log"
+    exit 1
   fi
-  timeout 300 "$build/verilator/bench" "${start_state[@]}" "+test=$run" +period_ns=0.68 > "$log" 2>&1
-  judge $? "$log" "verilator $run"
-done
-echo "verilator runs took $(( $(date +%s) - start )) s"
+  echo "built in $(( $(date +%s) - start )) s"
 
-hook=${BENCH_SIM_HOOK:-tools/bench_sim.sh}
-if [ -f "$hook" ]; then
-  # shellcheck source=/dev/null
-  source "$hook"
   start=$(date +%s)
   for run in "${runs[@]}"; do
-    log="$build/four_state.$run.log"
-    random=0
+    log="$build/verilator.$run.log"
+    start_state=()
     if random_start "$run"; then
-      random=1
+      start_state=(+verilator+rand+reset+2 +verilator+seed+7)
     fi
-    four_state_run "$log" 7 "$random" "+test=$run" +period_ns=0.68
-    judge $? "$log" "four-state $run"
+    timeout 300 "$build/verilator/bench" "${start_state[@]}" "+test=$run" +period_ns=0.68 "${case_folder[@]}" \
+      > "$log" 2>&1
+    judge $? "$log" "verilator $run"
   done
-  echo "four-state runs took $(( $(date +%s) - start )) s"
-else
-  echo "FAIL four-state runs: no simulator hook $hook"
-  failed=$((failed + 1))
+  echo "verilator runs took $(( $(date +%s) - start )) s"
+fi
+
+hook=${BENCH_SIM_HOOK:-tools/bench_sim.sh}
+if [[ " $simulators " == *" four-state "* ]]; then
+  if [ -f "$hook" ]; then
+    # shellcheck source=/dev/null
+    source "$hook"
+    start=$(date +%s)
+    for run in "${runs[@]}"; do
+      log="$build/four_state.$run.log"
+      random=0
+      if random_start "$run"; then
+        random=1
+      fi
+      four_state_run "$log" 7 "$random" "+test=$run" +period_ns=0.68 "${case_folder[@]}"
+      judge $? "$log" "four-state $run"
+    done
+    echo "four-state runs took $(( $(date +%s) - start )) s"
+  else
+    echo "FAIL four-state runs: no simulator hook $hook"
+    failed=$((failed + 1))
+  fi
 fi
 
 echo "$passed passed, $failed failed"

@@ -1,7 +1,11 @@
 package tb_pkg;
 
-  // case data are generated for the default line units
+  // line units of the cases, 8 unless the bench is built for another size
+`ifdef BENCH_LINE_UNITS
+  localparam int UNITS = `BENCH_LINE_UNITS;
+`else
   localparam int UNITS = 8;
+`endif
   localparam int TILES = 32;
   localparam int TILE_BEATS = 8 * UNITS + 1;
   localparam int SOURCE_BEATS_PER_BAND = TILES * TILE_BEATS;
@@ -51,7 +55,14 @@ package tb_pkg;
 
   // exposure beats of a band still to leave when the paced source lets the
   // next band in, late enough that every lane but the last has ended the band
-  localparam int HOLD_BEATS = 32;
+  // (32 columns)
+  localparam int HOLD_BEATS = 4 * UNITS;
+
+  // beats taken before a reset cuts a running one-band frame. they scale with
+  // the band, because a fixed 1500 left too few beats at U = 3 for the bus
+  // checks that follow the reset.
+  localparam int RESET_BEATS = 1500 * UNITS / 8;
+  localparam int OVERLAP_BEATS = 100 * UNITS;
 
   // bus cycles in which a register access must complete
   localparam int AHB_TIMEOUT = 400;
