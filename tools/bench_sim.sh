@@ -5,6 +5,6 @@ four_state_run() {
   if [ "$random" = 1 ]; then
     start=(--two-state="random:$seed" --two-state-module grs_top)
   fi
-  timeout 600 poppy sim -f tests/rtl.f -f tests/bench.f --top grs_tb --timescale 1ns/1ps \
-    --seed "$seed" --threads 4 --cache build/bench/poppy "${start[@]}" "$@" > "$log" 2>&1
+  timeout 600 poppy sim -f "$rtl_list" -f tests/bench.f --top grs_tb --timescale 1ns/1ps "${defines[@]}" \
+    --seed "$seed" --threads "$threads" --cache "$build/poppy" "${start[@]}" "$@" > "$log" 2>&1
 }
