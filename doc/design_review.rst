@@ -312,9 +312,7 @@ them needs a change to the layout.
        no M6 strap along the tile fetch's north edge.
      - minor
      - The reason is now the H-tree's tap wire, which reaches the ``clk``
-       pin on M6 along that edge. The comment in the top's power grid script
-       still gives the old reason and changes with the next layout change,
-       because it is an input of the top's layout stages.
+       pin on M6 along that edge, and the top's power grid script says so.
      - Run r14's routing of the tap wire, at 130.13 um between straps at
        127.44 and 132.84 um.
    * - F13
