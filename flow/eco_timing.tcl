@@ -50,9 +50,9 @@ proc extracted_figures { spef } {
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
-  read_sdc $::sdc_file
-  set_propagated_clock [all_clocks]
+  free_test_inputs
   set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+  hold_test_inputs
   return [dict create setup [worst_slack -max] hold [worst_slack -min] electrical $electrical]
 }
 
@@ -108,10 +108,10 @@ if { [dict get $before setup] < $setup_margin || [dict get $before hold] < $hold
   }
 
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  repair_electrical -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_pin_swap -skip_gate_cloning
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
-  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  repair_electrical -slew_margin $slew_margin -cap_margin $slew_margin
   detailed_placement
 
   # new, resized and moved cells, and the nets that removed cells left

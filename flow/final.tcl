@@ -45,7 +45,9 @@ foreach corner $corners {
 }
 report_clock_skew -digits 1 > $reports/final_skew.rpt
 report_clock_latency -digits 1 > $reports/final_latency.rpt
+free_test_inputs
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+hold_test_inputs
 report_design_area > $reports/final_area.rpt
 
 # routing faults

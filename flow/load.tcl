@@ -57,3 +57,25 @@ set hold_repair_options {}
 if { [info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne "" } {
   source $::env(PNR_HOOKS)
 }
+
+# Slew and load repair with the test inputs free. Under the modes' case
+# analysis scan_en and test_mode are constants, whose nets the repair and its
+# checks leave alone, while sign-off judges their slew too: ten scan enable
+# pins of the tile fetch stood at 336 ps against 320 ps in run r19's first
+# build. The constraints are read again afterwards.
+proc free_test_inputs {} {
+  unset_case_analysis [get_ports -quiet {scan_en test_mode}]
+}
+
+proc hold_test_inputs {} {
+  read_sdc $::sdc_file
+  if { [info exists ::clock_tree_built] && $::clock_tree_built } {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc repair_electrical { args } {
+  free_test_inputs
+  repair_design {*}$args
+  hold_test_inputs
+}

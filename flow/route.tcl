@@ -26,11 +26,11 @@ if { $::env(PADDED_CELLS) ne "" } {
 }
 set margin $::env(ROUTE_SLEW_MARGIN)
 global_route -start_incremental
-repair_design -slew_margin $margin -cap_margin $margin
+repair_electrical -slew_margin $margin -cap_margin $margin
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_repair_options
 if { ![llength $::env(PARTITIONS)] } {
-  repair_design -slew_margin $margin -cap_margin $margin
+  repair_electrical -slew_margin $margin -cap_margin $margin
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
@@ -43,7 +43,7 @@ estimate_parasitics -global_routing
 if { ![llength $::env(PARTITIONS)] && [worst_slack -min] < $::env(HOLD_SLACK_MARGIN) / 2.0 } {
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_repair_options
-  repair_design -slew_margin $margin -cap_margin $margin
+  repair_electrical -slew_margin $margin -cap_margin $margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 }
