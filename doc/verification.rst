@@ -396,50 +396,60 @@ Two misses stay listed:
 Mutants
 ~~~~~~~
 
-Each level was run with ``signoff run signoff/LEVEL.toml --only
-bench,mutants`` before and after the changes to the bench, with the same
-draw.
+Runs r04 and r05 took each level with ``signoff run signoff/LEVEL.toml
+--only bench,mutants``, before and after the changes to the bench. Run r18
+took the mutants group alone at each level, ``signoff run signoff/LEVEL.toml
+--only mutants -j 3``, with no change to the bench or the RTL. It drew the
+same mutants as the last full sign-off run (r14), caught the same ones and
+took 354 s at the lane, 491 s at the tile fetch and 658 s at the top.
 
 .. list-table:: Mutants caught
    :header-rows: 1
 
    * - level
      - draw
-     - before
-     - after
+     - r04
+     - r05
+     - r18
      - bar
    * - ``grs_tile_fetch``
      - all
      - 24 of 30
+     - 28 of 30
      - 28 of 30
      - 26
    * - ``grs_tile_fetch``
      - control
      - 16 of 20
      - 19 of 20
+     - 19 of 20
      - 14
    * - ``grs_lane``
      - all
      - 27 of 30
+     - 28 of 30
      - 28 of 30
      - 26
    * - ``grs_lane``
      - control
      - 19 of 20
      - 19 of 20
+     - 19 of 20
      - 14
    * - ``grs_top``
      - all
      - 27 of 30
+     - 28 of 30
      - 28 of 30
      - 26
    * - ``grs_top``
      - control
      - 15 of 20
      - 17 of 20
+     - 17 of 20
      - 14
 
-The survivors of the first runs were caught by these checks:
+The survivors of run r04 were caught by these checks:
 
 .. list-table::
    :header-rows: 1
@@ -477,66 +487,178 @@ The survivors of the first runs were caught by these checks:
 Survivors
 ~~~~~~~~~
 
-The survivors below change no output of the top for any input that the
-interfaces allow, so no test can catch them.
+The eleven mutants below survive runs r05, r14 and r18. None of them changes
+an output of the top for any input that the interfaces allow, from the first
+cycle after a core reset has reached the logic, so no test of the top can
+catch them. The sign-off command's own analysis takes each level's ports
+with free inputs, where some of these changes do show, and it does not
+finish on the top. The reasons follow the table.
 
 .. list-table::
    :header-rows: 1
 
    * - level and mutant
      - change
-     - reason
-   * - tile fetch 6, top 17
-     - a staging bank's read register loads in every cycle (bank 7), or one
-       bit of it clears in a cycle without an access (bank 4)
-     - A lane takes a bank's read data only in the cycle after its own
-       granted read, when the register holds the word read in either case.
+     - r18
+   * - lane 2
+     - ``port_advance`` has no reset
+     - equivalent at the top
+   * - lane 17
+     - a restart does not stop the row shift registers
+     - equivalent at the top
+   * - lane 97
+     - ``err_out_valid`` is high on every step but a restart
+     - equivalent at the top
+   * - tile fetch 6
+     - bank 7's read register loads in every cycle
+     - equivalent
    * - tile fetch 28
-     - lane 1 reports idle one cycle early, with its last word still on the
-       link
-     - This lowers ``sts_busy`` one cycle early at the end of a frame. The
-       top refuses commands until its own frame flag falls with the last
-       exposure beat, which comes long after the last link word.
+     - lane 1 reports idle with its last word still on the link
+     - equivalent at the top
    * - tile fetch 91
      - lane 2's tile counter has no reset
-     - The counter is read only while the lane is running, and the frame
-       start that sets running also clears the counter.
+     - equivalent
    * - top 14
-     - the top's start flag for lane 1 resets to 1
-     - Lane 1 then sees ``flow_start`` without ``flow_advance`` in the first
-       cycle after reset. A lane acts on ``flow_start`` only together with
-       a step.
+     - the start flag for lane 1 resets to 1
+     - equivalent
+   * - top 17
+     - bit 56 of bank 4's read register clears in a cycle without an access
+     - equivalent
    * - top 94
      - the status acknowledge is set instead of held
-     - Where the acknowledge is not cleared, ``status_take`` equals the
-       inverted acknowledge, so setting it gives the same value as holding it.
+     - equivalent
    * - top 95
-     - lane 2's word kind gets bit 1 set in cycles without a word
-     - ``link_kind`` is loaded only in the cycle after a descriptor or row
-       word has set the kind, so the wrong value never reaches the port.
+     - lane 2's outgoing word kind gets bit 1 set in cycles without a word
+     - equivalent
    * - top 98
      - row 14 of lane 1 may prime when slot 0 is full, whichever slot it
        waits for
-     - Rows 14 to 16 are released in the step in which the bottom unit frees
-       the last tile of the band. Slots fill in ring order with the new
-       band's first tile, so slot 0 is never full while the row's own slot
-       still waits.
-   * - lane 2
-     - ``port_advance`` has no reset
-     - It can be high only in the first cycles of a reset, while every
-       register that it enables is held in reset or qualified by a valid
-       flag that the reset clears.
-   * - lane 17
-     - a restart does not stop the row shift registers
-     - A row starts to shift at the sixth pixel of its leader and stops at
-       the band end of its last user. A frame ends with five drain steps, so
-       no row is shifting when ``flow_start`` comes.
-   * - lane 97
-     - ``err_out_valid`` is high on every step but a restart
-     - The bottom unit's residual register holds 0 after every step without
-       a valid pixel. The restart step is the only exception, and the bottom
-       unit never holds a pixel there. The next lane takes a valid 0 as it
-       takes an invalid value, and the top does not use lane 3's flag.
+     - equivalent
+
+"Equivalent at the top" marks the four partition mutants that can change a
+port of their partition. Lanes 2 and 17 do so only under inputs that the top
+does not give (``flow_advance`` high in reset, ``flow_start`` within a band).
+Lane 97 and tile fetch 28 change a flag in a way that the top cannot
+observe, and the port descriptions allow both: a lane may keep
+``err_in_valid`` high, and the tile fetch drops ``sts_busy`` in either case
+after its last link word has moved. The partitions have no bench of their
+own.
+
+Reset timing. The lanes' ``reset_n``, the tile fetch's reset and the top's
+``core_reset_n`` each lie three register stages behind ``core_stage_n[1]``,
+so every core register enters and leaves reset on the same edge. Below,
+cycle A is the first cycle in which the reset is low at the logic and cycle
+R the first in which it is high again. A register with a reset holds its
+reset value from cycle A + 1 to cycle R.
+
+Restarts. The top sends lane k ``flow_start`` once a frame, with the
+advance of block step k(2U + 2). A frame of B bands has PB + 5 block steps,
+the five drain steps included, and lane k counts its own steps from its
+``flow_start``. In the next frame it takes k(2U + 2) more steps before its
+``flow_start``, so every restart but the first after a reset comes with
+the lane's own step PB + 5, which is step 5 of a band that is never sent.
+Unit j gathers pixel x of a band in step 2j + x and carries it in step
+2j + x + 3, so the last pixel of band B - 1 is carried by step P(B - 1) +
+2U + 4,096, before step PB, and in band B no unit has gathered more than
+pixels 0 to 4. Only a core reset ends a frame early.
+
+Lane 2. Without its reset, ``port_advance`` loads ``flow_advance`` in every
+cycle. The top's register that drives ``flow_advance`` is itself 0 from
+cycle A + 1, so the two versions differ only in cycle A + 1, where the
+mutant may still take an advance that ``flow_advance`` held in cycle A. The
+reset lasts far longer than two cycles, so in cycle A + 1 every lane
+register with a reset takes its reset value anyway. The others that
+``port_advance`` enables are the gather fields of each line unit (``gather_first``, ``gather_last``, the phases and the tap selects)
+and the sequencer's planned read addresses. ``position`` is not loaded,
+because ``active``, ``port_start``, ``band_begin`` and ``start_next`` are
+all 0 in that cycle. A line unit reads its gather fields only in a step,
+which is the cycle after an advance, and that advance loads them anew. The
+planned addresses are used only with ``plan_even`` or ``plan_odd``, which
+the reset clears and the next advance loads together with the addresses.
+From cycle A + 2 both versions hold the same ``port_advance``, and no
+register that differs is read before it is loaded again.
+
+Lane 17. The mutant keeps the row flags ``row_shifting`` over a restart
+instead of clearing them, so it matters only if a row is shifting when
+``flow_start`` comes. A row starts to shift on ``shift_start`` of its
+leader, the advance in which the leader gathers pixel 5, and stops on
+``band_end`` of its last user, the advance of pixel 4,095. After a reset no
+flag is set. At a later restart, step PB + 5, every row has stopped with
+pixel 4,095 of band B - 1. No leader has reached pixel 5 of band B either,
+because the restart is the advance in which unit 0 would gather pixel 5, and
+it holds ``continue_now`` low.
+
+Lane 97. ``err_out_data`` is unchanged. The flag of lane 3 drives nothing at
+the top, and that of lane k < 3 reaches only unit 0 of lane k + 1, which
+takes ``err_in_data`` as 0 wherever ``err_in_valid`` is low. The mutant
+therefore matters only in a step in which the bottom unit's residual
+register is not 0 while ``residual_valid`` is low. The register is loaded in
+every step, with 0 unless ``carry_valid`` was high, and ``residual_valid``
+with ``carry_valid`` and not ``restart_step``. The two disagree only after a
+restart in which the bottom unit held a pixel in its carry stage, and at a
+restart it holds none (see Restarts). One case remains. The residual
+register has no reset, so in the first step after a core reset it still
+holds a residual from before. In lane 0 that step is the restart, and the
+flag stays low. Lanes 1 and 2 pass it with the flag high to unit 0 of lane
+2 or 3, which has not started. There it enters only registers that every
+step loads anew (the held residual, the three bases and the level), and
+the unit's residual register stays 0 because it carries no pixel. The
+changed levels are on ``pix_data`` up to block step 6 and leave the deskew
+by block step 4U + 6, before the first column step 8U + 9, so no beat
+holds them.
+
+Tile fetch 6 and top 17. A lane takes a bank's read data only in the cycle
+after its own granted read (``read_pending``). A grant drives the bank's
+enable and blocks a write to that bank group, so the read register was
+loaded with the addressed word at that edge in both versions. Writes do not
+change, because the write enable also drives the chip enable. What the
+mutants change after that cycle is not read.
+
+Tile fetch 28. ``idle`` of lane 1 ignores ``sending``, so ``sts_busy`` falls
+one cycle early where lane 1 is the last lane to finish. At the top
+``sts_busy`` only refuses commands, together with the control's own frame
+flag, which stays high until the last exposure beat is taken, long after
+the last link word. Inside the tile fetch the early fall gates only
+``cfg_start``, the table accesses, the start of a walk and the copy table's
+address. The first two cannot arrive while the top refuses commands, every
+band has been walked before its last tile is sent, and the address is used
+only in a walk or an access.
+
+Tile fetch 91. Lane 2's ``tile`` is read only while ``running`` is high:
+by the descriptor builder at an issue, and by ``tile_end`` and
+``band_end`` at a granted read, which needs a request. The reset clears
+``running``, and only ``frame_start`` sets it, which also clears ``tile``.
+While ``running`` is low the counter does not change.
+
+Top 14. ``lane_start_1`` resets to 0010. ``flow_start`` is held at 0 in
+reset and loads ``lane_start_1`` at the end of cycle R, while that still
+holds its reset value, so lane 1 sees ``flow_start`` alone in cycle R + 1,
+with ``flow_advance`` low. Every use of
+``port_start`` in the lane is gated by ``port_advance``: the unit start,
+the sequencer's count and claim, the flag clear and ``restart_step``. The
+step count and ``band_begin`` change only when counting, and
+``row_match`` also needs a shifting row, of which there is none after the
+reset.
+
+Top 94. Where the acknowledge is not cleared, ``status_request_seen`` and
+``core_ready`` are high, so ``status_take`` is the inverted acknowledge and
+the next value is 1 in both versions. The register's next-state function
+is unchanged.
+
+Top 95. ``link_kind`` loads ``outgoing_kind`` only when ``outgoing_valid``
+is high, and ``outgoing_valid`` is high exactly in the cycle after
+``descriptor_valid`` or ``read_pending``, where the kind has just been
+loaded. The changed hold value does not reach the port.
+
+Top 98. Row 14 is ready to prime only while its word count is 0 and it is
+not busy: after a reset, when the row and the ingress both point at slot
+0, and from the advance in which its last user, unit U - 1, takes pixel
+4,095. That advance also frees the band's last tile, so ``row_busy`` and
+``slot_full`` clear on the same edge, and every tile of the old band has
+then been freed. The row's own slot has advanced once a tile, as
+``write_slot`` has, so it is the slot of the next band's first tile. The
+next band fills the slots in ring order from there, so slot 0 is never
+full while the row's own slot is still empty.
 
 Run time
 ~~~~~~~~
@@ -557,3 +679,7 @@ run and in the wait states of the bus accesses. Latencies from ``START`` to
 the first beat and the length of a stall at a band start are not checked.
 Sizes other than U = 3, 8 and 12 are not run, and the sign-off runs,
 coverage and mutants are at U = 8 only.
+
+The partitions' ports are seen only through the top. A change at a
+partition port that the top does not pass on, such as those of the lane
+mutants 2, 17 and 97 and the tile fetch mutant 28, is not checked.

@@ -290,3 +290,13 @@ excerpts.
      -
      -
      -
+   * - r18
+     - 3f0ec8d
+     - all three
+     - mutants group alone, 11 survivors, all argued equivalent at the top
+     -
+     -
+     -
+     -
+     -
+     -
