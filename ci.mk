@@ -11,9 +11,8 @@ ci:
 	@rm -f $(CI_OUT)/results
 	-@$(MAKE) --no-print-directory ci-model
 	-@$(MAKE) --no-print-directory ci-check-selftest
-	-@$(MAKE) --no-print-directory -k -j 2 ci-formal ci-function
-	-@$(MAKE) --no-print-directory ci-flow
-	-@$(MAKE) --no-print-directory -k -j 5 $(addprefix ci-early-,$(PLACED_LEVELS)) ci-floorplan ci-equivalence
+	-@$(MAKE) --no-print-directory -k -j 3 ci-formal ci-function ci-flow
+	-@$(MAKE) --no-print-directory ci-floorplan
 	@python3 -c "import sys; lines = open('$(CI_OUT)/results').read().split(); \
 	  passed = lines.count('PASS'); failed = lines.count('FAIL'); \
 	  print(f'{passed} passed, {failed} failed'); sys.exit(1 if failed or not passed else 0)"
@@ -38,12 +37,24 @@ ci-function:
 	@$(MAKE) --no-print-directory -j 3 $(addprefix ci-function-,$(LEVELS))
 
 $(addprefix ci-function-,$(LEVELS)):
-	@$(call ci_step,function_$(@:ci-function-%=%),signoff run signoff/$(@:ci-function-%=%).toml -j 4 --only $(CI_GROUPS) --out $(CI_OUT)/signoff_$(@:ci-function-%=%))
+	@$(call ci_step,function_$(@:ci-function-%=%),signoff run signoff/$(@:ci-function-%=%).toml -j 2 --only $(CI_GROUPS) --out $(CI_OUT)/signoff_$(@:ci-function-%=%))
 
-# every level through detailed routing and the ECO stage, to GDS and views
+# Every level through detailed routing and the ECO stage, to GDS and views.
+# Each level's early sign-off run starts once the level is placed, and its
+# equivalence check once it is routed, beside the rest of the flow.
 ci-flow:
-	@$(call ci_step,flow,$(MAKE) --no-print-directory layouts)
+	@$(call ci_step,flow_placed,$(MAKE) --no-print-directory -j 2 grs_lane-place grs_tile_fetch-place)
+	-@$(MAKE) --no-print-directory -k -j 4 $(addprefix ci-routed-,$(PARTITION_LEVELS)) \
+	  $(addprefix ci-early-,$(PARTITION_LEVELS))
+	@$(call ci_step,flow_grs_top_placed,$(MAKE) --no-print-directory grs_top-place)
+	-@$(MAKE) --no-print-directory -k -j 2 ci-routed-grs_top ci-early-grs_top
 	@$(call ci_step,flow_gate,python3 checks/flow_gate.py --stage final $(PLACED_LEVELS))
+
+PARTITION_LEVELS = grs_lane grs_tile_fetch
+.PHONY: $(addprefix ci-routed-,$(PLACED_LEVELS))
+$(addprefix ci-routed-,$(PLACED_LEVELS)): ci-routed-%:
+	@$(call ci_step,flow_$*,$(MAKE) --no-print-directory $*-all)
+	@$(call ci_step,equivalence_$*,$(MAKE) --no-print-directory equivalence-$* EQUIVALENCE_NETLIST=final.v)
 
 ci-early: $(addprefix ci-early-,$(PLACED_LEVELS))
 
