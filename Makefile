@@ -177,6 +177,7 @@ $(R)/eco.key: $(ECO_INPUTS) FORCE
 $(R)/eco.odb: $(R)/eco.key
 	$(call run_pnr,flow/eco_timing.tcl,$(LOGS)/eco_timing.log)
 	$(call run_pnr,flow/eco.tcl,$(LOGS)/eco.log)
+	ECO_SOURCE=eco $(call run_pnr,flow/eco.tcl,$(LOGS)/eco_again.log)
 
 FINAL_SETTINGS = CORNERS FILL_CELLS EXTRACTION_RULES
 export ROUTED_DATABASE = $(R)/eco.odb

@@ -1,5 +1,11 @@
 set corners $::env(CORNERS)
-set design_database $::env(RESULTS_DIR)/timed.odb
+# The first round starts from the timing step's layout, a second one from
+# the best layout of the first.
+set source timed
+if { [info exists ::env(ECO_SOURCE)] } {
+  set source $::env(ECO_SOURCE)
+}
+set design_database $::env(RESULTS_DIR)/$source.odb
 source flow/load.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -91,7 +97,7 @@ puts "eco: $faults_before routing faults before"
 # better, because a reroute can leave more faults than it found. It is kept
 # under another name until the end, so that a session that stops halfway
 # leaves no eco.odb behind for make to take as done.
-set kept $results/timed
+set kept $results/$source
 file copy -force $reports/eco_check.rpt $reports/eco_drc.rpt
 
 # Steps, each only while faults are left. The router's last faults are
@@ -216,8 +222,12 @@ foreach step {cells nets spread resize mirror area} {
 }
 
 # a copy keeps its source's date, which make would take as out of date
+if { $kept ne "$results/eco" } {
+  foreach suffix {def odb} {
+    file copy -force $kept.$suffix $results/eco.$suffix
+  }
+}
 foreach suffix {def odb} {
-  file copy -force $kept.$suffix $results/eco.$suffix
   file mtime $results/eco.$suffix [clock seconds]
 }
 
