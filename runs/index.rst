@@ -300,3 +300,13 @@ excerpts.
      -
      -
      -
+   * - r17
+     - a30cd39, 801e11c and 8945e18
+     - grs_lane, grs_tile_fetch
+     - two builds each, compared by stage
+     - +9.2 and +10.8
+     - 0
+     - +10.2 and +9.9
+     - see record
+     - 0 after the ECO stage's second round
+     - not compared
