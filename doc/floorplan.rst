@@ -152,7 +152,15 @@ Results
 
 The utilization at the floorplan counts the scan flops and taps. The die is
 1.301:1. The band is 127.98 um high, and the channel between the band and the
-lanes runs from 130.14 to 142.02 um.
+lanes runs from 130.14 to 141.984 um.
+
+Placement puts a partition onto the tracks of its pins, which on M4 and M5
+lie on a 48 nm grid with the same offset in the partitions and the top. The
+outline therefore gives each partition's origin on that grid: the lanes'
+y snaps down from 142.02 to 141.984 um, so that they end 36 nm inside the
+north core edge, and the tile fetch's y snaps up from 7.56 to 7.584 um. The
+H-tree is planned at these places, and the floorplan rules find every
+partition inside the core (run r19).
 
 Partitions
 ----------
