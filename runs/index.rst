@@ -310,3 +310,14 @@ excerpts.
      - see record
      - 0 after the ECO stage's second round
      - not compared
+   * - r20
+     - the commit that adds r20
+     - grs_lane, grs_tile_fetch
+     - bench, coverage and mutants with the partition benches, lane 29 of 30
+       and 20 of 20, tile fetch unchanged
+     -
+     -
+     -
+     -
+     -
+     -

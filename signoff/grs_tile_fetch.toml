@@ -36,3 +36,9 @@ reason = "the scan flops are swapped in and stitched during layout"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no clock gate for test_mode to drive; the port is kept so that every level has the same test ports"
+
+# the tile fetch alone at its own ports, for coverage and mutants
+[[extra_bench]]
+top = "tile_fetch_tb"
+files = ["tests/tile_fetch_tb.sv"]
+plusargs = ["+test=frames", "+test=reset_traffic"]
