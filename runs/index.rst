@@ -321,3 +321,23 @@ excerpts.
      -
      -
      -
+   * - r19
+     - 2604261 (ECO and final stages of a257e46)
+     - all three
+     - GDS and views, slack and electrical sign-off of both partitions
+     - +13.9 lane, +8.1 tile fetch (sign-off); +45.0 top (flow)
+     - 0
+     - +9.6, +9.7 (sign-off); +10.2 (flow)
+     - see record
+     - 0
+     - not compared
+   * - r19
+     - 801e11c
+     - all three
+     - GDS and views
+     - +9.2, +10.8, +41.2 (flow)
+     - 0
+     - +10.2, +10.1, +10.3 (flow)
+     - see record
+     - 0, 3 (tile fetch), 0
+     - not compared
