@@ -4,9 +4,10 @@ CHECK_PARTITION_LEFS = $(BUILD)/grs_lane/abstract/grs_lane.lef $(BUILD)/grs_tile
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 
 .PHONY: checks check-selftest check-floorplan check-utilization check-vt check-hold check-scan check-reset \
-  check-flat check-clock-tree check-clock-slew
+  check-flat check-budgets check-clock-tree check-clock-slew
 
-checks: check-utilization check-floorplan check-vt check-hold check-scan check-reset check-flat check-clock-tree check-clock-slew
+checks: check-utilization check-floorplan check-vt check-hold check-scan check-reset check-flat check-budgets check-clock-tree \
+  check-clock-slew
 
 check-selftest:
 	PNR_EXE="$(PNR_EXE)" SIM_RUN="$(SIM_RUN)" bash checks/selftest.sh
@@ -32,6 +33,9 @@ check-reset:
 
 check-flat:
 	status=0; for m in func shift; do for c in ss ff; do MODE=$$m CORNER=$$c CHECK_BUILD=$(BUILD) $(call run_check,checks/flat_timing.tcl,3600) || status=1; done; done; exit $$status
+
+check-budgets:
+	status=0; for m in func shift; do for c in ss ff; do MODE=$$m CORNER=$$c CHECK_BUILD=$(BUILD) $(call run_check,checks/port_budgets.tcl,3600) || status=1; done; done; exit $$status
 
 check-clock-tree:
 	MODE=func CORNER=ss CHECK_BUILD=$(BUILD) $(call run_check,checks/clock_tree.tcl,3600)

@@ -522,7 +522,7 @@ flat() (
   export CHECK_BUILD=$work/$2
   pnr "checks/$1.tcl"
 )
-for check in flat_timing clock_tree; do
+for check in flat_timing port_budgets clock_tree; do
   must_fail "${check}_missing" "$check" flat "$check" flat_missing
   must_fail "${check}_garbage" "$check" flat "$check" flat_garbage
 done

@@ -62,6 +62,12 @@ Own checks
      - final netlists and SPEF of all levels, the top's SDC of one mode
      - setup and hold slack not negative, every driver annotated
      - Mattole-GRS timing, "Clock tree"
+   * - ``port_budgets``
+     - as ``flat_timing``, and the budgets of the partitions' sign-off
+       configurations
+     - every partition port group timed (``timed``), and within its budget
+       from its own side (``sides``) and from the far side (``far``)
+     - Mattole-GRS timing, "Partition ports"
    * - ``clock_tree``
      - as ``flat_timing``, at the slow corner in functional mode
      - tap spread 15 ps, skew 120 ps, insertion 650 ps
@@ -172,7 +178,10 @@ timed as an ideal wire, so an unannotated driver with a load fails the
 and the error row SRAMs' unused read bits, have no wire and are counted apart
 (166 in run r09). A top-level net whose driver sits inside a partition stays
 annotated by the partition's SPEF even when the top's SPEF lacks it, so the
-item does not catch that case. The clock tap of a partition is the first pin inside it on the clock
+item does not catch that case. The port budget check times every port group
+of every partition instance in the same session and measures its side from
+the port buffer's leaf pin, because a partition's pin is not a timing node.
+The clock tap of a partition is the first pin inside it on the clock
 path back from one of its registers. Skew and insertion are taken over the
 clock pins of every register and macro of both levels, for each clock.
 
@@ -197,8 +206,8 @@ Self-test
 runs every check on them. Each check must fail on a bad input with a FAIL line
 for the item concerned. Where a good input can be made from a few cells (SLVT
 share, hold buffers, utilization, scan shift, reset simulation and clock
-slew), the check must also pass on it. The flat timing and clock tree checks
-are fed missing and unreadable layouts, and the flat timing check also a flat
-design of one flop a partition, whole and with the parasitics of one
-top-level gate's net left out. The script ends with a line
+slew), the check must also pass on it. The flat timing, port budget and clock
+tree checks are fed missing and unreadable layouts, and the flat timing check
+also a flat design of one flop a partition, whole and with the parasitics of
+one top-level gate's net left out. The script ends with a line
 ``N passed, N failed``.

@@ -98,10 +98,70 @@ router drew such a rule at the least width. The rule is therefore 0.16 um
 wide, the next legal width, at 0.144 um spacing, twice what a wire of that
 width needs.
 
-``flow/htree.py`` plans the tree from the top's outline, the partitions' LEF
-views and the placed ``clk`` pin, and writes the commands that place the
-buffers, connect the nets and set the routing rules. The clock tree stage
-runs them before it builds the register trees.
+Script and settings
+~~~~~~~~~~~~~~~~~~~
+
+``flow/htree.py`` has two commands. The clock tree stage of the top first
+runs ``build``, which plans the tree from the top's outline
+(``outline.json``), the partitions' LEF views and the ``clk`` pin of the
+placed top, and writes ``htree.tcl`` beside the layout. The Tcl places the
+nine buffers, moves every ``clk`` load but the partitions to the top branch,
+connects the tree's nets, sets the routing rule and the matched lengths,
+marks the tree against later repair and prints each tap's estimated arrival
+at SS. ``flow/cts.tcl`` sources it before it builds the register trees::
+
+   python3 flow/htree.py build --outline build/grs_top/outline.json \
+     --def build/grs_top/place.def --lef PARTITION.lef ... \
+     --buffer BUFx16f_ASAP7_75t_L --layers M6-M7 --tcl build/grs_top/htree.tcl
+
+After the final layouts, the clock report step measures the arrivals at each
+corner in ``reports/clock_CORNER.txt`` of every level, and ``report``
+tabulates them in ``reports/clock_arrivals.rpt`` of the top
+(``make LEVEL=grs_top clock-report``)::
+
+   python3 flow/htree.py report --arrivals build/grs_top/reports/clock_ss.txt \
+     build/grs_top/reports/clock_tt.txt build/grs_top/reports/clock_ff.txt \
+     --partitions build --out build/grs_top/reports/clock_arrivals.rpt
+
+.. list-table:: Settings of the clock trees
+   :header-rows: 1
+
+   * - setting
+     - value
+     - file
+     - use
+   * - ``HTREE_BUFFER``
+     - ``BUFx16f_ASAP7_75t_L``
+     - ``flow/grs_top.mk``
+     - every buffer of the H-tree
+   * - ``HTREE_LAYERS``
+     - ``M6-M7``
+     - ``flow/grs_top.mk``
+     - layers of the H-tree's nets
+   * - ``HTREE_PAD_BUFFER``
+     - ``BUFx4_ASAP7_75t_L``
+     - ``flow/grs_top.mk``
+     - buffers in series on the top branch
+   * - ``CLOCK_WIRE_LAYER``
+     - ``M6``
+     - ``flow/grs_top.mk``
+     - the top's register tree
+   * - ``CTS_BUFFERS``
+     - ``BUFx4``, ``BUFx8``, ``BUFx12f`` (LVT)
+     - ``flow/config.mk``
+     - register trees, the last one as root
+   * - ``CTS_MAX_SKEW``
+     - 30 ps
+     - ``flow/config.mk``
+     - skew bound of every register tree
+   * - ``CLOCK_INSERTION``
+     - 215 ps
+     - ``flow/config.mk``
+     - mean insertion of the partitions' trees at SS, and the top branch's
+       target behind the mean tap arrival
+
+The Makefile clears the ``HTREE_*`` settings for the partitions, because a
+make passes its environment on to the other levels' runs.
 
 Partition trees
 ---------------
@@ -161,11 +221,12 @@ Measured arrivals
 
 The flow's clock report step measures every arrival on the extracted layouts
 at each corner, and ``flow/htree.py`` tabulates them in
-``reports/clock_arrivals.rpt`` of the top. The figures below are from run r14
-(commit ed33d77), in ps from the ``clk`` pin. Register arrivals cover both
-levels, each partition's own arrivals being added to its tap.
+``reports/clock_arrivals.rpt`` of the top. The figures below are from run r21
+(commit 8945e18), in ps from the ``clk`` pin. Register arrivals cover both
+levels, each partition's own arrivals being added to its tap. The partitions
+are loaded by their abstract views in the top's report.
 
-.. list-table::
+.. list-table:: Tap arrivals, run r21
    :header-rows: 1
 
    * - corner
@@ -175,42 +236,68 @@ levels, each partition's own arrivals being added to its tap.
      - lane 3
      - tile fetch
      - tap spread
-     - registers, first to last
+   * - SS
+     - 150.6
+     - 150.4
+     - 149.4
+     - 149.2
+     - 153.1
+     - 3.9
+   * - TT
+     - 114.1
+     - 113.9
+     - 113.0
+     - 112.9
+     - 116.1
+     - 3.2
+   * - FF
+     - 93.7
+     - 93.5
+     - 92.7
+     - 92.5
+     - 95.3
+     - 2.8
+
+The top branch leaves ``htree_drive_top`` at 106.7 ps (SS), 80.4 ps (TT) and
+66.0 ps (FF), midway between early and late in a flat timing session of
+run r23. Its padding buffers and register tree bring the top's registers to
+the arrivals below.
+
+.. list-table:: Register arrivals, run r21
+   :header-rows: 1
+
+   * - corner
+     - top's registers, first, mean, last
+     - both levels, first to last
      - skew
+     - insertion
      - hub window
    * - SS
-     - 152.6
-     - 152.4
-     - 151.8
-     - 151.5
-     - 154.7
-     - 3.2
-     - 334.3 to 398.4
-     - 64.1
-     - 345.4 to 358.3
+     - 329.1, 338.4, 348.3
+     - 329.1 to 366.4
+     - 37.3
+     - 366.4
+     - 329.4 to 344.6
    * - TT
-     - 115.5
-     - 115.3
-     - 114.8
-     - 114.5
-     - 117.3
-     - 2.8
-     - 251.6 to 296.0
-     - 44.4
-     - 258.3 to 269.8
+     - 247.1, 255.2, 263.4
+     - 247.1 to 272.1
+     - 25.0
+     - 272.1
+     - 248.2 to 260.2
    * - FF
-     - 94.7
-     - 94.5
-     - 94.1
-     - 93.8
-     - 96.5
-     - 2.7
-     - 205.0 to 238.7
-     - 33.7
-     - 209.1 to 219.6
+     - 201.3, 208.6, 218.4
+     - 201.3 to 221.0
+     - 19.7
+     - 221.0
+     - 202.7 to 213.7
 
 Against the targets of 15 ps tap spread, 120 ps skew and 650 ps insertion,
-the largest figures are 3.2 ps, 64.1 ps and 398.4 ps, all at SS. The hub
+the largest figures are 3.9 ps, 37.3 ps and 366.4 ps, all at SS. The own
+clock tree check, which times both levels flat with the partitions' own
+netlists and parasitics and reads late arrivals, gave 6.8 ps, 35.5 ps and
+384.2 ps at SS on the same layouts. It takes each tap at the first cell
+inside the partition, where the tile fetch's tap arrives 5.2 to 6.8 ps after
+the lanes'. The hub
 window is the arrival at the top's registers behind the source and exposure
 stream ports, which the hub's own boundary registers must match (see the
 integration notes).

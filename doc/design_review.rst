@@ -242,13 +242,16 @@ them needs a change to the layout.
      - One set of lane port budgets must now cover top routes from about
        90 um (lane 3) to about 390 um (lane 0).
      - minor
-     - Not changed. The budgets give the top 198 ps, and in run r14 the top
-       takes up to 209.8 ps on lane 0's links and 215.0 ps on lane 1's
-       credit at SS, as "Mattole-GRS timing" now records under
-       "Partition ports".
-     - Flat timing of run r14's link paths: setup at SS at least +78.3 ps
-       (lane 0), hold at FF at least +120.7 ps (lane 3). Open: the budgets
-       have not been derived again.
+     - Not changed. Derived again from the built tree of run r21: the
+       measured clock offsets give the top 248.2 ps on lane 0's links and
+       211.8 ps on its credit at SS, where the top takes 258.2 ps and
+       208.9 ps. The tile fetch's link outputs use 137.5 ps of their 200 ps,
+       so every lane port still meets its budget ("Mattole-GRS timing",
+       "Partition ports").
+     - Port budget check and flat timing of run r23 on run r21's layouts:
+       every partition side within its budget, link and credit setup at SS
+       at least +82.2 ps (lane 0), hold at FF at least +86.6 ps (lane 3).
+       Open: lane 0's link wiring is 10.0 ps over the top's share.
    * - F6
      - The side channel east of the tile fetch carries the links, the clock
        trunk from the top's ``clk`` pin and the top's power straps, so the

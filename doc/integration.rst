@@ -8,11 +8,67 @@ assumes of them.
 Placement and abutment
 ----------------------
 
-The hub abuts the block's whole south edge. The south pin order is frozen with
-the hub and given, west to east, in ``flow/pin_order_south.txt``. The AHB-Lite
-port, both resets and the scan ports are on the west edge. The block routes
-signals up to M7 and uses M8 and M9 for its own power grid, so the parent
-must not route over the block on M1 to M9.
+The block is 308.448 x 237.06 um. The hub abuts its whole south edge. The
+AHB-Lite port, both resets, ``test_mode``, ``scan_en`` and the scan ports are
+on the west edge, within the height of the band.
+
+The block routes signals up to M7 and uses M8 and M9 for its own power grid.
+Its LEF view blocks every layer that it uses over the whole block, so the
+parent must not route over the block on M1 to M9, and it reaches the block
+only at the pins. The supply pins are the block's M9 straps.
+
+South pin order
+---------------
+
+The south pins are on M5 at the die's edge. Their order is frozen with the
+hub and written once, west to east, in ``flow/pin_order_south.txt``, which
+the pin placement reads. The hub's order is the source bits ascending from
+west to east, then the exposure lanes 0 to 3. At U = 8, exposure lane k is
+``exp_data[32k + 31:32k]``, the output of the block's lane k, so the map
+from the hub's order to the block's pins is one to one and keeps the order.
+
+.. list-table:: South pins, west to east, run r21
+   :header-rows: 1
+
+   * - positions
+     - pins
+     - hub's group
+     - x of the first and last pin
+   * - 1 to 256
+     - ``src_tdata[0]`` to ``src_tdata[255]``
+     - source bits 0 to 255
+     - 89.244 to 217.644 um
+   * - 257 to 260
+     - ``src_tvalid``, ``src_tlast``, ``src_tuser``, ``src_tready``
+     - source stream control
+     - 218.124 to 219.660 um
+   * - 261
+     - ``clk``
+     - core clock
+     - 225.900 um
+   * - 262 to 293
+     - ``exp_data[0]`` to ``exp_data[31]``
+     - exposure lane 0
+     - 232.188 to 249.756 um
+   * - 294 to 325
+     - ``exp_data[32]`` to ``exp_data[63]``
+     - exposure lane 1
+     - 250.332 to 267.948 um
+   * - 326 to 357
+     - ``exp_data[64]`` to ``exp_data[95]``
+     - exposure lane 2
+     - 268.524 to 286.140 um
+   * - 358 to 389
+     - ``exp_data[96]`` to ``exp_data[127]``
+     - exposure lane 3
+     - 286.716 to 304.284 um
+   * - 390 to 392
+     - ``exp_valid``, ``exp_last``, ``exp_ready``
+     - exposure stream control
+     - 304.860 to 306.012 um
+
+The pins stand at least 0.48 um apart. Their positions come from the
+floorplan and change only with the outline, but their order does not.
 
 Clocks
 ------
@@ -23,21 +79,106 @@ synchronizer or a held-data handshake.
 
 The source and exposure stream budgets (300 ps input delay and 270 ps output
 delay at the slow corner) count from the mean clock arrival at the block's
-port registers, not from the ``clk`` pin. The hub must therefore clock its own
-boundary registers within the arrival window that the block reports for each
-corner, measured after the block's clock tree is built. In run r14 the
-window was 345.4 to 358.3 ps from the ``clk`` pin at SS, 258.3 to 269.8 ps at
-TT and 209.1 to 219.6 ps at FF. The clocking document tabulates it with the
-other arrivals.
+port registers, not from the ``clk`` pin. The hub must therefore clock its
+own boundary registers within the arrival window that the block reports for
+each corner, measured on the final layout. The window below is from run r21
+(commit 8945e18), in ps from the block's ``clk`` pin.
+
+.. list-table:: Hub clock window, run r21
+   :header-rows: 1
+
+   * - corner
+     - earliest
+     - latest
+   * - SS
+     - 329.4 ps
+     - 344.6 ps
+   * - TT
+     - 248.2 ps
+     - 260.2 ps
+   * - FF
+     - 202.7 ps
+     - 213.7 ps
+
+The window moves with every new layout of the top, so the hub must take it
+from the block's clock report of the delivered layout.
+
+Port budgets
+------------
+
+The block's own ports carry the budgets of "Mattole-GRS timing", "Top-level
+ports". Inside the block every partition port is budgeted from the mean
+clock arrival of its partition: inputs 430 ps at most and -10 ps at least,
+outputs 460 ps at most and -30 ps at least, in both modes. One set serves the
+four lane instances and the tile fetch, and the sign-off configurations of
+``grs_lane`` and ``grs_tile_fetch`` hold it. "Mattole-GRS timing", "Partition
+ports" derives the set from the built tree and the top's wiring of run r21,
+and run r23 found every partition instance within it. The block's timing
+views already contain the partitions, so the parent times the block through
+them alone.
 
 Resets
 ------
 
 ``rst_n`` and ``hresetn`` are asynchronous, active low, and may be asserted
-alone or together. Their minimum lengths, and what a reset of one domain does
-to the other, are given in the interface description under "Clocks and
-resets". The block accepts no source beat, gives no exposure beat and
-completes no core access while the logic behind the port is in reset.
+alone or together. Both clocks must run while either reset is asserted. What
+a reset of one domain does to the other is given in the interface
+description under "Reset of one domain alone". The block accepts no source
+beat, gives no exposure beat and completes no core access while the logic
+behind the port is in reset.
+
+.. list-table:: Minimum reset length, from "Mattole-GRS interface", "Minimum reset length"
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - at 1.47 GHz and 500 MHz
+   * - ``rst_n``
+     - 4 ``hclk`` periods + 3 ``clk`` periods
+     - 15 ``clk`` cycles (10.04 ns)
+   * - ``hresetn``
+     - 4 ``clk`` periods + 3 ``hclk`` periods
+     - 5 ``hclk`` cycles (8.72 ns)
+
+Scan
+----
+
+The block has 25 scan chains, each on its own pair of ports on the west
+edge. The parent holds ``test_mode`` and ``scan_en`` high to shift, and shifts
+at 200 MHz (5 ns). The chains' ports carry 2.0 ns input and output delays in
+the shift mode and are cut in the functional mode.
+
+.. list-table:: Scan chains, run r21
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock
+     - registers of
+     - flops a chain
+   * - 0 to 15
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - lanes 0 to 3, four chains each, lane 0 first
+     - 963 or 964
+   * - 16 to 19
+     - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - ``clk``
+     - tile fetch
+     - 864 or 865
+   * - 20 to 23
+     - ``scan_in[23:20]``, ``scan_out[23:20]``
+     - ``clk``
+     - top
+     - 1,785 or 1,786
+   * - 24
+     - ``scan_in[24]``, ``scan_out[24]``
+     - ``hclk``
+     - top
+     - 251
+
+The chain lengths are from the own floorplan rules check on run r21's
+layouts. A full load takes 1,786 shifts, 8.93 us at 200 MHz.
 
 Power
 -----
@@ -52,12 +193,65 @@ over the tile fetch, whose SRAMs draw about 2.4 W/mm2, would be about 4%.
 The SRAM power used for the grid is 5 mW for each 256x64, 8 mW for each
 256x128 and 4 mW for each 128x64 macro.
 
+The sign-off command computes each level's power on the testbench's
+sustained workload at TT (0.70 V). VDD carries the whole current and VSS
+returns it, so both rails carry the same current. The memories are the kit's
+stand-in macros, so these figures are estimates. The partitions are given
+from runs r21 and r14, and the whole block from run r14.
+
+.. list-table:: Power and static drop of each rail
+   :header-rows: 1
+
+   * - level
+     - run
+     - power
+     - current a rail at 0.70 V
+     - drop, VDD and VSS
+     - limit
+   * - ``grs_lane``, each of four
+     - r21
+     - 36.36 mW
+     - 51.9 mA
+     - 0.60%, 0.74%
+     - 1.0%
+   * - ``grs_lane``, each of four
+     - r14
+     - 36.47 mW
+     - 52.1 mA
+     - 0.78%
+     - 1.0%
+   * - ``grs_tile_fetch``
+     - r21
+     - 92.84 mW
+     - 132.6 mA
+     - 0.54%, 0.26%
+     - 1.0%
+   * - ``grs_tile_fetch``
+     - r14
+     - 93.07 mW
+     - 133.0 mA
+     - 0.42%
+     - 1.0%
+   * - ``grs_top``, whole block
+     - r14
+     - 285.25 mW
+     - 407.5 mA
+     - 0.92%
+     - 1.5%
+
+The top's figure includes the four lanes and the tile fetch at their own
+runs' power, so the top's own cells and error row SRAMs take 46.3 mW. Run
+r14's record gives one drop figure a level, the larger of the two rails as
+the sign-off command reports it.
+
 The partitions' LEF views give each M5 supply strap as pieces of 5.4 um (one
-M6 pitch of the top), overlapping by 0.25 um at each end; the metal is whole.
+M6 pitch of the top), overlapping by 0.25 um at each end. The metal itself
+is whole.
 A drop analysis that loads a hardened block at the centre of each supply pin
 shape then spreads the block's current along its straps. With whole straps
 such an analysis put each lane's 52 mA on one row across its middle and read
-4.9% at the top (run r13).
+4.9% at the top (run r13). The top's own view keeps its M9 straps whole,
+because the parent's grid is not known to the block.
 
 Hand-off views
 --------------

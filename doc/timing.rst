@@ -129,6 +129,29 @@ every hold repair aims at 10 ps (3 ps aimed at sign-off, plus 5.0 ps,
 rounded up). The pessimistic reading of the tile fetch's outputs needs no
 allowance.
 
+With the constraints read again on the extracted wires, the flow and
+sign-off agree more closely. On the layouts of run r21 they read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup, flow / sign-off
+     - hold, flow / sign-off
+     - run r14, setup and hold, sign-off less flow
+   * - lane
+     - +9.2 / +13.6 ps
+     - +10.2 / +9.3 ps
+     - -2.6 ps, -1.8 ps
+   * - tile fetch
+     - +10.8 / +20.6 ps
+     - +9.9 / +9.7 ps
+     - +8.2 ps, -5.0 ps
+
+Hold now reads within 1 ps, and setup is read pessimistically by the flow's
+extraction. The margins were kept, which leaves sign-off at least +13.6 ps
+of setup and +9.3 ps of hold at the partitions.
+
 Clock tree
 ----------
 
@@ -170,19 +193,21 @@ same beat has 390 ps after the register clock.
 
 The hub's clock is assumed to arrive at the hub's boundary registers together
 with the mean register arrival of the top. The hub must be told that arrival
-window at each corner, which is an integration requirement.
+window at each corner, which is an integration requirement. The window below
+spans the ``clk`` arrivals at the top's registers behind the source and
+exposure stream ports, from the clock report of run r21 (commit 8945e18).
 
-.. list-table:: Mean ``clk`` arrival at the top's port registers
+.. list-table:: ``clk`` arrival at the top's stream port registers, run r21
    :header-rows: 1
 
    * - corner
      - arrival window
    * - SS
-     - measured after clock tree synthesis
+     - 329.4 to 344.6 ps
    * - TT
-     - measured after clock tree synthesis
+     - 248.2 to 260.2 ps
    * - FF
-     - measured after clock tree synthesis
+     - 202.7 to 213.7 ps
 
 Top-level ports
 ---------------
@@ -258,24 +283,122 @@ A path between two partitions, or between a partition and the top's
 registers, runs from one register through the top's wiring to another
 register. Its cycle is split into three parts: the inside of the sending
 level, the top's wiring and the inside of the receiving level. Each partition
-sees its share as input and output delays, one set for every port of the four
-lanes and of the tile fetch.
+sees its share as input and output delays, counted from its own mean clock
+arrival. One set serves every port of the four lanes and of the tile fetch,
+so the lane's budgets hold for each of its four instances, whatever the top's
+route to it.
 
-.. list-table::
+.. list-table:: Port budgets, ps from the partition's mean ``clk`` arrival
    :header-rows: 1
 
-   * - direction
-     - maximum delay
-     - minimum delay
-     - left inside the partition
-   * - input
-     - 430 ps
-     - -10 ps
-     - 230 ps from the mean clock to the register's setup
-   * - output
-     - 460 ps
-     - -30 ps
-     - 200 ps from the mean clock to the port
+   * - partition
+     - port group
+     - dir.
+     - far end
+     - max delay, func
+     - max delay, shift
+     - min delay, both modes
+   * - lane
+     - ``link_data``, ``link_valid``, ``link_kind``
+     - in
+     - tile fetch, link K
+     - 430
+     - 430
+     - -10
+   * - lane
+     - ``link_credit``
+     - out
+     - tile fetch, ``linkK_credit``
+     - 460
+     - 460
+     - -30
+   * - lane
+     - ``err_in_data``, ``err_in_valid``
+     - in
+     - lane k - 1, and the error row for lane 0
+     - 430
+     - 430
+     - -10
+   * - lane
+     - ``err_out_data``, ``err_out_valid``
+     - out
+     - lane k + 1, and the error row for lane 3
+     - 460
+     - 460
+     - -30
+   * - lane
+     - ``flow_advance``, ``flow_start``, ``rst_n``
+     - in
+     - the top's flow control and reset stage
+     - 430
+     - 430
+     - -10
+   * - lane
+     - ``flow_ready``, ``pix_data``
+     - out
+     - the top's flow control and deskew
+     - 460
+     - 460
+     - -30
+   * - lane
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - the block's scan ports
+     - not timed
+     - 430, 460
+     - -10, -30
+   * - tile fetch
+     - ``linkK_data``, ``linkK_valid``, ``linkK_kind``, K = 0 to 3
+     - out
+     - lane K
+     - 460
+     - 460
+     - -30
+   * - tile fetch
+     - ``linkK_credit``
+     - in
+     - lane K
+     - 430
+     - 430
+     - -10
+   * - tile fetch
+     - ``src_data``, ``src_valid``, ``src_last``, ``src_first``
+     - in
+     - the top's ingress
+     - 430
+     - 430
+     - -10
+   * - tile fetch
+     - ``src_ready``
+     - out
+     - the top's ingress
+     - 460
+     - 460
+     - -30
+   * - tile fetch
+     - ``cfg_*``, ``rst_n``
+     - in
+     - the top's control and reset stage
+     - 430
+     - 430
+     - -10
+   * - tile fetch
+     - ``sts_*``
+     - out
+     - the top's control
+     - 460
+     - 460
+     - -30
+   * - tile fetch
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - the block's scan ports
+     - not timed
+     - 430, 460
+     - -10, -30
+
+The functional constraints cut the paths from ``scan_in`` and to
+``scan_out``, so the scan ports are timed in the shift mode alone.
 
 Inputs are driven by ``BUFx4_ASAP7_75t_R``, which stands for the top's
 repeaters and is the slower flavour. Outputs carry 10 fF, about 50 um of M6
@@ -284,45 +407,121 @@ within 50 um of every partition output whose wire is longer than that.
 
 Setup. Let *X* and *Y* be the maximum input and output delays, *T* = 680 ps
 and *u* = 20 ps. The sending level puts its data on the port by *T* - *u* -
-*Y* after its mean clock. The receiving level meets setup for data that
-reaches its port *X* after its own mean clock, which may lie *s* = 32 ps
-earlier (see Hold below). The wiring at the top may therefore take::
+*Y* = 200 ps after its mean clock. The receiving level meets setup for data
+that reaches its port *X* after its own mean clock, which leaves it *T* -
+*u* - *X* = 230 ps. Where the receiving level's mean clock lies *s* earlier
+than the sending level's, the wiring at the top may take::
 
-    w <= X + Y - (T - u) - s = 430 + 460 - 660 - 32 = 198 ps
+    w <= X + Y - (T - u) - s = 230 - s
 
-.. list-table:: Wiring at the top, slow corner
+The budgets were set with *s* = 32 ps, the most that hold allows (see Hold
+below), which gives 198 ps. On the built tree *s* is measured. The flat
+timing of run r23 on run r21's layouts gives these mean arrivals, each
+midway between the early and the late arrival with 5% OCV.
+
+.. list-table:: Mean ``clk`` arrival at the registers in the flat timing, run r21
+   :header-rows: 1
+
+   * - registers
+     - SS
+     - FF
+   * - top
+     - 338.4 ps
+     - 208.6 ps
+   * - ``u_lane_0``, ``u_lane_1``
+     - 350.7, 350.5 ps
+     - 212.3, 212.1 ps
+   * - ``u_lane_2``, ``u_lane_3``
+     - 349.3, 349.1 ps
+     - 211.3, 211.1 ps
+   * - ``u_tile_fetch``
+     - 332.6 ps
+     - 203.7 ps
+
+The top's wiring below is taken from the output port buffer of the sending
+partition to the input port buffer of the receiving one. It includes the
+top's repeaters and the few microns of partition wire at each pin.
+
+.. list-table:: Top's wiring between partitions at SS, run r21
    :header-rows: 1
 
    * - path
-     - length
-     - estimate
+     - *s*
      - allowed
-   * - lane to tile fetch link and credit
-     - up to 350 um of M6 and M7, repeated every 100 um
-     - 185 ps
-     - 198 ps
-   * - lane to lane residual hand-off
-     - about 25 um, no repeater
-     - 10 ps
-     - 198 ps
-   * - lane to and from the top's registers (``pix_data``, ``flow_*``,
-       ``err_*`` of lanes 0 and 3)
-     - set by the top's placement
-     - not estimated
-     - 198 ps
-
-The estimate takes about 50 ps for each 100 um of repeated M6 at the slow
-corner, from the slow Liberty tables of ``BUFx4`` and the platform's layer
-resistance and capacitance, plus the 5% derate.
+     - measured
+   * - tile fetch to lane 0, link
+     - -18.1 ps
+     - 248.2 ps
+     - 258.2 ps
+   * - tile fetch to lane 1, link
+     - -17.9 ps
+     - 248.0 ps
+     - 248.6 ps
+   * - tile fetch to lane 2, link
+     - -16.7 ps
+     - 246.8 ps
+     - 230.8 ps
+   * - tile fetch to lane 3, link
+     - -16.5 ps
+     - 246.6 ps
+     - 100.1 ps
+   * - lane 0 to tile fetch, credit
+     - 18.1 ps
+     - 211.8 ps
+     - 208.9 ps
+   * - lane 1 to tile fetch, credit
+     - 17.9 ps
+     - 212.0 ps
+     - 194.9 ps
+   * - lane 2 to tile fetch, credit
+     - 16.7 ps
+     - 213.2 ps
+     - 103.6 ps
+   * - lane 3 to tile fetch, credit
+     - 16.5 ps
+     - 213.4 ps
+     - 113.5 ps
+   * - lane k to lane k + 1, residuals
+     - 0.2 to 1.2 ps
+     - 228.8 ps
+     - 0.7 ps
 
 The links leave the tile fetch's east edge, so their top routes differ from
-lane to lane (see "Mattole-GRS floorplan", "Top"). In run r14 the top's
-wiring took up to 209.8 ps on lane 0's links and 215.0 ps on lane 1's
-credit at SS, beyond the 198 ps allowed, and up to 193.7 ps and 159.6 ps for
-lanes 2 and 3. The flat timing of the same paths still meets setup by at
-least 78.3 ps, since both partitions take less than their shares. The
-budgets have not been derived again for these routes, so the flat timing is
-the check that covers them.
+lane to lane (see "Mattole-GRS floorplan", "Top"). Lane 0's link wiring is
+10.0 ps over its share and lane 1's 0.6 ps. Both are covered at the lanes'
+ports, because the tile fetch puts its link words on its ports 137.5 ps
+after its mean clock, 62.5 ps inside its 200 ps. Lane 0's link inputs
+therefore see their data 353.4 ps after the lane's mean clock, within the
+430 ps budget. The split holds only while the tile fetch keeps that margin.
+A maximum output delay of 490 ps on the tile fetch's link ports (170 ps
+inside) would give the top 276.5 to 278.2 ps on the links, but the sign-off
+configurations keep the single set above.
+
+The top's own registers on paths to and from the partitions are timed
+directly against the partitions' views, so they need no budget of their
+own. Their part is held to the partitions' budgets at the partition pins.
+
+.. list-table:: Top's part on paths to and from its registers at SS, run r21
+   :header-rows: 1
+
+   * - port group
+     - worst figure
+     - limit
+   * - lane inputs (``flow_advance``, ``flow_start``, ``rst_n``, lane 0's
+       ``err_in_*``)
+     - data at the pin 349.3 ps after the lane's mean (lane 2,
+       ``flow_advance``)
+     - 430 ps
+   * - tile fetch inputs (``src_*``, ``cfg_*``, ``rst_n``)
+     - 234.0 ps after the tile fetch's mean (``src_*``)
+     - 430 ps
+   * - lane outputs (``flow_ready``, ``pix_data``, lane 3's ``err_out_*``)
+     - data needed at the pin 314.4 ps after the lane's mean (lane 3,
+       ``err_out_*``)
+     - at least 200 ps
+   * - tile fetch outputs (``src_ready``, ``sts_*``)
+     - 274.3 ps after the tile fetch's mean (``src_ready``)
+     - at least 200 ps
 
 Hold. The sending level keeps the old value on its port until 30 ps after its
 mean clock, and the 8 ps hold uncertainty comes off that. The receiving level
@@ -331,9 +530,9 @@ cannot be captured in the wrong cycle while the receiving level's mean clock
 lies at most 30 + 10 - 8 = 32 ps after the sending level's, even where the
 top's wire adds no delay. This matters for the residual hand-off from lane
 *k* to lane *k* + 1, which is about 25 um long and joins two partitions on
-different taps of the tree. The built tree keeps the five partition taps
-within 2.5 ps of each other and the top's registers about 20 ps ahead of the
-partitions' (see the clocking document, "Measured arrivals"), inside the 32 ps.
+different taps of the tree. In run r21 the receiving level's mean clock lies
+at most 18.1 ps after the sending level's at SS (tile fetch to lanes) and
+8.6 ps at FF, and the lanes' means lie within 1.6 ps of each other.
 
 A first split gave each side 30 ps of the hold margin and inputs 470 ps, to
 cover the whole 52 ps of skew that the hierarchy's 120 ps allows between two
@@ -341,8 +540,14 @@ levels. After routing, the partitions' input registers then needed hold
 buffers of about 70 ps at the fast corner, which left no setup margin at the
 slow corner (lane inputs 1.4 ps, tile fetch source inputs -52 ps after hold
 repair). The receiving share was therefore cut to 10 ps, which the measured
-tree allows, and the input budget to 430 ps. The flat timing check across
-both levels verifies the inter-partition paths directly.
+tree allows, and the input budget to 430 ps.
+
+Scan shift. The shift mode keeps the same delays on a 5 ns period. The
+maximum delays then leave each side 4,520 ps or 4,550 ps and no longer split
+the cycle, and only the minimum delays bind. The clock tree is the same in
+both modes, so every port has the same hold figures as in the functional
+mode. Setup in shift is covered by the flat timing, whose least slack on a
+path between partitions is 4,402 ps at SS in run r23.
 
 The inside budgets of 230 ps and 200 ps leave room for a clock-to-output
 delay of about 100 ps at the slow corner, the port buffer, the register's
@@ -351,9 +556,22 @@ fast-corner delay at the slow corner.
 
 The budgets hold only while every port is registered on both sides. This
 includes the partitions' ``rst_n``, which must pass a register inside the
-partition before it fans out to the datapath. The top's own registers on
-these paths are timed directly against the partitions' views, so they need
-no budget of their own.
+partition before it fans out to the datapath.
+
+Port budget check
+~~~~~~~~~~~~~~~~~
+
+``checks/port_budgets.tcl`` loads the flat design as the flat timing check
+does, for one mode and corner, and times every port group of every partition
+instance. For each group it reads the arrival at the partition's port buffer
+and the latest and earliest arrival that the far register allows, and judges
+both sides against the budgets of the sign-off configurations. A late time is
+taken from the late mean of the instance's register clock arrivals and an
+early time from the early mean, which leaves out the derate on the part of
+the tree that the registers share, as each partition's own timing does with
+its reference register. Run r23 found every lane instance and the tile fetch
+within the budgets on run r21's layouts, with at least 44.3 ps to spare for
+setup and 48.6 ps for hold at SS, and 9.9 ps for hold at FF.
 
 Exceptions
 ----------

@@ -341,3 +341,13 @@ excerpts.
      - see record
      - 0, 3 (tile fetch), 0
      - not compared
+   * - r23
+     - 8945e18 databases of run r21, with the port budget check
+     - all three, flat
+     - flat timing and port budgets, both modes, SS and FF
+     - +30.1 (flat)
+     - 0
+     - +10.1 (flat, FF, both modes)
+     - as r21
+     - as r21
+     - as r21
