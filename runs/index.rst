@@ -351,3 +351,33 @@ excerpts.
      - as r21
      - as r21
      - as r21
+   * - r21
+     - 8945e18
+     - grs_lane
+     - make signoff, fresh clone: SIGNOFF PASS
+     - +13.6
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 3,215
+   * - r21
+     - 8945e18
+     - grs_tile_fetch
+     - make signoff, fresh clone: SIGNOFF PASS
+     - +20.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,520
+   * - r21
+     - 8945e18
+     - grs_top
+     - make signoff, fresh clone: SIGNOFF PASS; own checks and equivalence pass
+     - +49.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 4,967
