@@ -88,6 +88,13 @@ round of fault steps. The second round reads a layout whose first round
 left no fault and stops, as every level's did here, so these layouts are
 what the later flow gives from the same routing.
 
+``make handoff`` and ``make handoff-check`` were then run on this run's
+layouts (commit fb2da5e's scripts, two threads, 3 minutes for the views).
+All 21 read-back steps passed. The hand-off constraints timed the lane at
++9.2 ps setup (SS) and +10.2 ps hold (FF), the tile fetch at +10.8 ps and
++9.9 ps, and the top at +26.8 ps and +10.6 ps, in the router's own timing
+with its own extraction.
+
 Not run: ``signoff run --release``, and a second build of this commit to
 compare (run r17 explains why two builds differ after detailed routing).
 The lane's SLVT share, at 22.0% of a 25% limit, is the thinnest own check.

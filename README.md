@@ -78,12 +78,13 @@ Closed:
 - the port budgets, the flat timing record of every path class between
   partitions, the H-tree figures and the integration notes (run r23);
 - the hand-off views (`make handoff`, read back by `make handoff-check`,
-  run r15 on run r14's layouts).
+  runs r15 and r21).
 
 Open:
 
-- Release 1.0: `signoff run --release` has not been run at any level, and
-  `make handoff` has not been run on run r21's layouts.
+- Release 1.0: `signoff run --release` has not been run at any level. The
+  hand-off views of run r21's layouts were built and read back (`make
+  handoff`, `make handoff-check`), and are not committed.
 - Detailed routing stops on a wall-clock limit, so two builds of one commit
   match up to the clock tree and differ after routing (run r17); the margins
   and the ECO stage's second round of fault steps cover it, and two builds
