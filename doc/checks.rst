@@ -187,9 +187,9 @@ clock pins of every register and macro of both levels, for each clock.
 
 The clock slew check runs for one level, mode and corner at a time. It
 measures every pin on the clock paths from the register clock pins back to
-the clock ports. Where the mode's SDC, or a file that it sources, sets no
-``set_max_transition -clock_path``, the check prints that it has nothing to
-judge and why, and exits 0.
+the clock ports. Every mode's SDC sets ``set_max_transition -clock_path``
+(80 ps, derived in the clock tree document). Where the mode's SDC, or a file
+that it sources, sets none, the check fails as not run.
 
 The timing scripts take their inputs from the environment: ``CHECK_BUILD``
 (default ``build``), ``CHECK_STAGE`` (default ``final``, the stem of the

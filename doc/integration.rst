@@ -196,53 +196,35 @@ The SRAM power used for the grid is 5 mW for each 256x64, 8 mW for each
 The sign-off command computes each level's power on the testbench's
 sustained workload at TT (0.70 V). VDD carries the whole current and VSS
 returns it, so both rails carry the same current. The memories are the kit's
-stand-in macros, so these figures are estimates. The partitions are given
-from runs r21 and r14, and the whole block from run r14.
+stand-in macros, so these figures are estimates. Every figure is from run
+r21.
 
 .. list-table:: Power and static drop of each rail
    :header-rows: 1
 
    * - level
-     - run
      - power
      - current a rail at 0.70 V
      - drop, VDD and VSS
      - limit
    * - ``grs_lane``, each of four
-     - r21
      - 36.36 mW
      - 51.9 mA
      - 0.60%, 0.74%
      - 1.0%
-   * - ``grs_lane``, each of four
-     - r14
-     - 36.47 mW
-     - 52.1 mA
-     - 0.78%
-     - 1.0%
    * - ``grs_tile_fetch``
-     - r21
      - 92.84 mW
      - 132.6 mA
      - 0.54%, 0.26%
      - 1.0%
-   * - ``grs_tile_fetch``
-     - r14
-     - 93.07 mW
-     - 133.0 mA
-     - 0.42%
-     - 1.0%
    * - ``grs_top``, whole block
-     - r14
-     - 285.25 mW
-     - 407.5 mA
-     - 0.92%
+     - 283.76 mW
+     - 405.4 mA
+     - 0.92%, 0.86%
      - 1.5%
 
 The top's figure includes the four lanes and the tile fetch at their own
-runs' power, so the top's own cells and error row SRAMs take 46.3 mW. Run
-r14's record gives one drop figure a level, the larger of the two rails as
-the sign-off command reports it.
+runs' power, so the top's own cells and error row SRAMs take 45.5 mW.
 
 The partitions' LEF views give each M5 supply strap as pieces of 5.4 um (one
 M6 pitch of the top), overlapping by 0.25 um at each end. The metal itself
