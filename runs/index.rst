@@ -381,3 +381,13 @@ excerpts.
      - 0
      - 0
      - 4,967
+   * - r22
+     - c2867ba
+     - all three
+     - CI from a fresh clone, 19 passed, 0 failed, 24.9 minutes
+     - +9.2, +10.8, +59.6 (flow)
+     - 0
+     - +10.2, +9.9, +10.2 (flow)
+     - see record
+     - 0
+     - not compared

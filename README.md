@@ -78,7 +78,9 @@ Closed:
 - the port budgets, the flat timing record of every path class between
   partitions, the H-tree figures and the integration notes (run r23);
 - the hand-off views (`make handoff`, read back by `make handoff-check`,
-  runs r15 and r21).
+  runs r15 and r21);
+- CI from a fresh clone in 24.9 minutes against its aim of 30, 19 steps
+  passing (run r22).
 
 Open:
 
@@ -101,7 +103,6 @@ Open:
   equivalent in the verification plan. The partition benches do not count
   at a release.
 - The lane's SLVT share (22.0% of 25%) is the thinnest own check.
-- CI's time against its 30-minute aim is in run r22.
 
 ## Building and testing
 
