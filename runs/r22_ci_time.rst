@@ -28,13 +28,13 @@ floorplan rules. The bench groups take two threads a level.
    * - lane flow to GDS and views, its equivalence
      - 12.9, 13.3
    * - bench, coverage and mutants: lane, tile fetch, top
-     - 13.9, 15.6, 17.5
+     - 13.9, 15.6, 17.6
    * - tile fetch flow, its equivalence
      - 21.0, 21.4
    * - top placed, top flow, its equivalence, its early run
-     - 21.5, 24.4, 24.6, 24.7
+     - 21.6, 24.4, 24.6, 24.8
    * - flow gate, floorplan and scan rules
-     - 24.7, 24.8
+     - 24.8, 24.9
 
 The flow came out as in run r21 at every level: lane setup +9.2 ps and hold
 +10.2 ps, tile fetch +10.8 ps and +9.9 ps (9 router faults after routing,
