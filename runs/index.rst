@@ -281,7 +281,7 @@ excerpts.
      - as r14
      - as r14
    * - r16
-     - the commit that adds r16
+     - 0dbdee8
      - grs_top
      - RTL bench at U = 3 and U = 12, 38 of 42 runs pass
      -
@@ -311,7 +311,7 @@ excerpts.
      - 0 after the ECO stage's second round
      - not compared
    * - r20
-     - the commit that adds r20
+     - b182234
      - grs_lane, grs_tile_fetch
      - bench, coverage and mutants with the partition benches, lane 29 of 30
        and 20 of 20, tile fetch unchanged
