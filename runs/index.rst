@@ -391,3 +391,13 @@ excerpts.
      - see record
      - 0
      - not compared
+   * - r24
+     - 8945e18
+     - grs_lane, grs_tile_fetch
+     - release bars on run r21's layouts: SIGNOFF PASS at both
+     - +13.6, +20.6
+     - 0
+     - +9.3, +9.7
+     - 0
+     - 0
+     - as r21

@@ -10,7 +10,7 @@ exposure stream. It is built in ASAP7 at a 1.47 GHz core clock as a top level
 (`grs_top`) with four hardened lanes (`grs_lane`) and one hardened tile fetch
 (`grs_tile_fetch`), 19 SRAM macros in all.
 
-**Status: signed off at every level, release not yet run.** In run r21,
+**Status: signed off at every level; release 1.0 not yet declared.** In run r21,
 `make signoff` on a fresh clone of commit 8945e18 with an empty build
 folder gave SIGNOFF PASS at `grs_lane`, `grs_tile_fetch` and `grs_top`, the
 own checks passed and every level's routed netlist is equivalent to its
@@ -20,7 +20,8 @@ sign-off command's output in `runs/signoff/` and its figures in
 `runs/signoff.csv`). Later commits change documents, CI, the own checks, the
 partition benches and a step of the ECO stage that does nothing on these
 layouts (see the run record). The release bars (`signoff run --release`)
-have not been run.
+pass at both partitions (run r24); the top's release run has not been run,
+so release 1.0 is not declared.
 
 [![Top-level layout of run r21](doc/layout_small.png)](doc/layout.png)
 
@@ -84,7 +85,8 @@ Closed:
 
 Open:
 
-- Release 1.0: `signoff run --release` has not been run at any level. The
+- Release 1.0: the release bars pass at both partitions on run r21's
+  layouts (run r24), and the top's release run has not been run. The
   hand-off views of run r21's layouts were built and read back (`make
   handoff`, `make handoff-check`), and are not committed.
 - Detailed routing stops on a wall-clock limit, so two builds of one commit
