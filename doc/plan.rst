@@ -27,6 +27,12 @@ The sizing parameter ``LINE_UNITS`` (written U) is the number of line units in
 each lane. It is 8 in this implementation and accepted from 3 to 12. Every
 figure below follows from U and from the fixed line width.
 
+U is set in one place, ``DEFAULT_LINE_UNITS`` in ``grs_pkg``. The lanes and
+the tile fetch are hardened blocks and are instantiated in ``grs_top`` without
+a parameter override, so that the top's RTL is the RTL that each block's views
+were built from. They take the package's value, and ``grs_top``'s own
+``LINE_UNITS`` must equal it: elaboration stops with an error otherwise.
+
 U is chosen from 3 to 8, because above 8 the 128-bit exposure stream cannot
 carry 4U pixels a cycle, as derived under "Throughput". The first estimate
 was 50,000 cells a lane, 35,000 for the tile fetch and 25,000 for the top's
@@ -791,6 +797,15 @@ fixed from the synthesized areas of the frozen RTL at the utilization targets
 (62% for the lanes, 61% for the tile fetch, each flop counted at its scan
 twin's size and the taps included) and the 1.3:1 die, as derived in
 "Mattole-GRS floorplan", section "Outline".
+
+Changes after the freeze:
+
+* ``grs_top`` stops elaboration when its ``LINE_UNITS`` differs from the
+  package's ``DEFAULT_LINE_UNITS`` (see "Sizes and names"). Reason: the bench
+  runs at U = 3 and U = 12 with only the top's parameter set gave wrong
+  levels without any warning (runs r16 and r25). At U = 8 the synthesized top
+  netlist is the same file as before, byte for byte, and the top's
+  equivalence check passes (run r25).
 
 .. list-table:: Outline at the freeze, U = 8
    :header-rows: 1

@@ -34,6 +34,14 @@ module grs_top
 
   localparam int PIXEL_BITS = 4 * LINE_UNITS;
 
+  // The lanes and the tile fetch are hardened blocks, instantiated without a
+  // parameter override, so they take the package's size. The top's size must
+  // be the same: set it in grs_pkg (DEFAULT_LINE_UNITS), not here alone.
+  if (LINE_UNITS != grs_pkg::DEFAULT_LINE_UNITS) begin : g_size_check
+    $fatal(1, "grs_top: LINE_UNITS is %0d but the partitions are built at grs_pkg::DEFAULT_LINE_UNITS = %0d",
+           LINE_UNITS, grs_pkg::DEFAULT_LINE_UNITS);
+  end
+
   // core reset, two synchronizer flops and two plain stages before any fan-out
   logic       core_sync_n;
   logic [1:0] core_stage_n;
