@@ -361,13 +361,14 @@ cases. The partitions take their size from ``DEFAULT_LINE_UNITS`` in
 with the value set to U, as a hardened build sets ``LINE_UNITS`` at every
 level. All ten runs then run in Verilator and in the four-state simulator.
 Last, ``workload`` runs in the four-state simulator on the RTL as it stands,
-with only the top's parameter set.
+with only the top's parameter set, which the design does not accept (see
+"Sizes and names" in the design plan).
 
 The runs check the same rules as at U = 8, with three scaled to the band.
 The paced source holds 32 columns, and the resets that cut a running frame
 come after 1500U/8 and 100U beats (1,500 and 800 at U = 8).
 
-.. list-table:: Results, run r16
+.. list-table:: Results, run r25 (run r16 before the size check)
    :header-rows: 1
 
    * - size
@@ -375,10 +376,10 @@ come after 1500U/8 and 100U beats (1,500 and 800 at U = 8).
      - top's parameter alone
    * - U = 3
      - 20 of 20 pass, 11.92 pixels a cycle
-     - fail
+     - fail, stopped at elaboration
    * - U = 12
      - 18 of 20 pass, ``workload`` fails in both
-     - fail
+     - fail, stopped at elaboration
 
 Two misses stay listed:
 
@@ -386,13 +387,19 @@ Two misses stay listed:
   required rate of 4U pixels a cycle. The port carries at most 32 (see
   "Throughput" in the design plan), and bands take 7,040 and 6,994 cycles.
   The levels of every beat are correct.
-* With only the top's parameter set, ``grs_top`` instantiates the four lanes
-  and the tile fetch without ``LINE_UNITS``, so they stay at 8 while the top
-  runs at U. Each lane's 32-bit ``pix_data`` then drives a slice of 4U bits,
-  and the levels are wrong from beat 0 at U = 3 and from beat 30 at U = 12.
-  Passing ``LINE_UNITS`` to the five instances would mend it. The hardened
-  build is not affected, because synthesis sets ``LINE_UNITS`` at every
-  level as that level's own top parameter.
+* With only the top's parameter set, the four lanes and the tile fetch stay
+  at the package's 8 while the top runs at U. In run r16, before the size
+  check, each lane's 32-bit ``pix_data`` drove a slice of 4U bits and the
+  levels were wrong from beat 0 at U = 3 and from beat 30 at U = 12, with no
+  warning. Since the size check (run r25) the four-state simulator stops at
+  elaboration with the check's message::
+
+    grs_top: LINE_UNITS is 3 but the partitions are built at
+    grs_pkg::DEFAULT_LINE_UNITS = 8
+
+  The run stays in, and fails, as the check's bad input. The hardened build
+  is not affected, because synthesis sets ``LINE_UNITS`` at every level as
+  that level's own top parameter.
 
 Partition benches
 ~~~~~~~~~~~~~~~~~

@@ -401,3 +401,13 @@ excerpts.
      - 0
      - 0
      - as r21
+   * - r25
+     - 4e19d3a (run on 8031bb3 with its ``rtl/grs_top.sv``)
+     - grs_top
+     - size check: top synthesis unchanged, equivalence passes; range runs 38 of 42 pass
+     -
+     -
+     -
+     -
+     -
+     -

@@ -97,9 +97,11 @@ Open:
   more than its share of the budget; the tile fetch's unused output budget
   covers it, and a wider output budget on its link ports is proposed in the
   timing document, not applied.
-- At U other than 8 the top does not pass `LINE_UNITS` to its partitions,
-  so a flat build at another size is wrong (run r16); U = 12's workload is
-  bound by the exposure port, as the plan states.
+- The size is set in `grs_pkg` alone: the hardened partitions take no
+  parameter override, and `grs_top` now stops elaboration when its own
+  `LINE_UNITS` differs (run r25). The two range runs that set only the top's
+  parameter stay in as failing runs; U = 12's workload is bound by the
+  exposure port, as the plan states.
 - Lane mutant 17 and tile fetch mutant 28 survive, because the
   specification allows what they do; the other survivors are argued
   equivalent in the verification plan. The partition benches do not count
