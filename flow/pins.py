@@ -9,7 +9,8 @@ HORIZONTAL_LAYER = "M4"
 VERTICAL_LAYER = "M5"
 # the tile fetch's copy table hangs from its north core edge and is 42 um tall
 FETCH_TABLE_DEPTH = 1.08 + 42 + 1.0
-# height of the tile fetch's east edge that holds the link pins, within the middle channel
+# height of the tile fetch's east edge that holds the link pins, within the row
+# channel between the two rows of macros
 LINK_SPAN = 30.0
 
 
@@ -90,7 +91,7 @@ def tile_fetch_pins(ports, outline):
     width = outline["die"][2]
     height = outline["die"][3]
     pins = []
-    # Every lane reads every staging bank, so the senders stand in the channel
+    # Every lane reads every staging bank, so the senders stand in the row channel
     # between the two rows of macros, and the link pins on the east edge face
     # that channel. Pins on the north edge drew the senders into the pockets
     # between the macros, whose mouths then overflowed.
