@@ -37,3 +37,65 @@ proc unannotated_loads {} {
   }
   return [list $loaded $unused]
 }
+
+# Nets of the top's SPEF, by name without escapes
+proc spef_nets { path } {
+  set names {}
+  set map {}
+  set file [open $path]
+  set section ""
+  while { [gets $file line] >= 0 } {
+    if { [string match "\\*NAME_MAP*" $line] } {
+      set section map
+    } elseif { [string match "\\*D_NET *" $line] } {
+      set section nets
+      set name [lindex [split $line] 1]
+      if { [dict exists $map $name] } {
+        set name [dict get $map $name]
+      }
+      dict set names [string map {\\ ""} $name] 1
+    } elseif { $section eq "map" && [regexp {^(\*\d+)\s+(\S+)$} $line -> index name] } {
+      dict set map $index $name
+    } elseif { $section eq "map" && [string match "\\**" $line] } {
+      set section ""
+    }
+  }
+  close $file
+  return $names
+}
+
+# A top net that meets a partition pin is driven inside the partition when
+# the driver is there, and the driver's annotation then comes from the
+# partition's SPEF alone. Every such net with a load must also be in the top's
+# SPEF. Returns the count of such nets and the names of those that are not.
+proc unannotated_crossings { spef instances } {
+  set names [spef_nets $spef]
+  if { ![dict size $names] } {
+    give_up "no nets in $spef"
+  }
+  set missing {}
+  set checked 0
+  foreach net [get_nets *] {
+    set pins [get_pins -quiet -of_objects $net]
+    set crossing 0
+    foreach pin $pins {
+      if { [get_property $pin is_hierarchical] && \
+           [lsearch -exact $instances [get_full_name [get_cells -of_objects $pin]]] >= 0 } {
+        set crossing 1
+        break
+      }
+    }
+    if { !$crossing || [llength $pins] + [llength [get_ports -quiet -of_objects $net]] < 2 } {
+      continue
+    }
+    incr checked
+    set name [string map {\\ ""} [get_full_name $net]]
+    if { ![dict exists $names $name] } {
+      lappend missing $name
+    }
+  }
+  if { !$checked } {
+    give_up "no top net with a load meets a partition"
+  }
+  return [list $checked $missing]
+}

@@ -75,7 +75,13 @@ lassign [unannotated_loads] loaded unused
 foreach name $loaded {
   puts "$check_name: $name drives a load without parasitics"
 }
-set unannotated [llength $loaded]
+set instances [dict keys $partitions]
+lassign [unannotated_crossings $build/grs_top/$stage.spef $instances] checked crossings
+foreach name $crossings {
+  puts "$check_name: top net $name meets a partition and is not in the top's parasitics"
+}
+puts "$check_name: [expr { $checked - [llength $crossings] }] of $checked top nets with a load that meet a partition are in the top's parasitics"
+set unannotated [expr { [llength $loaded] + [llength $crossings] }]
 puts "$check_name: $unused unused outputs without a net are not counted"
 set annotated [expr { $unannotated == 0 }]
 puts "CHECK $check_name.[string tolower $mode].[string tolower $corner].annotation [expr { $annotated ? "PASS" : "FAIL" }] $unannotated 0"

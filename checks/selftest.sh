@@ -462,7 +462,7 @@ for k, name in enumerate(instances):
     loads = [f"*I {instances[(k + 1) % len(instances)]}:data_in I"]
     loads += {0: ["*I spare:A I"], 1: ["*I spare:B I"]}.get(k, [])
     top_nets.append(d_net(ring[k], f"*I {name}:data_out O", loads))
-for case in ("good", "bad"):
+for case in ("good", "bad", "crossing"):
     folder = work / f"flat_{case}"
     (folder / "constraints").mkdir(parents=True, exist_ok=True)
     for mode in ("func", "shift"):
@@ -474,7 +474,8 @@ for case in ("good", "bad"):
         (folder / design / "final.spef").write_text(partition_parasitics.format(design=design))
     (folder / "grs_top").mkdir(exist_ok=True)
     (folder / "grs_top/final.v").write_text(top_netlist)
-    nets = top_nets if case == "good" else top_nets[:1] + top_nets[2:]
+    nets = {"good": top_nets, "bad": top_nets[:1] + top_nets[2:],
+            "crossing": [net for net in top_nets if not net.startswith("*D_NET ring_2 ")]}[case]
     (folder / "grs_top/final.spef").write_text(spef_head.format(design="grs_top") + "*PORTS\nclk I\n\n" + "".join(nets))
 EOF
 
@@ -532,6 +533,7 @@ flat_design() (
 )
 must_pass flat_timing_annotated flat_timing.func.ss.annotation flat_design good
 must_fail flat_timing_unannotated flat_timing.func.ss.annotation flat_design bad
+must_fail flat_timing_crossing flat_timing.func.ss.annotation flat_design crossing
 
 # flow reports
 gate_case() {

@@ -178,7 +178,8 @@ timed as an ideal wire, so an unannotated driver with a load fails the
 and the error row SRAMs' unused read bits, have no wire and are counted apart
 (166 in run r09). A top-level net whose driver sits inside a partition stays
 annotated by the partition's SPEF even when the top's SPEF lacks it, so the
-item does not catch that case. The port budget check times every port group
+item also requires every top-level net with a load that meets a partition
+pin to be in the top's SPEF, by name; it counts them (run r26). The port budget check times every port group
 of every partition instance in the same session and measures its side from
 the port buffer's leaf pin, because a partition's pin is not a timing node.
 The clock tap of a partition is the first pin inside it on the clock
@@ -208,6 +209,7 @@ for the item concerned. Where a good input can be made from a few cells (SLVT
 share, hold buffers, utilization, scan shift, reset simulation and clock
 slew), the check must also pass on it. The flat timing, port budget and clock
 tree checks are fed missing and unreadable layouts, and the flat timing check
-also a flat design of one flop a partition, whole and with the parasitics of
-one top-level gate's net left out. The script ends with a line
+also a flat design of one flop a partition, whole, with the parasitics of
+one top-level gate's net left out, and with those of a top-level net driven
+inside a partition left out. The script ends with a line
 ``N passed, N failed``.

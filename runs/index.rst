@@ -411,3 +411,13 @@ excerpts.
      -
      -
      -
+   * - r26
+     - (this change) on run r21's databases
+     - grs_top, flat
+     - flat annotation now covers top nets that meet a partition: 1,235 of 1,235 present
+     - +30.1 (flat, as r21)
+     - 0
+     - +10.1 (flat, FF, shift)
+     - as r21
+     - as r21
+     - as r21
