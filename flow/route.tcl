@@ -27,6 +27,13 @@ if { $::env(PADDED_CELLS) ne "" } {
 set margin $::env(ROUTE_SLEW_MARGIN)
 global_route -start_incremental
 repair_electrical -slew_margin $margin -cap_margin $margin
+# The setup repair is taken back whole when it leaves hold worse than it found
+# it. The electrical repair's buffers can leave hold missed here: at the top in
+# run r27 hold stood at -8.6 ps, and a setup repair from -222 to +23 ps was
+# taken back. Hold is therefore repaired first wherever it misses.
+if { [worst_slack -min] < 0 } {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_repair_options
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_repair_options
 if { ![llength $::env(PARTITIONS)] } {
