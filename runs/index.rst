@@ -393,11 +393,11 @@ excerpts.
      - not compared
    * - r24
      - 8945e18
-     - grs_lane, grs_tile_fetch
-     - release bars on run r21's layouts: SIGNOFF PASS at both
-     - +13.6, +20.6
+     - all three
+     - release bars on run r21's layouts: SIGNOFF PASS at every level
+     - +13.6, +20.6, +49.9
      - 0
-     - +9.3, +9.7
+     - +9.3, +9.7, +8.6
      - 0
      - 0
      - as r21
@@ -412,7 +412,7 @@ excerpts.
      -
      -
    * - r26
-     - (this change) on run r21's databases
+     - 5729a21 on run r21's databases
      - grs_top, flat
      - flat annotation now covers top nets that meet a partition: 1,235 of 1,235 present
      - +30.1 (flat, as r21)
@@ -421,3 +421,13 @@ excerpts.
      - as r21
      - as r21
      - as r21
+   * - r27
+     - 03b87fe
+     - all three
+     - fresh clone to GDS: partitions met, the top at -50.4 ps (setup repair taken back); route stage fixed
+     - +9.2, +10.8, -50.4 (flow)
+     - see record
+     - +10.2, +10.1, +10.3 (flow)
+     - 0
+     - 0
+     - not compared

@@ -20,8 +20,9 @@ sign-off command's output in `runs/signoff/` and its figures in
 `runs/signoff.csv`). Later commits change documents, CI, the own checks, the
 partition benches and a step of the ECO stage that does nothing on these
 layouts (see the run record). The release bars (`signoff run --release`)
-pass at both partitions (run r24); the top's release run has not been run,
-so release 1.0 is not declared.
+pass at every level on these layouts (run r24). Release 1.0 is not yet
+declared: a build of the release commit from a fresh clone is under way
+(runs r27 and r28).
 
 [![Top-level layout of run r21](doc/layout_small.png)](doc/layout.png)
 
@@ -85,8 +86,8 @@ Closed:
 
 Open:
 
-- Release 1.0: the release bars pass at both partitions on run r21's
-  layouts (run r24), and the top's release run has not been run. The
+- Release 1.0: the release bars pass at every level on run r21's layouts
+  (run r24); the declaration waits for the release commit's own build. The
   hand-off views of run r21's layouts were built and read back (`make
   handoff`, `make handoff-check`), and are not committed.
 - Detailed routing stops on a wall-clock limit, so two builds of one commit
