@@ -203,7 +203,14 @@ foreach step {cells nets spread resize mirror area} {
   global_route -end_incremental
   puts "eco: $step, $destroyed nets rerouted"
 
-  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 -droute_time_limit $::env(REROUTE_TIME_LIMIT)
+  # A step that leaves a pin without an access point stops the router with
+  # an error, as the area step did in the tile fetch of run r28. The kept
+  # layout is then the result.
+  if { [catch { detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 \
+                  -droute_time_limit $::env(REROUTE_TIME_LIMIT) } message] } {
+    puts "eco: $step stopped the router: [lindex [split $message \n] 0]"
+    break
+  }
   set faults [check_faults $reports/eco_check.rpt]
   puts "eco: $step, [llength $faults] routing faults"
   if { [llength $faults] < $faults_kept } {

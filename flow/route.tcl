@@ -27,14 +27,23 @@ if { $::env(PADDED_CELLS) ne "" } {
 set margin $::env(ROUTE_SLEW_MARGIN)
 global_route -start_incremental
 repair_electrical -slew_margin $margin -cap_margin $margin
-# The setup repair is taken back whole when it leaves hold worse than it found
-# it. The electrical repair's buffers can leave hold missed here: at the top in
-# run r27 hold stood at -8.6 ps, and a setup repair from -222 to +23 ps was
-# taken back. Hold is therefore repaired first wherever it misses.
-if { [worst_slack -min] < 0 } {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_repair_options
-}
+set setup_before [worst_slack -max]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+# The setup repair is taken back whole when it leaves hold worse than it found
+# it. At the top in run r27 the electrical repair had left hold at -8.6 ps, and
+# a setup repair from -222 to +23 ps was taken back. Where setup stands as it
+# was, short of the margin, with hold missed, hold is repaired first and setup
+# again. Elsewhere the order stays as in runs r21 and r27: with hold first in
+# every case, the tile fetch of run r28 kept 30 router faults after the ECO
+# stage, and one build does not show whether the order was the cause.
+set setup_after [worst_slack -max]
+if { $setup_after < $::env(SETUP_SLACK_MARGIN) && abs($setup_after - $setup_before) < 0.05 && \
+     [worst_slack -min] < 0 } {
+  puts [format "route: setup repair left %.1f ps with hold at %.1f ps; hold first, then setup again" \
+    $setup_after [worst_slack -min]]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_repair_options
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_repair_options
 if { ![llength $::env(PARTITIONS)] } {
   repair_electrical -slew_margin $margin -cap_margin $margin
