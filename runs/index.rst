@@ -431,3 +431,13 @@ excerpts.
      - 0
      - 0
      - not compared
+   * - r28
+     - e884681
+     - grs_lane, grs_tile_fetch
+     - hold first everywhere: lane met; tile fetch 30 router faults, ECO stopped on a router error
+     - +9.2 (lane, flow)
+     - see record
+     - +10.2 (lane, flow)
+     - 0
+     - 30 (tile fetch)
+     - not compared

@@ -73,6 +73,7 @@ With the change the whole top stage list, from the route stage to GDS, on
 this build's partition views, ended at +40.4 ps setup and +10.4 ps hold.
 The partitions were then built again from their clock tree databases, since
 the change is in the route stage of every level, and the top after them
-(run r28).
+(run r28, where the tile fetch failed, and run r29 with the change narrowed
+to the case seen here).
 
 Not run: the sign-off command on this build.
