@@ -13,7 +13,8 @@ partitions were routed again from their clock tree databases.
      - route stage
      - ECO stage
    * - ``grs_lane``
-     - hold first (hold missed after the electrical repair)
+     - routed; whether hold was repaired first was not read before the log
+       was overwritten by run r29
      - final +9.2 ps setup, +10.2 ps hold, 0 router faults
    * - ``grs_tile_fetch``
      - hold first (187 ends missed hold); 10 router faults left
