@@ -4,7 +4,7 @@
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-layouts signoff-partitions signoff-top
+.PHONY: signoff signoff-layouts signoff-partitions signoff-top release
 
 signoff: signoff-layouts
 	@rm -f $(SIGNOFF_OUT)/verdicts
@@ -33,3 +33,17 @@ signoff-partitions:
 signoff-top:
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/grs_top.toml -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/grs_top.log 2>&1; tail -3 $(SIGNOFF_OUT)/grs_top.log
+
+# Release bars at every level, one run at a time, on the layouts that a
+# recorded `make signoff` judged: a release run compares its figures with
+# runs/signoff.csv. Each level's run has a folder of its own, so the top's
+# levels check still reads the partitions' sign-off runs.
+RELEASE_OUT = $(BUILD)/release
+RELEASE_JOBS ?= 8
+release:
+	@mkdir -p $(RELEASE_OUT)
+	@status=0; for level in grs_lane grs_tile_fetch grs_top; do \
+	  signoff run signoff/$$level.toml -j $(RELEASE_JOBS) --release --out $(RELEASE_OUT)/$$level \
+	    > $(RELEASE_OUT)/$$level.log 2>&1 || status=1; \
+	  tail -1 $(RELEASE_OUT)/$$level.log; \
+	done; exit $$status

@@ -126,7 +126,10 @@ steps.
 sign-off command at each level (partitions first, whose power the top's run
 takes), the own checks and the equivalence check of the routed netlists, and
 ends with a verdict line for each; `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`. `make layouts` builds every level to GDS alone, and
+`runs/signoff.csv`. `make release` then runs the sign-off command with the
+release bars at every level, one level at a time, each into a folder of its
+own under `build/release/`; a release run compares its figures with
+`runs/signoff.csv`, so the record must come from the same layouts. `make layouts` builds every level to GDS alone, and
 `make LEVEL-STAGE` one stage of one level (for example `make
 grs_lane-place`); a stage is redone when the content of its inputs changes.
 `make bench-range` runs the testbench against the reference model at
