@@ -221,12 +221,12 @@ Measured arrivals
 
 The flow's clock report step measures every arrival on the extracted layouts
 at each corner, and ``flow/htree.py`` tabulates them in
-``reports/clock_arrivals.rpt`` of the top. The figures below are from run r21
-(commit 8945e18), in ps from the ``clk`` pin. Register arrivals cover both
+``reports/clock_arrivals.rpt`` of the top. The figures below are from run r29
+(the release build), in ps from the ``clk`` pin. Register arrivals cover both
 levels, each partition's own arrivals being added to its tap. The partitions
 are loaded by their abstract views in the top's report.
 
-.. list-table:: Tap arrivals, run r21
+.. list-table:: Tap arrivals, run r29
    :header-rows: 1
 
    * - corner
@@ -237,33 +237,33 @@ are loaded by their abstract views in the top's report.
      - tile fetch
      - tap spread
    * - SS
-     - 150.6
-     - 150.4
-     - 149.4
+     - 147.7
+     - 148.2
+     - 147.4
+     - 147.3
      - 149.2
-     - 153.1
-     - 3.9
+     - 1.9
    * - TT
-     - 114.1
-     - 113.9
-     - 113.0
-     - 112.9
-     - 116.1
-     - 3.2
+     - 111.8
+     - 112.3
+     - 111.5
+     - 111.4
+     - 113.3
+     - 1.9
    * - FF
-     - 93.7
-     - 93.5
-     - 92.7
-     - 92.5
-     - 95.3
-     - 2.8
+     - 91.7
+     - 92.1
+     - 91.4
+     - 91.3
+     - 93.1
+     - 1.8
 
-The top branch leaves ``htree_drive_top`` at 106.7 ps (SS), 80.4 ps (TT) and
-66.0 ps (FF), midway between early and late in a flat timing session of
-run r23. Its padding buffers and register tree bring the top's registers to
-the arrivals below.
+The top branch leaves ``htree_drive_top`` at 105.5 ps (SS), 79.5 ps (TT) and
+65.2 ps (FF), midway between early and late in a timing session of the top
+with its partitions' views on run r29's layout. Its padding buffers and
+register tree bring the top's registers to the arrivals below.
 
-.. list-table:: Register arrivals, run r21
+.. list-table:: Register arrivals, run r29
    :header-rows: 1
 
    * - corner
@@ -273,31 +273,31 @@ the arrivals below.
      - insertion
      - hub window
    * - SS
-     - 329.1, 338.4, 348.3
-     - 329.1 to 366.4
-     - 37.3
-     - 366.4
-     - 329.4 to 344.6
+     - 341.0, 347.9, 352.7
+     - 334.2 to 364.0
+     - 29.8
+     - 364.0
+     - 342.6 to 349.5
    * - TT
-     - 247.1, 255.2, 263.4
-     - 247.1 to 272.1
-     - 25.0
-     - 272.1
-     - 248.2 to 260.2
+     - 260.0, 264.5, 269.1
+     - 248.6 to 270.3
+     - 21.7
+     - 270.3
+     - 261.5 to 266.0
    * - FF
-     - 201.3, 208.6, 218.4
-     - 201.3 to 221.0
-     - 19.7
-     - 221.0
-     - 202.7 to 213.7
+     - 214.0, 217.7, 222.2
+     - 200.3 to 222.2
+     - 21.9
+     - 222.2
+     - 215.8 to 220.4
 
 Against the targets of 15 ps tap spread, 120 ps skew and 650 ps insertion,
-the largest figures are 3.9 ps, 37.3 ps and 366.4 ps, all at SS. The own
+the largest figures are 1.9 ps, 29.8 ps and 364.0 ps, all at SS. The own
 clock tree check, which times both levels flat with the partitions' own
-netlists and parasitics and reads late arrivals, gave 6.8 ps, 35.5 ps and
-384.2 ps at SS on the same layouts. It takes each tap at the first cell
-inside the partition, where the tile fetch's tap arrives 5.2 to 6.8 ps after
-the lanes'. The hub
+netlists and parasitics and reads late arrivals, gave 4.8 ps, 37.8 ps and
+381.6 ps at SS on the same layouts. It takes each tap at the first cell
+inside the partition. In run r21 the same figures were 3.9 ps, 37.3 ps and
+366.4 ps from the report, and 6.8 ps, 35.5 ps and 384.2 ps from the check. The hub
 window is the arrival at the top's registers behind the source and exposure
 stream ports, which the hub's own boundary registers must match (see the
 integration notes).

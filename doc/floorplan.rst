@@ -536,7 +536,7 @@ Layout pictures
 Each level's final layout is drawn by ``flow/picture.tcl`` from its DEF at the
 end of the GDS stage. ``make pictures`` draws every level again from the
 layouts in the build folder and copies the pictures into ``doc/``. The
-pictures below are generated in this way from run r14.
+pictures below are generated in this way from run r29, the release build.
 
 The partitions appear at the top as their abstract views, so their own cells,
 memories and clock trees are shown in their own pictures. The top's power

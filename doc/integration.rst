@@ -27,7 +27,7 @@ west to east, then the exposure lanes 0 to 3. At U = 8, exposure lane k is
 ``exp_data[32k + 31:32k]``, the output of the block's lane k, so the map
 from the hub's order to the block's pins is one to one and keeps the order.
 
-.. list-table:: South pins, west to east, run r21
+.. list-table:: South pins, west to east, runs r21 and r29 (the same positions)
    :header-rows: 1
 
    * - positions
@@ -81,24 +81,24 @@ The source and exposure stream budgets (300 ps input delay and 270 ps output
 delay at the slow corner) count from the mean clock arrival at the block's
 port registers, not from the ``clk`` pin. The hub must therefore clock its
 own boundary registers within the arrival window that the block reports for
-each corner, measured on the final layout. The window below is from run r21
-(commit 8945e18), in ps from the block's ``clk`` pin.
+each corner, measured on the final layout. The window below is from run r29,
+the release build, in ps from the block's ``clk`` pin.
 
-.. list-table:: Hub clock window, run r21
+.. list-table:: Hub clock window, run r29
    :header-rows: 1
 
    * - corner
      - earliest
      - latest
    * - SS
-     - 329.4 ps
-     - 344.6 ps
+     - 342.6 ps
+     - 349.5 ps
    * - TT
-     - 248.2 ps
-     - 260.2 ps
+     - 261.5 ps
+     - 266.0 ps
    * - FF
-     - 202.7 ps
-     - 213.7 ps
+     - 215.8 ps
+     - 220.4 ps
 
 The window moves with every new layout of the top, so the hub must take it
 from the block's clock report of the delivered layout.
@@ -112,8 +112,9 @@ clock arrival of its partition: inputs 430 ps at most and -10 ps at least,
 outputs 460 ps at most and -30 ps at least, in both modes. One set serves the
 four lane instances and the tile fetch, and the sign-off configurations of
 ``grs_lane`` and ``grs_tile_fetch`` hold it. "Mattole-GRS timing", "Partition
-ports" derives the set from the built tree and the top's wiring of run r21,
-and run r23 found every partition instance within it. The block's timing
+ports" derives the set from the built tree and the top's wiring, and the own
+port budget check found every partition instance within it on the layouts of
+run r21 (run r23) and of the release build (run r29). The block's timing
 views already contain the partitions, so the parent times the block through
 them alone.
 
@@ -148,7 +149,7 @@ edge. The parent holds ``test_mode`` and ``scan_en`` high to shift, and shifts
 at 200 MHz (5 ns). The chains' ports carry 2.0 ns input and output delays in
 the shift mode and are cut in the functional mode.
 
-.. list-table:: Scan chains, run r21
+.. list-table:: Scan chains, runs r21 and r29
    :header-rows: 1
 
    * - chains
@@ -177,8 +178,9 @@ the shift mode and are cut in the functional mode.
      - top
      - 251
 
-The chain lengths are from the own floorplan rules check on run r21's
-layouts. A full load takes 1,786 shifts, 8.93 us at 200 MHz.
+The chain lengths are from the own floorplan rules check on the layouts of
+runs r21 and r29, which give the same lengths. A full load takes 1,786
+shifts, 8.93 us at 200 MHz.
 
 Power
 -----
@@ -197,7 +199,7 @@ The sign-off command computes each level's power on the testbench's
 sustained workload at TT (0.70 V). VDD carries the whole current and VSS
 returns it, so both rails carry the same current. The memories are the kit's
 stand-in macros, so these figures are estimates. Every figure is from run
-r21.
+r29, the release build.
 
 .. list-table:: Power and static drop of each rail
    :header-rows: 1
@@ -218,13 +220,13 @@ r21.
      - 0.54%, 0.26%
      - 1.0%
    * - ``grs_top``, whole block
-     - 283.76 mW
-     - 405.4 mA
-     - 0.92%, 0.86%
+     - 283.45 mW
+     - 404.9 mA
+     - 0.92%, 1.00%
      - 1.5%
 
 The top's figure includes the four lanes and the tile fetch at their own
-runs' power, so the top's own cells and error row SRAMs take 45.5 mW.
+runs' power, so the top's own cells and error row SRAMs take 45.2 mW.
 
 The partitions' LEF views give each M5 supply strap as pieces of 5.4 um (one
 M6 pitch of the top), overlapping by 0.25 um at each end. The metal itself

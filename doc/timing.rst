@@ -130,27 +130,41 @@ rounded up). The pessimistic reading of the tile fetch's outputs needs no
 allowance.
 
 With the constraints read again on the extracted wires, the flow and
-sign-off agree more closely. On the layouts of run r21 they read:
+sign-off agree more closely. On the layouts of runs r21 and r29 (the release
+build) they read:
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - setup, flow / sign-off
-     - hold, flow / sign-off
+     - setup, flow / sign-off, r21
+     - hold, flow / sign-off, r21
+     - setup, flow / sign-off, r29
+     - hold, flow / sign-off, r29
      - run r14, setup and hold, sign-off less flow
    * - lane
      - +9.2 / +13.6 ps
+     - +10.2 / +9.3 ps
+     - +9.2 / +13.9 ps
      - +10.2 / +9.3 ps
      - -2.6 ps, -1.8 ps
    * - tile fetch
      - +10.8 / +20.6 ps
      - +9.9 / +9.7 ps
+     - +10.8 / +20.6 ps
+     - +10.1 / +9.7 ps
      - +8.2 ps, -5.0 ps
+   * - top
+     - +51.9 / +49.9 ps
+     - +10.6 / +8.6 ps
+     - +52.9 / +51.6 ps
+     - +10.2 / +10.0 ps
+     - not compared
 
-Hold now reads within 1 ps, and setup is read pessimistically by the flow's
-extraction. The margins were kept, which leaves sign-off at least +13.6 ps
-of setup and +9.3 ps of hold at the partitions.
+Hold now reads within 1 ps at the partitions and 2 ps at the top, and setup
+is read pessimistically by the flow's extraction at the partitions. The
+margins were kept, which leaves sign-off at least +13.6 ps of setup and
++9.3 ps of hold at the partitions.
 
 Clock tree
 ----------
@@ -195,19 +209,19 @@ The hub's clock is assumed to arrive at the hub's boundary registers together
 with the mean register arrival of the top. The hub must be told that arrival
 window at each corner, which is an integration requirement. The window below
 spans the ``clk`` arrivals at the top's registers behind the source and
-exposure stream ports, from the clock report of run r21 (commit 8945e18).
+exposure stream ports, from the clock report of the release build, run r29.
 
-.. list-table:: ``clk`` arrival at the top's stream port registers, run r21
+.. list-table:: ``clk`` arrival at the top's stream port registers, run r29
    :header-rows: 1
 
    * - corner
      - arrival window
    * - SS
-     - 329.4 to 344.6 ps
+     - 342.6 to 349.5 ps
    * - TT
-     - 248.2 to 260.2 ps
+     - 261.5 to 266.0 ps
    * - FF
-     - 202.7 to 213.7 ps
+     - 215.8 to 220.4 ps
 
 Top-level ports
 ---------------
@@ -415,34 +429,35 @@ than the sending level's, the wiring at the top may take::
     w <= X + Y - (T - u) - s = 230 - s
 
 The budgets were set with *s* = 32 ps, the most that hold allows (see Hold
-below), which gives 198 ps. On the built tree *s* is measured. The flat
-timing of run r23 on run r21's layouts gives these mean arrivals, each
-midway between the early and the late arrival with 5% OCV.
+below), which gives 198 ps. On the built tree *s* is measured. The port
+budget check's flat timing of the release build (run r29) gives these mean
+arrivals, each midway between the early and the late arrival with 5% OCV.
+Run r23 measured run r21's layouts the same way.
 
-.. list-table:: Mean ``clk`` arrival at the registers in the flat timing, run r21
+.. list-table:: Mean ``clk`` arrival at the registers in the flat timing, run r29 (run r21)
    :header-rows: 1
 
    * - registers
      - SS
      - FF
    * - top
-     - 338.4 ps
-     - 208.6 ps
+     - 347.9 ps (338.4)
+     - 217.7 ps (208.6)
    * - ``u_lane_0``, ``u_lane_1``
-     - 350.7, 350.5 ps
-     - 212.3, 212.1 ps
+     - 347.7, 348.3 ps (350.7, 350.5)
+     - 210.3, 210.8 ps (212.3, 212.1)
    * - ``u_lane_2``, ``u_lane_3``
-     - 349.3, 349.1 ps
-     - 211.3, 211.1 ps
+     - 347.2, 347.0 ps (349.3, 349.1)
+     - 210.0, 209.8 ps (211.3, 211.1)
    * - ``u_tile_fetch``
-     - 332.6 ps
-     - 203.7 ps
+     - 327.8 ps (332.6)
+     - 201.0 ps (203.7)
 
 The top's wiring below is taken from the output port buffer of the sending
 partition to the input port buffer of the receiving one. It includes the
 top's repeaters and the few microns of partition wire at each pin.
 
-.. list-table:: Top's wiring between partitions at SS, run r21
+.. list-table:: Top's wiring between partitions at SS, run r29 (run r21)
    :header-rows: 1
 
    * - path
@@ -450,58 +465,59 @@ top's repeaters and the few microns of partition wire at each pin.
      - allowed
      - measured
    * - tile fetch to lane 0, link
-     - -18.1 ps
-     - 248.2 ps
-     - 258.2 ps
+     - -19.9 ps
+     - 249.9 ps
+     - 237.6 ps (258.2)
    * - tile fetch to lane 1, link
-     - -17.9 ps
-     - 248.0 ps
-     - 248.6 ps
+     - -20.5 ps
+     - 250.5 ps
+     - 252.2 ps (248.6)
    * - tile fetch to lane 2, link
-     - -16.7 ps
-     - 246.8 ps
-     - 230.8 ps
+     - -19.4 ps
+     - 249.4 ps
+     - 231.2 ps (230.8)
    * - tile fetch to lane 3, link
-     - -16.5 ps
-     - 246.6 ps
-     - 100.1 ps
+     - -19.2 ps
+     - 249.2 ps
+     - 104.8 ps (100.1)
    * - lane 0 to tile fetch, credit
-     - 18.1 ps
-     - 211.8 ps
-     - 208.9 ps
+     - 19.9 ps
+     - 210.1 ps
+     - 170.6 ps (208.9)
    * - lane 1 to tile fetch, credit
-     - 17.9 ps
-     - 212.0 ps
-     - 194.9 ps
+     - 20.5 ps
+     - 209.5 ps
+     - 142.8 ps (194.9)
    * - lane 2 to tile fetch, credit
-     - 16.7 ps
-     - 213.2 ps
-     - 103.6 ps
+     - 19.4 ps
+     - 210.6 ps
+     - 164.1 ps (103.6)
    * - lane 3 to tile fetch, credit
-     - 16.5 ps
-     - 213.4 ps
-     - 113.5 ps
+     - 19.2 ps
+     - 210.8 ps
+     - 93.2 ps (113.5)
    * - lane k to lane k + 1, residuals
-     - 0.2 to 1.2 ps
-     - 228.8 ps
-     - 0.7 ps
+     - -0.6 to 0.2 ps
+     - 228.9 ps
+     - 0.8 ps (0.7)
 
 The links leave the tile fetch's east edge, so their top routes differ from
-lane to lane (see "Mattole-GRS floorplan", "Top"). Lane 0's link wiring is
-10.0 ps over its share and lane 1's 0.6 ps. Both are covered at the lanes'
-ports, because the tile fetch puts its link words on its ports 137.5 ps
-after its mean clock, 62.5 ps inside its 200 ps. Lane 0's link inputs
-therefore see their data 353.4 ps after the lane's mean clock, within the
-430 ps budget. The split holds only while the tile fetch keeps that margin.
+lane to lane (see "Mattole-GRS floorplan", "Top"). In run r29 lane 1's link
+wiring is 1.7 ps over its share (in run r21 lane 0's was 10.0 ps over and
+lane 1's 0.6 ps). It is covered at the lane's ports, because the tile fetch
+puts its link words on its ports 133.4 ps after its mean clock, 66.6 ps
+inside its 200 ps. Lane 1's link inputs therefore see their data 344.5 ps
+after the lane's mean clock, within the 430 ps budget. The split holds only
+while the tile fetch keeps that margin.
 A maximum output delay of 490 ps on the tile fetch's link ports (170 ps
-inside) would give the top 276.5 to 278.2 ps on the links, but the sign-off
-configurations keep the single set above.
+inside) would give the top 279.2 to 280.5 ps on the links (run r29), but
+the sign-off configurations keep the single set above.
 
 The top's own registers on paths to and from the partitions are timed
 directly against the partitions' views, so they need no budget of their
 own. Their part is held to the partitions' budgets at the partition pins.
 
-.. list-table:: Top's part on paths to and from its registers at SS, run r21
+.. list-table:: Top's part on paths to and from its registers at SS, run r29
    :header-rows: 1
 
    * - port group
@@ -509,18 +525,18 @@ own. Their part is held to the partitions' budgets at the partition pins.
      - limit
    * - lane inputs (``flow_advance``, ``flow_start``, ``rst_n``, lane 0's
        ``err_in_*``)
-     - data at the pin 349.3 ps after the lane's mean (lane 2,
-       ``flow_advance``)
+     - data at the pin 363.9 ps after the lane's mean (lane 2,
+       ``flow_start``)
      - 430 ps
    * - tile fetch inputs (``src_*``, ``cfg_*``, ``rst_n``)
-     - 234.0 ps after the tile fetch's mean (``src_*``)
+     - 249.7 ps after the tile fetch's mean (``src_*``)
      - 430 ps
    * - lane outputs (``flow_ready``, ``pix_data``, lane 3's ``err_out_*``)
-     - data needed at the pin 314.4 ps after the lane's mean (lane 3,
-       ``err_out_*``)
+     - data needed at the pin 315.7 ps after the lane's mean (lane 0,
+       ``pix_data``)
      - at least 200 ps
    * - tile fetch outputs (``src_ready``, ``sts_*``)
-     - 274.3 ps after the tile fetch's mean (``src_ready``)
+     - 261.5 ps after the tile fetch's mean (``src_ready``)
      - at least 200 ps
 
 Hold. The sending level keeps the old value on its port until 30 ps after its
@@ -530,9 +546,10 @@ cannot be captured in the wrong cycle while the receiving level's mean clock
 lies at most 30 + 10 - 8 = 32 ps after the sending level's, even where the
 top's wire adds no delay. This matters for the residual hand-off from lane
 *k* to lane *k* + 1, which is about 25 um long and joins two partitions on
-different taps of the tree. In run r21 the receiving level's mean clock lies
-at most 18.1 ps after the sending level's at SS (tile fetch to lanes) and
-8.6 ps at FF, and the lanes' means lie within 1.6 ps of each other.
+different taps of the tree. In run r29 the receiving level's mean clock lies
+at most 20.5 ps after the sending level's at SS (tile fetch to lanes) and
+9.8 ps at FF, and the lanes' means lie within 1.3 ps of each other (run r21:
+18.1 ps, 8.6 ps and 1.6 ps).
 
 A first split gave each side 30 ps of the hold margin and inputs 470 ps, to
 cover the whole 52 ps of skew that the hierarchy's 120 ps allows between two
@@ -571,7 +588,9 @@ early time from the early mean, which leaves out the derate on the part of
 the tree that the registers share, as each partition's own timing does with
 its reference register. Run r23 found every lane instance and the tile fetch
 within the budgets on run r21's layouts, with at least 44.3 ps to spare for
-setup and 48.6 ps for hold at SS, and 9.9 ps for hold at FF.
+setup and 48.6 ps for hold at SS, and 9.9 ps for hold at FF. On the release
+build (run r29) the least spare is 49.1 ps for setup and 47.7 ps for hold at
+SS, and 9.4 ps for hold at FF, in both modes.
 
 Exceptions
 ----------

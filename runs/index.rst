@@ -441,3 +441,33 @@ excerpts.
      - 0
      - 30 (tile fetch)
      - not compared
+   * - r29
+     - 1ea96f1 (layouts), b35cf1b (make signoff), 5c14085 (make release)
+     - grs_lane
+     - release build: SIGNOFF PASS and release bars
+     - +13.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 3,214.7
+   * - r29
+     - as above
+     - grs_tile_fetch
+     - release build: SIGNOFF PASS and release bars
+     - +20.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,519.7
+   * - r29
+     - as above
+     - grs_top
+     - release build: SIGNOFF PASS and release bars; own checks and equivalence pass
+     - +51.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,899.3
