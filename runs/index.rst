@@ -471,3 +471,13 @@ excerpts.
      - 0
      - 0
      - 4,899.3
+   * - r30
+     - c2b6a6c
+     - all three
+     - CI from a fresh clone, 19 passed, 0 failed, 26.0 minutes
+     - see record
+     -
+     -
+     -
+     -
+     -

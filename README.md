@@ -92,8 +92,8 @@ Closed:
 - the hand-off views (`make handoff`, read back by `make handoff-check`,
   all 21 steps passing in run r29), built from the layouts and not
   committed;
-- CI from a fresh clone in 24.9 minutes against its aim of 30, 19 steps
-  passing (run r22).
+- CI from a fresh clone of the release commit in 26.0 minutes against its
+  aim of 30, 19 steps passing (run r30).
 
 Open and known limits:
 
@@ -119,7 +119,7 @@ Open and known limits:
   at a release.
 - The lane's SLVT share (22.0% of 25%) is the thinnest own check.
 - The CI service reported 34.9 minutes for commit 8031bb3, over the aim of
-  30; run r22 measured 24.9 minutes on this machine.
+  30; runs r22 and r30 measured 24.9 and 26.0 minutes on this machine.
 
 ## Building and testing
 
