@@ -66,6 +66,51 @@ if { [catch {
 } message] } {
   give_up "could not load the design: $message"
 }
+
+# The top's clk ports count from the mean clock arrival at the top's own
+# registers, which is the reference of the top's own sessions and of the hub's
+# clock window ("Mattole-GRS integration notes", "Clocks"). There the
+# partitions are views without registers. Read flat, the helper's mean would
+# also take in the partitions' registers, which the tree clocks earlier. The
+# constraints are read again with the top register nearest that mean as the
+# reference; a second set_input_delay or set_output_delay on a port and clock
+# replaces the first.
+proc clk_arrival { pin } {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  set at [string first "(clk ^) r " $text]
+  if { $at < 0 || [scan [string range $text [expr { $at + 10 }] end] %f:%f early late] != 2 } {
+    error "no clk arrival at [get_full_name $pin]"
+  }
+  return [expr { ($early + $late) / 2 }]
+}
+if { [catch {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set cell [$pin instance]
+    if { [regexp {^(u_lane_[0-3]|u_tile_fetch)/} $name] || [get_property $cell is_macro] } { continue }
+    if { 1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }] } { continue }
+    dict set arrivals $name [clk_arrival $pin]
+  }
+  if { [dict size $arrivals] == 0 } {
+    error "the top has no register on clk"
+  }
+  set top_mean [expr { [tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals] }]
+  set reference ""
+  dict for { name time } $arrivals {
+    if { $reference eq "" || abs($time - $top_mean) < $gap } {
+      set reference $name
+      set gap [expr { abs($time - $top_mean) }]
+    }
+  }
+  set ::grs_top_reference [list -clock clk -reference_pin [get_pins $reference]]
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+} message] } {
+  give_up "no port reference at the top's registers: $message"
+}
+puts [format "%s: port reference %s, %.1f ps, mean of the top's %d clk registers %.1f ps" \
+  $check_name $reference [clk_arrival [get_pins $reference]] [dict size $arrivals] $top_mean]
 puts "$check_name: grs_top with its partitions, $stage netlists, mode $mode, corner $corner"
 
 # A net that crosses a partition edge and misses its parasitics would be timed

@@ -60,7 +60,7 @@ pnr() {
 }
 
 # inputs
-python3 - "$work" <<'EOF'
+python3 - "$work" <<'EOF' || { echo "selftest: the bad and good inputs could not be written"; exit 1; }
 import json
 import sys
 from pathlib import Path
@@ -462,7 +462,9 @@ for k, name in enumerate(instances):
     loads = [f"*I {instances[(k + 1) % len(instances)]}:data_in I"]
     loads += {0: ["*I spare:A I"], 1: ["*I spare:B I"]}.get(k, [])
     top_nets.append(d_net(ring[k], f"*I {name}:data_out O", loads))
-for case in ("good", "bad", "crossing"):
+# the copy "noreg" clocks no register of the top on clk, so the top's port
+# reference has nothing to count from
+for case in ("good", "bad", "crossing", "noreg"):
     folder = work / f"flat_{case}"
     (folder / "constraints").mkdir(parents=True, exist_ok=True)
     for mode in ("func", "shift"):
@@ -473,8 +475,9 @@ for case in ("good", "bad", "crossing"):
         (folder / design / "final.v").write_text(partition_netlist.format(design=design))
         (folder / design / "final.spef").write_text(partition_parasitics.format(design=design))
     (folder / "grs_top").mkdir(exist_ok=True)
-    (folder / "grs_top/final.v").write_text(top_netlist)
-    nets = {"good": top_nets, "bad": top_nets[:1] + top_nets[2:],
+    (folder / "grs_top/final.v").write_text(top_netlist if case != "noreg" else top_netlist.replace(
+        "DFFHQNx1_ASAP7_75t_R sink (.CLK(clk), .D(carry), .QN());", "DHLx1_ASAP7_75t_R sink (.CLK(clk), .D(carry), .Q());"))
+    nets = {"good": top_nets, "noreg": top_nets, "bad": top_nets[:1] + top_nets[2:],
             "crossing": [net for net in top_nets if not net.startswith("*D_NET ring_2 ")]}[case]
     (folder / "grs_top/final.spef").write_text(spef_head.format(design="grs_top") + "*PORTS\nclk I\n\n" + "".join(nets))
 EOF
@@ -534,6 +537,7 @@ flat_design() (
 must_pass flat_timing_annotated flat_timing.func.ss.annotation flat_design good
 must_fail flat_timing_unannotated flat_timing.func.ss.annotation flat_design bad
 must_fail flat_timing_crossing flat_timing.func.ss.annotation flat_design crossing
+must_fail flat_timing_reference flat_timing flat_design noreg
 
 # flow reports
 gate_case() {

@@ -12,9 +12,17 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128}]
 
-# budgets count from the mean clock arrival at the registers
+# Budgets count from the mean clock arrival at the top's own registers, the
+# reference of the hub's clock window ("Mattole-GRS integration notes",
+# "Clocks"). In the top's own sessions the partitions are views without
+# registers, so the helper's mean is that one. A session that reads the
+# partitions' netlists too names the top's reference in grs_top_reference.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
+if { [info exists ::grs_top_reference] } {
+  set core $::grs_top_reference
+} else {
+  set core [at_mean_arrival clk]
+}
 set bus [at_mean_arrival hclk]
 
 # source stream
