@@ -5,13 +5,43 @@ set lanes {u_lane_0 u_lane_1 u_lane_2 u_lane_3}
 set fetch u_tile_fetch
 set instances [concat $lanes $fetch]
 
-# budgets of each partition, in ps
-proc budget { level key } {
+# Budgets of each partition, in ps: the entry named "*" of the sign-off
+# configuration, and any later entry that names a port, which tightens it.
+proc port_entries { level } {
   set text [read [set file [open signoff/$level.toml]]][close $file]
-  if { ![regexp "\n$key = \\\[(\[-0-9.\]+), (\[-0-9.\]+)\\\]" $text -> low high] } {
-    give_up "no $key in signoff/$level.toml"
+  set entries {}
+  foreach block [lrange [split [string map {"\[\[timing.port\]\]" \x01} $text] \x01] 1 end] {
+    # an entry ends at the next table
+    set block [lindex [split [regsub {\n\[} $block "\x02\["] \x02] 0]
+    if { ![regexp {\nname = \[([^\]]*)\]} $block -> names] } {
+      give_up "an entry of signoff/$level.toml has no name"
+    }
+    set entry [dict create names [lmap name [split $names ,] { string trim [string trim $name] \" }]]
+    foreach key {input_ns output_ns} {
+      if { [regexp "\n$key = \\\[(\[-0-9.\]+), (\[-0-9.\]+)\\\]" $block -> low high] } {
+        dict set entry $key [list [expr { $low * 1000 }] [expr { $high * 1000 }]]
+      }
+    }
+    lappend entries $entry
   }
-  return [list [expr { $low * 1000 }] [expr { $high * 1000 }]]
+  return $entries
+}
+
+proc budget { level port key } {
+  set found {}
+  foreach entry $::entries($level) {
+    if { ![dict exists $entry $key] } { continue }
+    foreach pattern [dict get $entry names] {
+      if { [string match $pattern $port] } {
+        set found [dict get $entry $key]
+        break
+      }
+    }
+  }
+  if { ![llength $found] } {
+    give_up "no $key for $port in signoff/$level.toml"
+  }
+  return $found
 }
 
 proc uncertainty { level side } {
@@ -25,8 +55,7 @@ proc uncertainty { level side } {
 
 set period [get_property [get_clocks clk] period]
 foreach level {grs_lane grs_tile_fetch} {
-  lassign [budget $level input_ns] input_min($level) input_max($level)
-  lassign [budget $level output_ns] output_min($level) output_max($level)
+  set entries($level) [port_entries $level]
   set setup_uncertainty($level) [uncertainty $level setup]
   set hold_uncertainty($level) [uncertainty $level hold]
 }
@@ -94,6 +123,11 @@ set fetch_groups {
 }
 for { set k 0 } { $k < 4 } { incr k } {
   lappend fetch_groups link$k [list link${k}_data* link${k}_valid link${k}_kind*] link${k}_credit [list link${k}_credit]
+}
+# the far partition's port on each group that joins two partitions
+set far_ports {link link0_data[0] credit link0_credit err_in err_out_data[0] err_out err_in_data[0]}
+for { set k 0 } { $k < 4 } { incr k } {
+  lappend far_ports link$k {link_data[0]} link${k}_credit link_credit
 }
 
 # Paths from the timer's JSON report, as lists of {points slack}, with the
@@ -217,23 +251,33 @@ foreach instance $instances {
       }
       continue
     }
+    set port [lindex [split [get_full_name [lindex $pins 0]] /] end]
+    lassign [budget $level $port input_ns] input_min input_max
+    lassign [budget $level $port output_ns] output_min output_max
     dict with row {
       if { $direction eq "output" } {
-        set side_setup [expr { $period - $u - $output_max($level) - $a }]
-        set side_hold [expr { $e + $output_min($level) - $uh }]
-        set far_setup [expr { $r - ($period - $u - $output_max($level)) }]
-        set far_hold [expr { $uh - $output_min($level) - $h }]
+        set side_setup [expr { $period - $u - $output_max - $a }]
+        set side_hold [expr { $e + $output_min - $uh }]
+        set far_setup [expr { $r - ($period - $u - $output_max) }]
+        set far_hold [expr { $uh - $output_min - $h }]
       } else {
-        set side_setup [expr { $r - $input_max($level) }]
-        set side_hold [expr { $input_min($level) - $h }]
-        set far_setup [expr { $input_max($level) - $a }]
-        set far_hold [expr { $e - $input_min($level) }]
+        set side_setup [expr { $r - $input_max }]
+        set side_hold [expr { $input_min - $h }]
+        set far_setup [expr { $input_max - $a }]
+        set far_hold [expr { $e - $input_min }]
       }
     }
     set wire [expr { [dict exists $row wire_setup] ? [format %.1f [dict get $row wire_setup]] : "-" }]
     set allowed -
     if { [dict exists $row offset] } {
-      set allowed [format %.1f [expr { $input_max($level) + $output_max($level) - ($period - $u) - [dict get $row offset] }]]
+      set far [dict get $row far]
+      set far_port [dict get $far_ports $group]
+      if { $direction eq "output" } {
+        set sum [expr { $output_max + [lindex [budget [level_of $far] $far_port input_ns] 1] }]
+      } else {
+        set sum [expr { $input_max + [lindex [budget [level_of $far] $far_port output_ns] 1] }]
+      }
+      set allowed [format %.1f [expr { $sum - ($period - $u) - [dict get $row offset] }]]
     }
     if { [string match scan_* $group] } {
       set far_setup -
