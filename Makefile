@@ -1,6 +1,8 @@
 LEVEL ?= grs_lane
 BUILD ?= build
-export NUM_CORES ?= 4
+# Every layout session runs at four threads: the router repeats its wires
+# only at one thread count.
+export NUM_CORES = 4
 
 LEVELS = grs_lane grs_tile_fetch grs_top
 STAGES = all synth outline floorplan place cts route eco final gds picture abstract clock-report
@@ -8,6 +10,7 @@ STAGES = all synth outline floorplan place cts route eco final gds picture abstr
 # Settings of one level alone are cleared here, because a make passes its
 # environment on to the other levels' runs.
 export PADDED_CELLS =
+export PADDED_CELLS_WIDE =
 export ROUTE_SLEW_MARGIN = 0
 export SYNTH_BLACKBOXES =
 export PARTITIONS =
@@ -69,6 +72,17 @@ layouts:
 	$(MAKE) -j 2 grs_lane-synth grs_tile_fetch-synth
 	$(MAKE) -j 2 grs_lane-all grs_tile_fetch-all
 	$(MAKE) LEVEL=grs_top all
+
+# Checksums of every level's final layout, netlist, parasitics and views, and
+# of its GDS without the dates that a write puts in (flow/gds_digest.py), to
+# compare two builds line by line
+.PHONY: layout-digests
+layout-digests:
+	@for l in $(LEVELS); do \
+	  sha256sum $(BUILD)/$$l/final.def $(BUILD)/$$l/final.v $(BUILD)/$$l/final.spef \
+	    $$(find $(BUILD)/$$l/abstract -maxdepth 1 -type f 2>/dev/null | sort) || exit 1; \
+	  python3 flow/gds_digest.py $(BUILD)/$$l/final.gds || exit 1; \
+	done
 
 # every level's pictures drawn again from its final layout, and copied to doc/
 .PHONY: pictures
@@ -134,7 +148,7 @@ $(R)/floorplan.odb: $(R)/floorplan.key
 	  --south-order flow/pin_order_south.txt --tcl $(R)/pins.tcl
 	$(call run_pnr,flow/floorplan.tcl,$(LOGS)/floorplan.log)
 
-PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAINS SCAN_OUT_BUFFER SYNCHRONIZER_MODULES SLVT_LIMIT PADDED_CELLS
+PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAINS SCAN_OUT_BUFFER SYNCHRONIZER_MODULES SLVT_LIMIT PADDED_CELLS PADDED_CELLS_WIDE
 PLACE_INPUTS = flow/load.tcl $(PNR_HOOKS) flow/place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/channel.tcl \
   flow/vt_report.tcl $(CONSTRAINT_FILES) $(R)/floorplan.odb
 $(R)/place.key: $(PLACE_INPUTS) FORCE
@@ -144,7 +158,7 @@ $(R)/place.odb: $(R)/place.key
 	$(call run_pnr,flow/place.tcl,$(LOGS)/place.log)
 
 # the top's H-tree is planned from the partitions' clock pins
-CTS_SETTINGS = CORNERS HOLD_SLACK_MARGIN CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_BUFFERS CLOCK_INSERTION PADDED_CELLS \
+CTS_SETTINGS = CORNERS HOLD_SLACK_MARGIN CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_BUFFERS CLOCK_INSERTION PADDED_CELLS PADDED_CELLS_WIDE \
   HTREE_BUFFER HTREE_PAD_BUFFER HTREE_LAYERS
 CTS_INPUTS = flow/load.tcl $(PNR_HOOKS) flow/cts.tcl flow/clock_tools.tcl flow/shift_hold.tcl flow/channel.tcl flow/vt_report.tcl \
   $(CONSTRAINT_FILES) \
@@ -158,9 +172,8 @@ $(R)/cts.odb: $(R)/cts.key
 	$(call run_pnr,flow/cts.tcl,$(LOGS)/cts.log)
 
 ROUTE_SETTINGS = CORNERS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT DIODE_CELL \
-  PADDED_CELLS ROUTE_SLEW_MARGIN \
-  ROUTE_TIME_LIMIT REROUTE_TIME_LIMIT
-ROUTE_INPUTS = flow/load.tcl $(PNR_HOOKS) flow/route.tcl flow/vt_report.tcl $(CONSTRAINT_FILES) $(R)/cts.odb
+  PADDED_CELLS PADDED_CELLS_WIDE ROUTE_SLEW_MARGIN ROUTE_SPREAD_ROUNDS
+ROUTE_INPUTS = flow/load.tcl $(PNR_HOOKS) flow/route.tcl flow/route_tools.tcl flow/vt_report.tcl $(CONSTRAINT_FILES) $(R)/cts.odb
 $(R)/route.key: $(ROUTE_INPUTS) FORCE
 	@$(call write_key,$(ROUTE_SETTINGS),$(ROUTE_INPUTS))
 
@@ -168,16 +181,27 @@ $(R)/route.odb: $(R)/route.key
 	$(call run_pnr,flow/route.tcl,$(LOGS)/route.log)
 
 # the router's last faults, rerouted on the routed database
-ECO_SETTINGS = CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT REROUTE_TIME_LIMIT EXTRACTION_RULES \
+ECO_SETTINGS = CORNERS ECO_TIMING_PASSES ROUTE_SPREAD_ROUNDS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT PADDED_CELLS PADDED_CELLS_WIDE EXTRACTION_RULES \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ROUTE_SLEW_MARGIN
-ECO_INPUTS = flow/load.tcl $(PNR_HOOKS) flow/eco_timing.tcl flow/eco.tcl $(CONSTRAINT_FILES) $(R)/route.odb
+ECO_INPUTS = flow/load.tcl $(PNR_HOOKS) flow/eco_timing.tcl flow/eco.tcl flow/route_tools.tcl $(CONSTRAINT_FILES) $(R)/route.odb
 $(R)/eco.key: $(ECO_INPUTS) FORCE
 	@$(call write_key,$(ECO_SETTINGS),$(ECO_INPUTS))
 
+# The fault steps run only where the route left faults, one a session, each
+# from the best layout so far (flow/eco.tcl).
+ECO_STEPS = cells nets spread resize mirror area
 $(R)/eco.odb: $(R)/eco.key
 	$(call run_pnr,flow/eco_timing.tcl,$(LOGS)/eco_timing.log)
-	$(call run_pnr,flow/eco.tcl,$(LOGS)/eco.log)
-	ECO_SOURCE=eco $(call run_pnr,flow/eco.tcl,$(LOGS)/eco_again.log)
+	rm -f $(R)/eco_faults.txt $(LOGS)/eco_step_*.log
+	cp $(R)/timed.odb $(R)/eco_kept.odb
+	cp $(R)/timed.def $(R)/eco_kept.def
+	for step in count $(ECO_STEPS); do \
+	  test "$$(cat $(R)/eco_faults.txt 2>/dev/null)" != 0 || break; \
+	  ECO_STEP=$$step $(call run_pnr,flow/eco.tcl,$(LOGS)/eco_step_$$step.log) || exit 1; \
+	done
+	@echo "eco: $$(cat $(R)/eco_faults.txt) routing faults left"
+	cp $(R)/eco_kept.def $(R)/eco.def
+	cp $(R)/eco_kept.odb $(R)/eco.odb
 
 FINAL_SETTINGS = CORNERS FILL_CELLS EXTRACTION_RULES
 export ROUTED_DATABASE = $(R)/eco.odb

@@ -467,6 +467,18 @@ The M3 and M5 straps are parallel, so both are joined to the rails on M2.
 The partitions' supply pins are their M5 straps, which the top's M6 straps
 join.
 
+In the partitions the pin-dense cells, the AO and OA cells of six inputs and
+more, stand clear of the M3 strap pairs. Under a pair the two straps and the
+rails' vias up to them take the M2 and M3 room through which such a cell's
+pins are reached. Every router fault that the first detailed route left in
+the partitions of runs r29 and r31 lay under a pair, in a cluster of these
+cells. Placement therefore moves each such cell that overlaps a pair, or
+stands within a site of it, to the nearer side and legalizes again, in up to
+three passes. The legalizer puts some back: about 100 cells stay on a pair in
+the lane and 140 in the tile fetch, against 355 and 653 before. The same
+cells keep one free site on each side. With both, every partition routed
+without a fault in the router's first call (run r31).
+
 The M6 straps are offset so that the band's top edge, which is the tile
 fetch's north edge, lies midway between two straps, 2.7 um from each. The
 H-tree's tap wire reaches the tile fetch's ``clk`` pin on M6 along that edge

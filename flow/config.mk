@@ -82,10 +82,11 @@ export CTS_MAX_SKEW = 30
 # mean insertion delay of the partitions' trees at the slow corner, in ps
 export CLOCK_INSERTION = 215
 
-# routing and antennas, router passes limited in seconds
+# routing and antennas; rounds of spreading at the faults that the router leaves
 export ROUTING_ADJUSTMENT = 0.25
-export ROUTE_TIME_LIMIT = 480
-export REROUTE_TIME_LIMIT = 120
+export ROUTE_SPREAD_ROUNDS = 3
+# passes of the ECO stage's timing step
+export ECO_TIMING_PASSES = 3
 export DIODE_CELL =
 
 # fill, extraction and GDS

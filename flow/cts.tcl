@@ -46,13 +46,12 @@ if { [llength $::env(PARTITIONS)] } {
 }
 
 # setup and hold repair at both corners
-if { $::env(PADDED_CELLS) ne "" } {
-  set_placement_padding -masters [get_lib_cells $::env(PADDED_CELLS)] -left 1 -right 1
-}
+pad_cells
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_repair_options
 detailed_placement
+clear_straps
 if { [llength $::env(PARTITIONS)] } {
   source flow/channel.tcl
   clear_soft_blockages

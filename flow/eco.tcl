@@ -1,10 +1,9 @@
 set corners $::env(CORNERS)
-# The first round starts from the timing step's layout, a second one from
-# the best layout of the first.
-set source timed
-if { [info exists ::env(ECO_SOURCE)] } {
-  set source $::env(ECO_SOURCE)
-}
+# One fault step a session, each from the kept layout, the best one so far,
+# so that a step that tangles the wires does not pass its faults on to the
+# next. The step "count" only counts the kept layout's faults.
+set step $::env(ECO_STEP)
+set source eco_kept
 set design_database $::env(RESULTS_DIR)/$source.odb
 source flow/load.tcl
 set ::clock_tree_built 1
@@ -17,90 +16,21 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 
-# router faults as a list of {nets box} pairs
-proc check_faults { report } {
-  detailed_route -check_only -output_drc $report
-  set faults {}
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if { [regexp {^violation type} $line] } {
-      set nets {}
-    } elseif { [regexp {srcs:(.*)} $line -> sources] } {
-      foreach source [regexp -all -inline {net:\S+} $sources] {
-        lappend nets [string range $source 4 end]
-      }
-    } elseif { [regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1] } {
-      lappend faults [list $nets [list $x0 $y0 $x1 $y1]]
-    }
-  }
-  seek $file 0
-  set count [regexp -all -line {^violation type} [read $file]]
-  close $file
-  if { $count != [llength $faults] } {
-    error "eco: $report holds $count faults, of which [llength $faults] were read"
-  }
-  return $faults
-}
+source flow/route_tools.tcl
 
-# cells within a margin of a box, both in microns
-proc cells_near { box margin } {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  lassign [lmap value $box { expr { round($value * $units) } }] x0 y0 x1 y1
-  set reach [expr { round($margin * $units) }]
-  set cells {}
-  foreach inst [$block getInsts] {
-    set outline [$inst getBBox]
-    if { [$outline xMax] >= $x0 - $reach && [$outline xMin] <= $x1 + $reach
-         && [$outline yMax] >= $y0 - $reach && [$outline yMin] <= $y1 + $reach } {
-      lappend cells $inst
-    }
-  }
-  return $cells
-}
-
-# signal and clock nets of cells
-proc cell_nets { cells } {
-  set names {}
-  foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
-        lappend names [$net getName]
-      }
-    }
-  }
-  return $names
-}
-
-# wires of named nets, inside an incremental global route
-proc destroy_wires { names } {
-  set block [ord::get_db_block]
-  set destroyed 0
-  foreach name [lsort -unique $names] {
-    set net [$block findNet $name]
-    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  return $destroyed
-}
-
-# faults left by the route stage
+# faults of the kept layout
 set faults [check_faults $reports/eco_check.rpt]
-set faults_before [llength $faults]
-set faults_kept $faults_before
-puts "eco: $faults_before routing faults before"
+set faults_kept [llength $faults]
+if { $step eq "count" } {
+  puts "eco: $faults_kept routing faults on the routed layout"
+  file copy -force $reports/eco_check.rpt $reports/eco_drc.rpt
+  set out [open $results/eco_faults.txt w]
+  puts $out $faults_kept
+  close $out
+  exit
+}
 
-# The output is the best layout seen, the routed one until a step does
-# better, because a reroute can leave more faults than it found. It is kept
-# under another name until the end, so that a session that stops halfway
-# leaves no eco.odb behind for make to take as done.
-set kept $results/$source
-file copy -force $reports/eco_check.rpt $reports/eco_drc.rpt
-
-# Steps, each only while faults are left. The router's last faults are
+# Steps, each tried only while faults are left. The router's last faults are
 # mostly knots at a cell's pins, with more nets than tracks, which no reroute
 # opens: the cells under each fault first get two free sites on each side and
 # are legalized again, and every net of a cell that moved is rerouted. Then
@@ -113,129 +43,108 @@ file copy -force $reports/eco_check.rpt $reports/eco_drc.rpt
 # elsewhere, or are mirrored, and their nets are rerouted. Last, all nets
 # within 2.5 um of a fault go.
 set flips {R0 MY MY R0 MX R180 R180 MX}
-foreach step {cells nets spread resize mirror area} {
-  if { [llength $faults] == 0 } {
-    break
+global_route -start_incremental
+set names {}
+switch $step {
+  nets {
+    foreach fault $faults {
+      lappend names {*}[lindex $fault 0]
+    }
   }
-
-  global_route -start_incremental
-  set names {}
-  switch $step {
-    nets {
-      foreach fault $faults {
-        lappend names {*}[lindex $fault 0]
+  cells - spread {
+    set reach [expr { $step eq "cells" ? 0 : 0.6 }]
+    set cells {}
+    foreach fault $faults {
+      lappend cells {*}[cells_near [lindex $fault 1] $reach]
+    }
+    set cells [lsort -unique $cells]
+    set moved {}
+    if { [llength $cells] > 0 } {
+      set places {}
+      foreach inst [$block getInsts] {
+        dict set places [$inst getName] [$inst getLocation]
+      }
+      set_placement_padding -instances [lmap inst $cells { $inst getName }] -left 2 -right 2
+      detailed_placement
+      foreach inst [$block getInsts] {
+        if { [$inst getLocation] ne [dict get $places [$inst getName]] } {
+          lappend moved $inst
+        }
       }
     }
-    cells - spread {
-      set reach [expr { $step eq "cells" ? 0 : 0.6 }]
-      set cells {}
-      foreach fault $faults {
-        lappend cells {*}[cells_near [lindex $fault 1] $reach]
-      }
-      set cells [lsort -unique $cells]
-      set moved {}
-      if { [llength $cells] > 0 } {
-        set places {}
-        foreach inst [$block getInsts] {
-          dict set places [$inst getName] [$inst getLocation]
-        }
-        set_placement_padding -instances [lmap inst $cells { $inst getName }] -left 2 -right 2
-        detailed_placement
-        foreach inst [$block getInsts] {
-          if { [$inst getLocation] ne [dict get $places [$inst getName]] } {
-            lappend moved $inst
+    puts "eco: [llength $cells] cells padded, [llength $moved] moved"
+    set names [cell_nets $moved]
+  }
+  resize {
+    set resized {}
+    foreach fault $faults {
+      foreach inst [cells_near [lindex $fault 1] 0] {
+        set name [[$inst getMaster] getName]
+        if { [regexp {^(.*)x1(_ASAP7_.*)$} $name -> function library] } {
+          set stronger [[ord::get_db] findMaster ${function}x2$library]
+          if { $stronger ne "NULL" && [$inst swapMaster $stronger] } {
+            lappend resized $inst
           }
         }
       }
-      puts "eco: [llength $cells] cells padded, [llength $moved] moved"
-      set names [cell_nets $moved]
     }
-    resize {
-      set resized {}
-      foreach fault $faults {
-        foreach inst [cells_near [lindex $fault 1] 0] {
-          set name [[$inst getMaster] getName]
-          if { [regexp {^(.*)x1(_ASAP7_.*)$} $name -> function library] } {
-            set stronger [[ord::get_db] findMaster ${function}x2$library]
-            if { $stronger ne "NULL" && [$inst swapMaster $stronger] } {
-              lappend resized $inst
-            }
-          }
+    set moved {}
+    if { [llength $resized] > 0 } {
+      set places {}
+      foreach inst [$block getInsts] {
+        dict set places [$inst getName] [$inst getLocation]
+      }
+      detailed_placement
+      foreach inst [$block getInsts] {
+        if { [$inst getLocation] ne [dict get $places [$inst getName]] } {
+          lappend moved $inst
         }
       }
-      set moved {}
-      if { [llength $resized] > 0 } {
-        set places {}
-        foreach inst [$block getInsts] {
-          dict set places [$inst getName] [$inst getLocation]
-        }
-        detailed_placement
-        foreach inst [$block getInsts] {
-          if { [$inst getLocation] ne [dict get $places [$inst getName]] } {
-            lappend moved $inst
-          }
-        }
-      }
-      puts "eco: [llength $resized] cells resized, [llength $moved] moved"
-      set names [cell_nets [concat $resized $moved]]
     }
-    mirror {
-      set mirrored {}
-      foreach fault $faults {
-        foreach inst [cells_near [lindex $fault 1] 0] {
-          set orient [$inst getOrient]
-          if { [[$inst getMaster] getType] eq "CORE" && [dict exists $flips $orient] } {
-            $inst setOrient [dict get $flips $orient]
-            lappend mirrored $inst
-          }
+    puts "eco: [llength $resized] cells resized, [llength $moved] moved"
+    set names [cell_nets [concat $resized $moved]]
+  }
+  mirror {
+    set mirrored {}
+    foreach fault $faults {
+      foreach inst [cells_near [lindex $fault 1] 0] {
+        set orient [$inst getOrient]
+        if { [[$inst getMaster] getType] eq "CORE" && [dict exists $flips $orient] } {
+          $inst setOrient [dict get $flips $orient]
+          lappend mirrored $inst
         }
       }
-      puts "eco: [llength $mirrored] cells mirrored"
-      set names [cell_nets $mirrored]
     }
-    area {
-      foreach fault $faults {
-        lappend names {*}[cell_nets [cells_near [lindex $fault 1] 2.5]]
-      }
+    puts "eco: [llength $mirrored] cells mirrored"
+    set names [cell_nets $mirrored]
+  }
+  area {
+    foreach fault $faults {
+      lappend names {*}[cell_nets [cells_near [lindex $fault 1] 2.5]]
     }
   }
-  set destroyed [destroy_wires $names]
-  global_route -end_incremental
-  puts "eco: $step, $destroyed nets rerouted"
-
-  # A step that leaves a pin without an access point stops the router with
-  # an error, as the area step did in the tile fetch of run r28. The kept
-  # layout is then the result.
-  if { [catch { detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 \
-                  -droute_time_limit $::env(REROUTE_TIME_LIMIT) } message] } {
-    puts "eco: $step stopped the router: [lindex [split $message \n] 0]"
-    break
-  }
-  set faults [check_faults $reports/eco_check.rpt]
-  puts "eco: $step, [llength $faults] routing faults"
-  if { [llength $faults] < $faults_kept } {
-    set faults_kept [llength $faults]
-    set kept $results/eco_kept
-    write_def $kept.def
-    write_db $kept.odb
-    file copy -force $reports/eco_check.rpt $reports/eco_drc.rpt
-  }
-
-  # a later step can still open the knots that this one tightened, as the
-  # resize step did after the spread step in run r14's first build
-  if { [llength $faults] > $faults_kept } {
-    puts "eco: $step left more faults than the kept layout"
+  default {
+    error "eco: no step $step"
   }
 }
+set destroyed [destroy_wires $names]
+global_route -end_incremental
+puts "eco: $step, $destroyed nets rerouted"
 
-# a copy keeps its source's date, which make would take as out of date
-if { $kept ne "$results/eco" } {
-  foreach suffix {def odb} {
-    file copy -force $kept.$suffix $results/eco.$suffix
-  }
+# A step that leaves a pin without an access point stops the router with an
+# error, as the area step did in the tile fetch of run r28. The kept layout
+# then stays.
+if { [catch { detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 } message] } {
+  puts "eco: $step stopped the router: [lindex [split $message \n] 0]"
+  exit
 }
-foreach suffix {def odb} {
-  file mtime $results/eco.$suffix [clock seconds]
+set faults [check_faults $reports/eco_check.rpt]
+puts "eco: $step, [llength $faults] routing faults, $faults_kept on the kept layout"
+if { [llength $faults] < $faults_kept } {
+  write_def $results/eco_kept.def
+  write_db $results/eco_kept.odb
+  file copy -force $reports/eco_check.rpt $reports/eco_drc.rpt
+  set out [open $results/eco_faults.txt w]
+  puts $out [llength $faults]
+  close $out
 }
-
-puts "eco: $faults_before routing faults before, $faults_kept after"

@@ -11,33 +11,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 
-# signal and clock nets of cells
-proc cell_nets { cells } {
-  set names {}
-  foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
-        lappend names [$net getName]
-      }
-    }
-  }
-  return $names
-}
-
-# wires of named nets, inside an incremental global route
-proc destroy_wires { names } {
-  set block [ord::get_db_block]
-  set destroyed 0
-  foreach name [lsort -unique $names] {
-    set net [$block findNet $name]
-    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  return $destroyed
-}
+source flow/route_tools.tcl
 
 # Worst setup and hold over both corners and the electrical misses, on the
 # extracted wires. The constraints are read again on the extracted wires,
@@ -97,14 +71,24 @@ set_extraction_rules_file $::env(EXTRACTION_RULES)
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set slew_margin $::env(ROUTE_SLEW_MARGIN)
-set before [extracted_figures $results/eco_extracted.spef]
-puts "eco: [describe $before] after routing"
+set figures [extracted_figures $results/eco_extracted.spef]
+puts "eco: [describe $figures] after routing"
+set best $figures
 set kept $results/route
-if { [dict get $before setup] < $setup_margin || [dict get $before hold] < $hold_margin
-     || [dict get $before electrical] > 0 } {
+set faults_before [llength [check_faults $reports/eco_timing_before.rpt]]
+
+# Each pass repairs the layout that the pass before left, since the wires that
+# are drawn anew move the figures by some ps and can bring new slew misses (3
+# in the tile fetch of run r31). At most ECO_TIMING_PASSES passes, while a
+# margin is missed.
+for { set pass 1 } { $pass <= $::env(ECO_TIMING_PASSES) } { incr pass } {
+  if { [dict get $figures setup] >= $setup_margin && [dict get $figures hold] >= $hold_margin
+       && [dict get $figures electrical] == 0 } {
+    break
+  }
   set cells {}
   foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [cell_nets [list $inst]]]
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
   global_route -start_incremental
@@ -112,36 +96,43 @@ if { [dict get $before setup] < $setup_margin || [dict get $before hold] < $hold
   repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_pin_swap -skip_gate_cloning
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
   repair_electrical -slew_margin $slew_margin -cap_margin $slew_margin
+  pad_cells
   detailed_placement
 
-  # new, resized and moved cells, and the nets that removed cells left
+  # new, resized and moved cells, and removed ones
   set changed {}
-  set names {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { ![dict exists $cells $name] } {
       lappend changed $inst
-    } elseif { [lrange [dict get $cells $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    } elseif { [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
       lappend changed $inst
     }
     dict unset cells $name
   }
-  dict for { name record } $cells {
-    lappend names {*}[lindex $record 2]
-  }
-  set destroyed [destroy_wires [concat [cell_nets $changed] $names]]
   global_route -end_incremental
-  puts "eco: timing, [llength $changed] cells changed, [dict size $cells] removed, $destroyed nets rerouted"
-  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 -droute_time_limit $::env(REROUTE_TIME_LIMIT)
+  puts "eco: timing pass $pass, [llength $changed] cells changed, [dict size $cells] removed"
+  # a pass that changes no cell would draw the same wires again
+  if { [llength $changed] == 0 && [dict size $cells] == 0 } {
+    break
+  }
+  # Every wire drawn anew from a new global route, since a further call on
+  # the routed wires need not end. On the guides that the incremental route
+  # left (an overflow of 483 in the tile fetch of run r31) the router still
+  # had 11,000 faults after 14 minutes.
+  set faults [spread_rounds $reports eco_timing [route_afresh $reports eco_timing new]]
+  puts "eco: $faults routing faults after timing pass $pass"
 
-  set after [extracted_figures $results/eco_extracted.spef]
-  puts "eco: [describe $after] after the timing step"
-  if { [better $after $before] } {
+  set figures [extracted_figures $results/eco_extracted.spef]
+  puts "eco: [describe $figures] after timing pass $pass"
+  if { $faults <= $faults_before && [better $figures $best] } {
+    set best $figures
     set kept $results/timed_work
     write_def $kept.def
     write_db $kept.odb
   }
 }
+puts "eco: [describe $best] kept"
 
 # a copy keeps its source's date
 foreach suffix {def odb} {

@@ -6,6 +6,8 @@ export MACRO_PLACEMENT_TCL = flow/grs_tile_fetch_macros.tcl
 export SCAN_CHAINS = clk:0,1,2,3
 OUTLINE_PEER = grs_lane
 export CLOCK_WIRE_LAYER = M5
+# pin-dense cells padded in placement
+export PADDED_CELLS = AO332x* OA332x* AO331x* OA331x* AO333x* OA333x* AO33x* OA33x*
 # the macros leave the logic one channel across the partition, which needs more of each layer
 export ROUTING_ADJUSTMENT = 0.15
 # slew and load margin of the repair on global routes, in percent

@@ -7,9 +7,7 @@ file mkdir $reports
 
 # Pin-dense cells of a partition can keep a free site on each side, where
 # their pins took more nets than the M2 tracks over the cell hold.
-if { $::env(PADDED_CELLS) ne "" } {
-  set_placement_padding -masters [get_lib_cells $::env(PADDED_CELLS)] -left 1 -right 1
-}
+pad_cells
 
 # first placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
@@ -120,6 +118,7 @@ repair_timing -setup
 # setup repair removes buffers that slew still needs
 repair_design
 detailed_placement
+clear_straps
 if { [llength $::env(PARTITIONS)] } {
   clear_soft_blockages
 }

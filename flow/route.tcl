@@ -21,9 +21,7 @@ report_worst_slack -min -digits 1 > $reports/grt_whs.rpt
 # detailed routing, where they detoured round the crowded channel. In the
 # partitions the electrical repair runs again behind the hold repair, whose
 # buffers it has not seen.
-if { $::env(PADDED_CELLS) ne "" } {
-  set_placement_padding -masters [get_lib_cells $::env(PADDED_CELLS)] -left 1 -right 1
-}
+pad_cells
 set margin $::env(ROUTE_SLEW_MARGIN)
 global_route -start_incremental
 repair_electrical -slew_margin $margin -cap_margin $margin
@@ -49,6 +47,7 @@ if { ![llength $::env(PARTITIONS)] } {
   repair_electrical -slew_margin $margin -cap_margin $margin
 }
 detailed_placement
+clear_straps
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 
 # Legalizing and rerouting after the repair moved registers on the clock
@@ -61,6 +60,7 @@ if { ![llength $::env(PARTITIONS)] && [worst_slack -min] < $::env(HOLD_SLACK_MAR
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_repair_options
   repair_electrical -slew_margin $margin -cap_margin $margin
   detailed_placement
+  clear_straps
   global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 }
 
@@ -71,18 +71,19 @@ report_tns -digits 1 > $reports/grt_repaired_tns.rpt
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/grt_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/grt_hold.rpt
 
-# Detailed route. Where faults are left, further passes go on from the same
-# wires while the count falls. Removing the faulty nets' wires first left
-# those nets open, because the router put back the wiring that it was given.
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+# Detailed route, without a time limit, so that the wires depend on the
+# inputs and the thread count alone. The router ends a first call by itself,
+# with or without faults left. A further call on the same wires was seen to
+# restart without end at one fault (lane, 106 new starts in four minutes), so
+# faults left here get rounds of spreading, each drawing every wire anew
+# (flow/route_tools.tcl). Faults left after them go to the ECO stage.
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 set faults [finish_route]
-for { set round 0 } { $faults > 0 && $round < 2 } { incr round } {
-  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_time_limit $::env(REROUTE_TIME_LIMIT)
-  set previous $faults
-  set faults [finish_route]
-  if { $faults >= $previous } { break }
-}
 puts "route: $faults routing faults"
+
+source flow/route_tools.tcl
+set faults [spread_rounds $reports route $faults]
+puts "route: $faults routing faults after spreading"
 
 # Antennas: the kit's LEF gives no antenna rules, so the check is expected to
 # find nothing, and a violation would be mended with metal bridges alone.
