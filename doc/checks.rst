@@ -179,9 +179,22 @@ and the error row SRAMs' unused read bits, have no wire and are counted apart
 (166 in run r09). A top-level net whose driver sits inside a partition stays
 annotated by the partition's SPEF even when the top's SPEF lacks it, so the
 item also requires every top-level net with a load that meets a partition
-pin to be in the top's SPEF, by name; it counts them (run r26). The port budget check times every port group
+pin to be in the top's SPEF, by name; it counts them (run r26).
+
+The top's port budgets count from the mean clock arrival at the top's own
+registers, as in the top's own sessions, where the partitions are views
+without registers. Read flat, the sign-off helper's mean would take in the
+partitions' registers too, which the tree clocks about 11 ps earlier at FF in
+run r29. The session therefore reads the constraints a second time with the
+top register nearest the top's mean as the reference (``grs_top_reference``),
+and fails as not run where the top has no register on ``clk``.
+
+The port budget check times every port group
 of every partition instance in the same session and measures its side from
 the port buffer's leaf pin, because a partition's pin is not a timing node.
+Each port's budgets are the sign-off configuration's entry for every port,
+tightened by any later entry that names the port (the tile fetch's link
+outputs).
 The clock tap of a partition is the first pin inside it on the clock
 path back from one of its registers. Skew and insertion are taken over the
 clock pins of every register and macro of both levels, for each clock.
@@ -210,6 +223,7 @@ share, hold buffers, utilization, scan shift, reset simulation and clock
 slew), the check must also pass on it. The flat timing, port budget and clock
 tree checks are fed missing and unreadable layouts, and the flat timing check
 also a flat design of one flop a partition, whole, with the parasitics of
-one top-level gate's net left out, and with those of a top-level net driven
-inside a partition left out. The script ends with a line
+one top-level gate's net left out, with those of a top-level net driven
+inside a partition left out, and with the top's flop made a latch, so that
+the top has no register to count its ports from. The script ends with a line
 ``N passed, N failed``.

@@ -78,27 +78,36 @@ are asynchronous, and every path between them in the block goes through a
 synchronizer or a held-data handshake.
 
 The source and exposure stream budgets (300 ps input delay and 270 ps output
-delay at the slow corner) count from the mean clock arrival at the block's
-port registers, not from the ``clk`` pin. The hub must therefore clock its
-own boundary registers within the arrival window that the block reports for
-each corner, measured on the final layout. The window below is from run r29,
-the release build, in ps from the block's ``clk`` pin.
+delay at the slow corner) count from the mean clock arrival at the top's own
+registers, not from the ``clk`` pin; the partitions' registers are not
+counted. This is the reference that the sign-off command's helper picks in
+the top's constraints, since the partitions are views without registers
+there, and the flat timing check uses the same one (the top register nearest
+that mean). The hub must therefore clock its own boundary registers at that
+mean, within the arrival window of the top's registers behind the stream
+ports, which the block reports for each corner, measured on the final
+layout. The figures below are from run r32, release 1.0.1's build, in ps
+from the block's ``clk`` pin.
 
-.. list-table:: Hub clock window, run r29
+.. list-table:: Hub clock reference and window, run r32
    :header-rows: 1
 
    * - corner
-     - earliest
-     - latest
+     - the top's mean
+     - stream registers, earliest
+     - stream registers, latest
    * - SS
-     - 342.6 ps
-     - 349.5 ps
+     - 330.6 ps
+     - 320.7 ps
+     - 331.8 ps
    * - TT
-     - 261.5 ps
-     - 266.0 ps
+     - 249.9 ps
+     - 244.7 ps
+     - 251.5 ps
    * - FF
-     - 215.8 ps
-     - 220.4 ps
+     - 204.9 ps
+     - 201.5 ps
+     - 206.8 ps
 
 The window moves with every new layout of the top, so the hub must take it
 from the block's clock report of the delivered layout.
@@ -109,12 +118,13 @@ Port budgets
 The block's own ports carry the budgets of "Mattole-GRS timing", "Top-level
 ports". Inside the block every partition port is budgeted from the mean
 clock arrival of its partition: inputs 430 ps at most and -10 ps at least,
-outputs 460 ps at most and -30 ps at least, in both modes. One set serves the
-four lane instances and the tile fetch, and the sign-off configurations of
+outputs 460 ps at most and -30 ps at least, in both modes, except the tile
+fetch's link outputs, whose maximum is 490 ps. One set serves the four lane
+instances and the tile fetch, and the sign-off configurations of
 ``grs_lane`` and ``grs_tile_fetch`` hold it. "Mattole-GRS timing", "Partition
 ports" derives the set from the built tree and the top's wiring, and the own
 port budget check found every partition instance within it on the layouts of
-run r21 (run r23) and of the release build (run r29). The block's timing
+run r21 (run r23), of release 1.0 (run r29) and of release 1.0.1 (run r32). The block's timing
 views already contain the partitions, so the parent times the block through
 them alone.
 

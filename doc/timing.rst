@@ -300,7 +300,9 @@ level, the top's wiring and the inside of the receiving level. Each partition
 sees its share as input and output delays, counted from its own mean clock
 arrival. One set serves every port of the four lanes and of the tile fetch,
 so the lane's budgets hold for each of its four instances, whatever the top's
-route to it.
+route to it. The tile fetch's link outputs alone have a maximum delay of their
+own, 490 ps, which gives the top's wiring of the row links 30 ps more (see
+Setup below).
 
 .. list-table:: Port budgets, ps from the partition's mean ``clk`` arrival
    :header-rows: 1
@@ -365,8 +367,8 @@ route to it.
      - ``linkK_data``, ``linkK_valid``, ``linkK_kind``, K = 0 to 3
      - out
      - lane K
-     - 460
-     - 460
+     - 490
+     - 490
      - -30
    * - tile fetch
      - ``linkK_credit``
@@ -428,36 +430,41 @@ than the sending level's, the wiring at the top may take::
 
     w <= X + Y - (T - u) - s = 230 - s
 
+On the row links *Y* = 490 ps, so the tile fetch puts its link words on its
+ports by 170 ps after its mean clock and the top's wiring may take 260 - *s*.
+
 The budgets were set with *s* = 32 ps, the most that hold allows (see Hold
 below), which gives 198 ps. On the built tree *s* is measured. The port
-budget check's flat timing of the release build (run r29) gives these mean
-arrivals, each midway between the early and the late arrival with 5% OCV.
-Run r23 measured run r21's layouts the same way.
+budget check's flat timing of release 1.0.1's build (run r32) gives these
+mean arrivals, each midway between the early and the late arrival with 5%
+OCV. Run r29 measured release 1.0's layouts the same way.
 
-.. list-table:: Mean ``clk`` arrival at the registers in the flat timing, run r29 (run r21)
+.. list-table:: Mean ``clk`` arrival at the registers in the flat timing, run r32 (run r29)
    :header-rows: 1
 
    * - registers
      - SS
      - FF
    * - top
-     - 347.9 ps (338.4)
-     - 217.7 ps (208.6)
+     - 330.6 ps (347.9)
+     - 204.9 ps (217.7)
    * - ``u_lane_0``, ``u_lane_1``
-     - 347.7, 348.3 ps (350.7, 350.5)
-     - 210.3, 210.8 ps (212.3, 212.1)
+     - 342.4, 342.3 ps (347.7, 348.3)
+     - 206.7, 206.6 ps (210.3, 210.8)
    * - ``u_lane_2``, ``u_lane_3``
-     - 347.2, 347.0 ps (349.3, 349.1)
-     - 210.0, 209.8 ps (211.3, 211.1)
+     - 342.8, 342.6 ps (347.2, 347.0)
+     - 206.8, 206.7 ps (210.0, 209.8)
    * - ``u_tile_fetch``
-     - 327.8 ps (332.6)
-     - 201.0 ps (203.7)
+     - 336.9 ps (327.8)
+     - 206.5 ps (201.0)
 
 The top's wiring below is taken from the output port buffer of the sending
 partition to the input port buffer of the receiving one. It includes the
-top's repeaters and the few microns of partition wire at each pin.
+top's repeaters and the few microns of partition wire at each pin. The row
+links are allowed 30 ps more in run r32 than in run r29, from the tile
+fetch's 490 ps output budget.
 
-.. list-table:: Top's wiring between partitions at SS, run r29 (run r21)
+.. list-table:: Top's wiring between partitions at SS, run r32 (run r29)
    :header-rows: 1
 
    * - path
@@ -465,53 +472,49 @@ top's repeaters and the few microns of partition wire at each pin.
      - allowed
      - measured
    * - tile fetch to lane 0, link
-     - -19.9 ps
-     - 249.9 ps
-     - 237.6 ps (258.2)
+     - -5.5 ps
+     - 265.5 ps
+     - 265.1 ps (237.6)
    * - tile fetch to lane 1, link
-     - -20.5 ps
-     - 250.5 ps
-     - 252.2 ps (248.6)
+     - -5.4 ps
+     - 265.4 ps
+     - 238.6 ps (252.2)
    * - tile fetch to lane 2, link
-     - -19.4 ps
-     - 249.4 ps
-     - 231.2 ps (230.8)
+     - -5.9 ps
+     - 265.9 ps
+     - 235.6 ps (231.2)
    * - tile fetch to lane 3, link
-     - -19.2 ps
-     - 249.2 ps
-     - 104.8 ps (100.1)
+     - -5.7 ps
+     - 265.7 ps
+     - 97.5 ps (104.8)
    * - lane 0 to tile fetch, credit
-     - 19.9 ps
-     - 210.1 ps
-     - 170.6 ps (208.9)
+     - 5.5 ps
+     - 224.5 ps
+     - 215.1 ps (170.6)
    * - lane 1 to tile fetch, credit
-     - 20.5 ps
-     - 209.5 ps
-     - 142.8 ps (194.9)
+     - 5.4 ps
+     - 224.6 ps
+     - 172.5 ps (142.8)
    * - lane 2 to tile fetch, credit
-     - 19.4 ps
-     - 210.6 ps
-     - 164.1 ps (103.6)
+     - 5.9 ps
+     - 224.1 ps
+     - 111.1 ps (164.1)
    * - lane 3 to tile fetch, credit
-     - 19.2 ps
-     - 210.8 ps
-     - 93.2 ps (113.5)
+     - 5.7 ps
+     - 224.3 ps
+     - 118.2 ps (93.2)
    * - lane k to lane k + 1, residuals
-     - -0.6 to 0.2 ps
-     - 228.9 ps
-     - 0.8 ps (0.7)
+     - -0.5 to 0.2 ps
+     - 229.8 to 230.5 ps
+     - 1.0 ps (0.8)
 
 The links leave the tile fetch's east edge, so their top routes differ from
-lane to lane (see "Mattole-GRS floorplan", "Top"). In run r29 lane 1's link
-wiring is 1.7 ps over its share (in run r21 lane 0's was 10.0 ps over and
-lane 1's 0.6 ps). It is covered at the lane's ports, because the tile fetch
-puts its link words on its ports 133.4 ps after its mean clock, 66.6 ps
-inside its 200 ps. Lane 1's link inputs therefore see their data 344.5 ps
-after the lane's mean clock, within the 430 ps budget. The split holds only
-while the tile fetch keeps that margin.
-A maximum output delay of 490 ps on the tile fetch's link ports (170 ps
-inside) would give the top 279.2 to 280.5 ps on the links (run r29), but
-the sign-off configurations keep the single set above.
+lane to lane (see "Mattole-GRS floorplan", "Top"). Every path fits its share
+in run r32. Lane 0's link wiring is the closest, 0.4 ps inside; with the
+single 460 ps output budget of release 1.0 it would have been 29.6 ps over,
+covered only by the tile fetch's spare at its ports. The tile fetch puts its
+link words on its ports 142.5 to 147.1 ps after its mean clock, 22.9 ps
+inside its 170 ps at the least.
 
 The top's own registers on paths to and from the partitions are timed
 directly against the partitions' views, so they need no budget of their

@@ -481,3 +481,45 @@ excerpts.
      -
      -
      -
+   * - r31
+     - 639dd8a to d505923
+     - grs_lane, grs_tile_fetch, grs_top
+     - router faults traced to the M3 strap pairs; routes without time
+       limits; three builds compared by stage
+     - see record
+     -
+     -
+     -
+     - 0 in the router's first call
+     - equal in every build
+   * - r32
+     - d505923
+     - grs_lane
+     - clean build, make signoff with the record written: SIGNOFF PASS
+     - +24.1
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,202.7
+   * - r32
+     - as above
+     - grs_tile_fetch
+     - as above: SIGNOFF PASS
+     - +6.1
+     - 0
+     - +9.6
+     - 141 gcell edges, global route
+     - 0
+     - 3,512.6
+   * - r32
+     - as above
+     - grs_top
+     - as above: SIGNOFF PASS
+     - +26.6
+     - 0
+     - +10.5
+     - 6 gcell edges, global route
+     - 0
+     - 4,924.1
+

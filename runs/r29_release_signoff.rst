@@ -55,7 +55,7 @@ and the own checks and equivalence followed::
    equivalence PASS
 
 ``signoff/pending`` held no row. The console output of each run stands in
-``runs/signoff/`` and the figures in ``runs/signoff.csv`` (commit 5c14085).
+``runs/signoff/r29/`` and the figures in ``runs/signoff/r29/signoff.csv`` (commit 5c14085; until release 1.0.1 also ``runs/signoff.csv``).
 
 .. list-table:: Sign-off figures (setup at SS; hold over SS, TT and FF in both modes; power at TT)
    :header-rows: 1
@@ -378,7 +378,7 @@ into a folder of its own under ``build/release/``. It took 54 minutes (11,
 
 The top's ``levels`` check read the partitions' sign-off runs above under
 ``build/signoff/``. The console output of the three release runs stands in
-``runs/signoff/LEVEL_release.txt``. Release 1.0 is declared on this run
+``runs/signoff/r29/LEVEL_release.txt``. Release 1.0 is declared on this run
 (``runs/release_1.0.rst``).
 
 Not run: a second build of these commits to compare layouts, and the flow

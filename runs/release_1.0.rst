@@ -29,7 +29,7 @@ Delivered
   floorplan, clock tree, checks, verification plan, design review and
   integration notes, and the layout pictures of run r29.
 * The run records (``runs/``), the sign-off command's output of run r29 in
-  ``runs/signoff/`` and its figures in ``runs/signoff.csv``.
+  ``runs/signoff/r29/`` and its figures in ``runs/signoff/r29/signoff.csv``.
 
 Signed off
 ----------
