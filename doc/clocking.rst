@@ -221,12 +221,13 @@ Measured arrivals
 
 The flow's clock report step measures every arrival on the extracted layouts
 at each corner, and ``flow/htree.py`` tabulates them in
-``reports/clock_arrivals.rpt`` of the top. The figures below are from run r29
-(the release build), in ps from the ``clk`` pin. Register arrivals cover both
-levels, each partition's own arrivals being added to its tap. The partitions
-are loaded by their abstract views in the top's report.
+``reports/clock_arrivals.rpt`` of the top. The figures below are from run r32
+(release 1.0.1's build), in ps from the ``clk`` pin, with run r29's (release
+1.0) in parentheses. Register arrivals cover both levels, each partition's
+own arrivals being added to its tap. The partitions are loaded by their
+abstract views in the top's report.
 
-.. list-table:: Tap arrivals, run r29
+.. list-table:: Tap arrivals, run r32 (run r29)
    :header-rows: 1
 
    * - corner
@@ -237,33 +238,33 @@ are loaded by their abstract views in the top's report.
      - tile fetch
      - tap spread
    * - SS
-     - 147.7
-     - 148.2
-     - 147.4
-     - 147.3
-     - 149.2
-     - 1.9
+     - 147.1 (147.7)
+     - 147.0 (148.2)
+     - 147.5 (147.4)
+     - 147.3 (147.3)
+     - 151.7 (149.2)
+     - 4.7 (1.9)
    * - TT
-     - 111.8
-     - 112.3
-     - 111.5
-     - 111.4
-     - 113.3
-     - 1.9
+     - 111.3 (111.8)
+     - 111.3 (112.3)
+     - 111.5 (111.5)
+     - 111.4 (111.4)
+     - 115.0 (113.3)
+     - 3.7 (1.9)
    * - FF
-     - 91.7
-     - 92.1
-     - 91.4
-     - 91.3
-     - 93.1
-     - 1.8
+     - 91.2 (91.7)
+     - 91.1 (92.1)
+     - 91.3 (91.4)
+     - 91.2 (91.3)
+     - 94.5 (93.1)
+     - 3.4 (1.8)
 
-The top branch leaves ``htree_drive_top`` at 105.5 ps (SS), 79.5 ps (TT) and
-65.2 ps (FF), midway between early and late in a timing session of the top
-with its partitions' views on run r29's layout. Its padding buffers and
-register tree bring the top's registers to the arrivals below.
+In run r29 the top branch left ``htree_drive_top`` at 105.5 ps (SS), 79.5 ps
+(TT) and 65.2 ps (FF), midway between early and late in a timing session of
+the top with its partitions' views. Its padding buffers and register tree
+bring the top's registers to the arrivals below.
 
-.. list-table:: Register arrivals, run r29
+.. list-table:: Register arrivals, run r32 (run r29)
    :header-rows: 1
 
    * - corner
@@ -273,31 +274,32 @@ register tree bring the top's registers to the arrivals below.
      - insertion
      - hub window
    * - SS
-     - 341.0, 347.9, 352.7
-     - 334.2 to 364.0
-     - 29.8
-     - 364.0
-     - 342.6 to 349.5
+     - 317.8, 330.6, 337.4 (341.0, 347.9, 352.7)
+     - 317.8 to 366.5 (334.2 to 364.0)
+     - 48.7 (29.8)
+     - 366.5 (364.0)
+     - 320.7 to 331.8 (342.6 to 349.5)
    * - TT
-     - 260.0, 264.5, 269.1
-     - 248.6 to 270.3
-     - 21.7
-     - 270.3
-     - 261.5 to 266.0
+     - 240.3, 249.9, 254.7 (260.0, 264.5, 269.1)
+     - 240.3 to 273.0 (248.6 to 270.3)
+     - 32.7 (21.7)
+     - 273.0 (270.3)
+     - 244.7 to 251.5 (261.5 to 266.0)
    * - FF
-     - 214.0, 217.7, 222.2
-     - 200.3 to 222.2
-     - 21.9
-     - 222.2
-     - 215.8 to 220.4
+     - 196.5, 204.9, 208.6 (214.0, 217.7, 222.2)
+     - 196.5 to 221.3 (200.3 to 222.2)
+     - 24.8 (21.9)
+     - 221.3 (222.2)
+     - 201.5 to 206.8 (215.8 to 220.4)
 
 Against the targets of 15 ps tap spread, 120 ps skew and 650 ps insertion,
-the largest figures are 1.9 ps, 29.8 ps and 364.0 ps, all at SS. The own
-clock tree check, which times both levels flat with the partitions' own
-netlists and parasitics and reads late arrivals, gave 4.8 ps, 37.8 ps and
-381.6 ps at SS on the same layouts. It takes each tap at the first cell
-inside the partition. In run r21 the same figures were 3.9 ps, 37.3 ps and
-366.4 ps from the report, and 6.8 ps, 35.5 ps and 384.2 ps from the check. The hub
-window is the arrival at the top's registers behind the source and exposure
-stream ports, which the hub's own boundary registers must match (see the
-integration notes).
+the largest figures of run r32 are 4.7 ps, 48.7 ps and 366.5 ps, all at SS.
+In run r32 the top's registers arrive about 12 ps earlier than the
+partitions' registers at SS, where run r29 had them together. The own clock
+tree check, which times both levels flat with the partitions' own netlists
+and parasitics and reads late arrivals, gave 8.4 ps, 42.0 ps and 381.3 ps at
+SS on the same layouts (4.8 ps, 37.8 ps and 381.6 ps in run r29). It takes
+each tap at the first cell inside the partition. The hub window is the
+arrival at the top's registers behind the source and exposure stream ports,
+which the hub's own boundary registers must match (see the integration
+notes).

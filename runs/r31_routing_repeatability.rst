@@ -4,7 +4,8 @@ r31: detailed routing that ends by itself, and builds that repeat
 Release 1.0's commit did not rebuild to run r29's layouts. Detailed routing
 and the ECO stage's fault steps stopped on wall-clock limits, so the routed
 partitions followed the machine's load, and through their views the top's
-netlist and layout did too. A clean rebuild of that commit gave the top
+netlist and layout did too. A clean rebuild of that commit, reported
+before this run and not in the run table, gave the top
 5,129.6 um2 of cells and +31.1 ps of setup (4,899.3 um2 and +51.6 ps in run
 r29), which fails the sign-off command's ``record`` check, and the flat
 timing check read -9.7 ps of hold at FF from ``src_tvalid``. This run found
@@ -63,7 +64,7 @@ out.
        side (r29 padded ``AO332x1`` and ``OA332x1`` in the lane alone)
      - lane: first call ended by itself with 1 fault; a second call on its
        wires made 106 new starts at that fault in four minutes and was
-       stopped. Tile fetch: stopped by hand at 2 faults
+       stopped. Tile fetch: stopped while at 2 faults, unfinished
    * - two sites for the eight-input cells, one for cells of five to seven
        inputs
      - lane: 4 faults (one knot on M4 at the register file's pins, one M2
