@@ -523,3 +523,33 @@ excerpts.
      - 0
      - 4,924.1
 
+   * - r33
+     - d505923 (layouts), 97e0ac9 (make signoff)
+     - grs_lane
+     - second clean build, record compared with run r32: SIGNOFF PASS, record 16 of 16
+     - +24.1
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,202.7
+   * - r33
+     - as above
+     - grs_tile_fetch
+     - as above: SIGNOFF PASS, record 16 of 16
+     - +6.1
+     - 0
+     - +9.6
+     - 141 gcell edges, global route
+     - 0
+     - 3,512.6
+   * - r33
+     - as above
+     - grs_top
+     - as above: SIGNOFF PASS, record 18 of 18; layouts byte-equal to run r32's at every level
+     - +26.6
+     - 0
+     - +10.5
+     - 6 gcell edges, global route
+     - 0
+     - 4,924.1

@@ -10,28 +10,38 @@ exposure stream. It is built in ASAP7 at a 1.47 GHz core clock as a top level
 (`grs_top`) with four hardened lanes (`grs_lane`) and one hardened tile fetch
 (`grs_tile_fetch`), 19 SRAM macros in all.
 
-**Release 1.0.** Every level of the block is signed off, and the release
-bars pass at every level. The figures below come from run r29, the release
-build: every layout was built from an empty build folder in a fresh clone
-with the flow of commit 1ea96f1, `make signoff SIGNOFF_FLAGS=--record` ran
-on it at commit b35cf1b, and `make release` (the sign-off command with the
-release bars, at every level) at commit 5c14085. No commit after 1ea96f1
-changes an input of a layout stage. The record is `runs/r29_release_signoff.rst`, the
-release note `runs/release_1.0.rst`, the sign-off command's output
-`runs/signoff/`, and its figures `runs/signoff.csv`.
+**Release 1.0.1.** Every level of the block is signed off, and a clean
+checkout rebuilds to the same layouts. The figures below come from runs r32
+and r33, two builds of commit d505923, each in a fresh clone from an empty
+build folder, at different times and machine loads. Run r32 is one
+`make signoff`, which wrote `runs/signoff.csv`; run r33 built its layouts
+with `make layouts` while run r32 ran, and ran `make signoff` once run r32's
+figures were committed (97e0ac9, which adds only those), so that its
+`record` check compares the two. Their DEF and netlist files of every level
+and stage are byte for byte the same, and their GDS the same apart from the
+dates that a write puts in (`make layout-digests`). Release 1.0.1 keeps
+release 1.0's RTL; its layout scripts and constraints changed so that
+detailed routing ends by itself, with no wall-clock limit (run r31). The
+records are `runs/r32_signoff_first.rst`, `runs/r33_signoff_second.rst` and
+the release note `runs/release_1.0.1.rst`; the sign-off command's output is
+in `runs/signoff/r32/` and `runs/signoff/r33/`, and its figures in
+`runs/signoff.csv`. Release 1.0 (run r29) is described in
+`runs/release_1.0.rst`; its layouts do not rebuild from its commit.
 
-Signed off (SIGNOFF PASS, run r29): `grs_lane`, `grs_tile_fetch` and
-`grs_top`, each in a sign-off run and a release run, with `signoff/pending`
-empty; the own checks (121 items) and the equivalence of every routed
-netlist with its RTL pass. Not signed off or not run: the flow at any size
-other than U = 8, a second build of the release commit to compare layouts,
-and test pattern generation for the scan chains. The memories are the kit's
-stand-in macros, so their timing, power and drop are estimates. The known
-limits are listed under "What is closed and what is open".
+Signed off (SIGNOFF PASS in runs r32 and r33): `grs_lane`, `grs_tile_fetch`
+and `grs_top`, with `signoff/pending` empty; the own checks (121 items) and
+the equivalence of every routed netlist with its RTL pass in both. The
+hand-off views were built and read back (21 of 21 steps) on a third build
+whose layouts equal these (run r31). Not run on release 1.0.1's layouts:
+the release bars (`make release`) and CI, whose time is not measured. Not
+run at all: the flow at any size other than U = 8 and test pattern
+generation for the scan chains. The memories are the kit's stand-in macros,
+so their timing, power and drop are estimates. The known limits are listed
+under "What is closed and what is open".
 
-[![Top-level layout of run r29](doc/layout_small.png)](doc/layout.png)
+[![Top-level layout of run r32](doc/layout_small.png)](doc/layout.png)
 
-The top level of run r29, drawn by the flow's picture step: the lanes and the
+The top level of run r32, drawn by the flow's picture step: the lanes and the
 tile fetch in dark green, the error row SRAMs in purple, the H-tree in yellow
 and the top's register clock tree in light green over its placed cells. The
 floorplan description shows it larger, with the partitions, under "Layout
@@ -39,26 +49,26 @@ pictures".
 
 ## Targets and results
 
-| target | requirement | measured in run r29 |
+| target | requirement | measured in runs r32 and r33 (release 1.0, run r29) |
 |---|---|---|
-| core clock | 680 ps (1.47 GHz), SS with 5% OCV, hold also at FF | sign-off over both modes and three corners: lane setup +13.9 ps, hold +9.3 ps; tile fetch +20.6 ps and +9.7 ps; top +51.6 ps and +10.0 ps |
+| core clock | 680 ps (1.47 GHz), SS with 5% OCV, hold also at FF | sign-off over both modes and three corners: lane setup +24.1 ps, hold +9.7 ps; tile fetch +6.1 ps and +9.6 ps; top +26.6 ps and +10.5 ps (r29: +13.9/+9.3, +20.6/+9.7, +51.6/+10.0) |
 | throughput | at least 0.998 of 4U x 4096 / (4096 + 8U + 4) pixels a cycle | 31.477 pixels a cycle at U = 8, ratio 1.000 (testbench workload) |
-| partition tap spread | 15 ps | 1.9 ps (SS), 1.9 ps (TT), 1.8 ps (FF) from the flow's clock report; 4.8 ps from the flat clock check |
-| skew over both levels | 120 ps | 37.8 ps (SS, flat clock check) |
-| insertion delay | 650 ps | 381.6 ps (SS, flat clock check) |
-| clock-path slew | 80 ps, derived in the clocking document | worst 64.0 ps over every tree pin in both modes at SS, TT and FF |
-| hold buffers | under 7% of cell area | 1.05% lane, 3.43% tile fetch, 2.96% top |
-| SLVT share | at most 25% of cells at each level | 22.0% lane, 15.7% tile fetch, 7.6% top |
-| static IR drop | 2.5% per rail, shared 1.0% partitions and 1.5% top | lane 0.74%, tile fetch 0.54%, top 1.00% (worse rail) |
+| partition tap spread | 15 ps | 4.7 ps (SS), 3.7 ps (TT), 3.4 ps (FF) from the flow's clock report; 8.4 ps from the flat clock check (r29: 1.9 and 4.8 ps) |
+| skew over both levels | 120 ps | 42.0 ps (SS, flat clock check; r29 37.8) |
+| insertion delay | 650 ps | 381.3 ps (SS, flat clock check; r29 381.6) |
+| clock-path slew | 80 ps, derived in the clocking document | worst 64.2 ps over every tree pin in both modes at SS, TT and FF |
+| hold buffers | under 7% of cell area | 0.97% lane, 3.98% tile fetch, 2.92% top |
+| SLVT share | at most 25% of cells at each level | 11.8% lane, 15.6% tile fetch, 8.4% top (r29: 22.0%, 15.7%, 7.6%) |
+| static IR drop | 2.5% per rail, shared 1.0% partitions and 1.5% top | lane 0.78%, tile fetch 0.29%, top 0.92% (worse rail) |
 | slew, capacitance | Liberty and SDC limits | met at every level |
 | outline | rectangle 1.3:1, channels at most 12 um, the die areas fixed at RTL freeze | 308.45 x 237.06 um (1.301:1), channels 12.00 um between lanes and 11.84 um under them; die areas 6,219.2, 16,045.2 and 73,120.7 um2 within their goals |
 | starting utilization | 62% lanes, 61% tile fetch | 61.8% and 61.0% at the floorplan, scan flops and taps counted |
 | layers | partitions M1 to M5, top signals to M7 | met (floorplan rules) |
-| router DRC, DRC, LVS | clean | every level: 0 router faults, DRC and LVS clean at sign-off |
-| hold across partitions | met in both modes at SS and FF, flat | flat check over both levels: hold +25.8 ps (SS) and +10.1 ps (FF), setup +30.1 ps (SS), in both modes; every loaded driver and every top net that meets a partition annotated |
-| port budgets | one set a partition, one for all four lanes | met by every lane instance and the tile fetch; least spare 47.7 ps at SS, 9.4 ps for hold at FF |
-| hub clock window | given to the hub | 342.6 to 349.5 ps (SS), 261.5 to 266.0 ps (TT), 215.8 to 220.4 ps (FF) from the `clk` pin |
-| power | reported | 283.45 mW at TT on the workload (lane 36.36 mW each, tile fetch 92.84 mW) |
+| router DRC, DRC, LVS | clean | every level: 0 router faults in the router's first call, DRC and LVS clean at sign-off |
+| hold across partitions | met in both modes at SS and FF, flat | flat check over both levels: hold +23.0 ps (SS) and +9.0 ps (FF), setup +19.0 ps (SS), in both modes, I/O paths included, with the top's ports counted from the top's own registers; every loaded driver and every top net that meets a partition annotated |
+| port budgets | one set a partition, one for all four lanes; the tile fetch's link outputs 490 ps | met by every lane instance and the tile fetch; least spare 22.9 ps at SS, 11.9 ps for hold at FF; every path between partitions fits its share of the top's wiring, lane 0's link by 0.4 ps |
+| hub clock window | given to the hub | the top's mean 330.6 ps (SS), 249.9 ps (TT), 204.9 ps (FF); stream registers 320.7 to 331.8 ps, 244.7 to 251.5 ps and 201.5 to 206.8 ps from the `clk` pin |
+| power | reported | 282.89 mW (lane 36.24 mW each, tile fetch 92.89 mW; r29 283.45 mW) at TT on the workload |
 | cells | about 260,000 planned | about 122,000 synthesized at U = 8, the plan corrected (run r01) |
 | mutants, coverage | sign-off bars (85% of all, 70% of control mutants), 90% lines and branches | met at every level: mutants caught 96.7% lane (with its own bench), 93.3% tile fetch and top; control mutants 100%, 95% and 85%; lines and branches 100% in the partitions, 99.6% and 99.3% at the top |
 
@@ -82,32 +92,37 @@ Closed:
 - constraints by mode with a clock-path slew limit, sign-off
   configurations, and the flow to GDS at every level with scan, the H-tree
   script, partition views, hold repair in both modes and an ECO stage
-  (timing step with the route stage's repairs, and router fault steps);
-- sign-off and the release bars at every level (run r29, and on the
-  earlier layouts of run r21, runs r21 and r24), with the own checks and
-  equivalence;
-- the port budgets, the flat timing record of every path class between
-  partitions, the H-tree figures and the integration notes (run r29; run
-  r23 on the earlier layouts);
+  (timing passes with the route stage's repairs, and router fault steps);
+- detailed routing without a time limit, which ends by itself in the
+  router's first call with no fault at every level, and builds that repeat
+  byte for byte at four threads (runs r31, r32 and r33);
+- sign-off at every level in two clean builds (runs r32 and r33), with the
+  own checks and equivalence; the release bars of release 1.0 (run r29);
+- the port budgets, with the tile fetch's link outputs at 490 ps so that the
+  top's wiring of every row link fits its share, and the flat timing record
+  of every path class between partitions (run r32);
+- hold on every I/O path at FF in both modes, flat and at the top, with the
+  top's ports counted from the top's own registers in every session;
 - the hand-off views (`make handoff`, read back by `make handoff-check`,
-  all 21 steps passing in run r29), built from the layouts and not
-  committed;
-- CI from a fresh clone of the release commit in 26.0 minutes against its
-  aim of 30, 19 steps passing (run r30).
+  all 21 steps passing on release 1.0.1's layouts in run r31 and on
+  release 1.0's in run r29), built from the layouts and not committed.
 
 Open and known limits:
 
-- Detailed routing stops on a wall-clock limit, so two builds of one commit
-  match up to the clock tree and can differ after routing (run r17). In run
-  r29 the lane's routed layout equalled run r21's byte for byte and the tile
-  fetch's did not; two builds giving the same final layout of every level
-  are not shown. The margins and the ECO stage's fault steps cover the
-  spread, but the tile fetch of run r28 kept 30 router faults, and each ECO
-  fault step starts from the layout that the step before left.
-- The top's wiring of lane 1's links takes 1.7 ps more than its share of the
-  budget in run r29 (lane 0's took 10.0 ps more in run r21); the tile
-  fetch's unused output budget covers it, and a wider output budget on its
-  link ports is proposed in the timing document, not applied.
+- The tile fetch's setup at sign-off is +6.1 ps (+20.6 ps in release
+  1.0), and the flow ends it at +3.9 ps, short of its own 15 ps margin. The
+  pin-dense cells kept off the M3 straps and the tighter link budget took
+  most of it. Its global route still ends with an overflow on 141 gcell
+  edges at the south edge under the source pins, which detailed routing
+  resolves.
+- The ECO stage's timing passes route the whole level again each time: the
+  tile fetch's three took 46 and 45 minutes in runs r32 and r33, with other
+  builds beside them. CI runs the flow through the ECO stage, so its time
+  will exceed the aim of 30 minutes; it was not measured on release 1.0.1
+  (26.0 minutes on release 1.0, run r30).
+- The layouts repeat at four threads, the only count run. A build at
+  another thread count gives other wires.
+- The release bars were not run on release 1.0.1's layouts.
 - The size is set in `grs_pkg` alone: the hardened partitions take no
   parameter override, and `grs_top` stops elaboration when its own
   `LINE_UNITS` differs (run r25). The two range runs that set only the top's
@@ -117,9 +132,8 @@ Open and known limits:
   specification allows what they do; the other survivors are argued
   equivalent in the verification plan. The partition benches do not count
   at a release.
-- The lane's SLVT share (22.0% of 25%) is the thinnest own check.
-- The CI service reported 34.9 minutes for commit 8031bb3, over the aim of
-  30; runs r22 and r30 measured 24.9 and 26.0 minutes on this machine.
+- The integration notes' power and chain tables, and the timing document's
+  figures of the top's own port paths, are release 1.0's (run r29).
 
 ## Building and testing
 
@@ -144,7 +158,10 @@ own under `build/release/`; a release run compares its figures with
 `runs/signoff.csv`, so the record must come from the same layouts.
 `make layouts` builds every level to GDS alone, and `make LEVEL-STAGE` one
 stage of one level (for example `make grs_lane-place`); a stage is redone
-when the content of its inputs changes.
+when the content of its inputs changes. Every layout session runs at four
+threads, and detailed routing has no time limit, so two builds of one commit
+give the same layouts; `make layout-digests` lists the checksums to compare
+them by.
 `make bench-range` runs the testbench against the reference model at
 U = 3 and U = 12. `make pictures` draws every level's final layout again from its DEF and
 copies the pictures into `doc/`. `make handoff` writes the views for chip
