@@ -553,3 +553,14 @@ excerpts.
      - 6 gcell edges, global route
      - 0
      - 4,924.1
+   * - r34
+     - 6c3aa47
+     - all three
+     - CI from a fresh clone, stopped after 28 minutes in the tile fetch's
+       ECO stage: 11 steps passed, 0 failed, 8 not run
+     - see record
+     -
+     -
+     -
+     -
+     -

@@ -100,8 +100,9 @@ Known limits
   side, which detailed routing resolves.
 * The ECO stage's timing passes each route the whole level again: the tile
   fetch's three passes took 46 and 45 minutes in runs r32 and r33, with
-  other builds beside them. CI runs the flow through the ECO stage, so its
-  time will exceed the 30-minute aim; it was not measured.
+  other builds beside them. CI runs the flow through the ECO stage, so it
+  takes well over its 30-minute aim (run r34 was stopped after 28 minutes
+  in the tile fetch's ECO stage).
 * The limits of release 1.0 stand otherwise: the stand-in memories' timing,
   power and drop are estimates; one extraction corner; U = 8 alone in the
   flow; the surviving mutants; stock OpenROAD's grid
@@ -111,6 +112,7 @@ Not run
 -------
 
 * ``make release`` (the release bars) on these layouts.
-* CI on this release; its time against the 30-minute aim is not measured.
+* CI to its end on this release: run r34 was stopped after 28 minutes, with
+  11 of 19 steps passed, none failed and 8 not run.
 * A build at another thread count; the layouts repeat at four threads.
 * The flow or sign-off at any U other than 8, and test pattern generation.

@@ -33,7 +33,8 @@ and `grs_top`, with `signoff/pending` empty; the own checks (121 items) and
 the equivalence of every routed netlist with its RTL pass in both. The
 hand-off views were built and read back (21 of 21 steps) on a third build
 whose layouts equal these (run r31). Not run on release 1.0.1's layouts:
-the release bars (`make release`) and CI, whose time is not measured. Not
+the release bars (`make release`), and CI to its end (run r34 was stopped
+after 28 minutes, with 11 steps passed and none failed). Not
 run at all: the flow at any size other than U = 8 and test pattern
 generation for the scan chains. The memories are the kit's stand-in macros,
 so their timing, power and drop are estimates. The known limits are listed
@@ -117,9 +118,10 @@ Open and known limits:
   resolves.
 - The ECO stage's timing passes route the whole level again each time: the
   tile fetch's three took 46 and 45 minutes in runs r32 and r33, with other
-  builds beside them. CI runs the flow through the ECO stage, so its time
-  will exceed the aim of 30 minutes; it was not measured on release 1.0.1
-  (26.0 minutes on release 1.0, run r30).
+  builds beside them. CI runs the flow through the ECO stage, so it takes
+  well over its aim of 30 minutes: run r34 was stopped after 28 minutes with
+  the tile fetch's ECO stage in its second pass, 11 steps passed and 8 not
+  run (26.0 minutes on release 1.0, run r30).
 - The layouts repeat at four threads, the only count run. A build at
   another thread count gives other wires.
 - The release bars were not run on release 1.0.1's layouts.
