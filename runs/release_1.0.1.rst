@@ -92,9 +92,10 @@ Known limits
 ------------
 
 * The tile fetch's setup at sign-off is +6.1 ps, against +20.6 ps in
-  release 1.0. The pin-dense cells that stand clear of the straps, and the
-  tighter link budget, took most of it; the flow's margins are not met there
-  (flow +3.9 ps against its 15 ps margin).
+  release 1.0. After routing a trial at 460 ps read +4.6 ps, this build -3.9 ps
+  and release 1.0 +10.8 ps in the flow, so the cells kept off the straps and
+  the tighter link budget each cost part of it; the cause was not traced
+  further. The flow's margin is not met there (+3.9 ps against 15 ps).
 * Global routing of the tile fetch ends with an overflow on 141 gcell edges,
   at the south edge under the source pins and along the row channel's south
   side, which detailed routing resolves.

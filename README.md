@@ -111,9 +111,11 @@ Closed:
 Open and known limits:
 
 - The tile fetch's setup at sign-off is +6.1 ps (+20.6 ps in release
-  1.0), and the flow ends it at +3.9 ps, short of its own 15 ps margin. The
-  pin-dense cells kept off the M3 straps and the tighter link budget took
-  most of it. Its global route still ends with an overflow on 141 gcell
+  1.0), and the flow ends it at +3.9 ps, short of its own 15 ps margin. After
+  routing a trial at 460 ps read +4.6 ps, this build -3.9 ps and release
+  1.0 +10.8 ps in the flow, so the cells kept off the M3 straps and the
+  tighter link budget each cost part of it; the cause was not traced
+  further. Its global route still ends with an overflow on 141 gcell
   edges at the south edge under the source pins, which detailed routing
   resolves.
 - The ECO stage's timing passes route the whole level again each time: the
