@@ -65,7 +65,13 @@ def main():
     macro_models = sorted(Path(args.macro_models).glob("*.sv"))
     if args.rtl:
         try:
-            passed &= judge("rtl", [TESTBENCH] + rtl_files(args.rtl) + macro_models, args)
+            # the RTL instantiates the kit's clock gate cells
+            if not args.cell_models:
+                raise CheckError("the RTL needs --cell-models")
+            work = Path(args.work)
+            work.mkdir(parents=True, exist_ok=True)
+            models = cell_models(args.cell_models, work)
+            passed &= judge("rtl", [TESTBENCH] + rtl_files(args.rtl) + macro_models + models, args)
         except (CheckError, OSError) as error:
             print(f"reset_x: {error}", file=sys.stderr)
             passed &= report("reset_x.rtl", False, "not-run", 0)

@@ -509,9 +509,9 @@ must_fail scan_shift_bad scan_shift.grs_lane.chain0 python3 checks/scan_shift.py
   --levels grs_lane --lef $lefs --cell-models "$platform/verilog/stdcell" --work "$work/scan_bad/run"
 
 must_pass reset_x_good reset_x.rtl python3 checks/reset_x.py --rtl "$work/reset_good" \
-  --macro-models "$work/no_macros" --work "$work/reset_good/run"
+  --cell-models "$platform/verilog/stdcell" --macro-models "$work/no_macros" --work "$work/reset_good/run"
 must_fail reset_x_bad reset_x.rtl python3 checks/reset_x.py --rtl "$work/reset_bad" \
-  --macro-models "$work/no_macros" --work "$work/reset_bad/run"
+  --cell-models "$platform/verilog/stdcell" --macro-models "$work/no_macros" --work "$work/reset_bad/run"
 
 # timing sessions
 slew() (

@@ -2,6 +2,7 @@
   "top": "grs_lane",
   "files": [
     "rtl/grs_pkg.sv",
+    "rtl/clock_gate.sv",
     "rtl/grs_lane.sv",
     "rtl/lane_ingress.sv",
     "rtl/lane_row.sv",

@@ -2,13 +2,14 @@
   "top": "grs_tile_fetch",
   "files": [
     "rtl/grs_pkg.sv",
+    "rtl/clock_gate.sv",
     "rtl/grs_tile_fetch.sv",
+    "rtl/sram_256x64.sv",
     "rtl/tile_fetch_descriptor.sv",
     "rtl/tile_fetch_lane.sv",
     "rtl/tile_fetch_source.sv",
     "rtl/tile_fetch_staging.sv",
     "rtl/tile_fetch_walker.sv",
-    "rtl/sram_256x64.sv",
     "rtl/macros/fakeram_256x64.sv"
   ],
   "inc": [],

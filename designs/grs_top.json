@@ -4,6 +4,7 @@
     "rtl/grs_pkg.sv",
     "rtl/top_pkg.sv",
     "rtl/ahb_register_block.sv",
+    "rtl/clock_gate.sv",
     "rtl/grs_lane.sv",
     "rtl/grs_tile_fetch.sv",
     "rtl/grs_top.sv",

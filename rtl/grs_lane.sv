@@ -118,6 +118,7 @@ module grs_lane
 
   regfile_128x64 u_rows_even (
     .clk           (clk),
+    .test_mode     (test_mode),
     .read_enable   (even_read),
     .read_address  (even_read_address),
     .read_data     (even_word),
@@ -128,6 +129,7 @@ module grs_lane
 
   regfile_128x64 u_rows_odd (
     .clk           (clk),
+    .test_mode     (test_mode),
     .read_enable   (odd_read),
     .read_address  (odd_read_address),
     .read_data     (odd_word),
@@ -208,6 +210,7 @@ module grs_lane
       .LAST       (unit == LINE_UNITS - 1)
     ) u_unit (
       .clk              (clk),
+      .test_mode        (test_mode),
       .rst_n            (reset_n),
       .advance          (port_advance),
       .restart          (port_advance && port_start),

@@ -140,6 +140,7 @@ module grs_tile_fetch
 
   tile_fetch_staging u_staging (
     .clk             (clk),
+    .test_mode       (test_mode),
     .rst_n           (reset_n),
     .write_valid     (write_valid),
     .write_row       (write_row),
@@ -167,6 +168,7 @@ module grs_tile_fetch
     .LINE_UNITS (LINE_UNITS)
   ) u_walker (
     .clk             (clk),
+    .test_mode       (test_mode),
     .rst_n           (reset_n),
     .frame_start     (frame_start),
     .frame_active    (frame_active),

@@ -402,6 +402,7 @@ module grs_top
   // error row between lane 3 and lane 0
   top_error_row u_error_row (
     .clk           (clk),
+    .test_mode     (test_mode),
     .rst_n         (core_reset_n),
     .frame_start   (frame_start),
     .step_enable   (step_enable),
@@ -442,6 +443,7 @@ module grs_top
     .LINE_UNITS (LINE_UNITS)
   ) u_output (
     .clk          (clk),
+    .test_mode    (test_mode),
     .rst_n        (core_reset_n),
     .column_valid (column_valid),
     .column_last  (column_last),

@@ -6,6 +6,7 @@ module line_unit
   parameter bit LAST = 1'b0
 ) (
   input  logic                       clk,
+  input  logic                       test_mode,
   input  logic                       rst_n,
   input  logic                       advance,
   input  logic                       restart,
@@ -32,14 +33,21 @@ module line_unit
   localparam int TRAIL_STEPS = DRAIN_STEPS - 2;
   localparam int TOP_STEPS = FIRST ? DRAIN_STEPS : TRAIL_STEPS;
 
-  // descriptors
+  // descriptors, each slot on its own gated clock
   logic [41:0] descriptors [SLOTS];
 
-  always_ff @(posedge clk) begin
-    for (int slot_index = 0; slot_index < SLOTS; slot_index++) begin
-      if (descriptor_write && descriptor_slot == 2'(slot_index)) begin
-        descriptors[slot_index] <= descriptor_data;
-      end
+  for (genvar slot_index = 0; slot_index < SLOTS; slot_index++) begin : g_slot
+    logic slot_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (descriptor_write && descriptor_slot == 2'(slot_index)),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      descriptors[slot_index] <= descriptor_data;
     end
   end
 

@@ -1,5 +1,6 @@
 module tile_fetch_staging (
   input  logic               clk,
+  input  logic               test_mode,
   input  logic               rst_n,
   input  logic               write_valid,
   input  logic [8:0]         write_row,
@@ -74,6 +75,7 @@ module tile_fetch_staging (
 
     sram_256x64 u_bank (
       .clk        (clk),
+      .test_mode  (test_mode),
       .enable     (write_hit | read_hit),
       .write      (write_hit),
       .address    (address),

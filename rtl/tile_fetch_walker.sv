@@ -4,6 +4,7 @@ module tile_fetch_walker
   parameter int LINE_UNITS = 8
 ) (
   input  logic                clk,
+  input  logic                test_mode,
   input  logic                rst_n,
   input  logic                frame_start,
   input  logic                frame_active,
@@ -106,6 +107,7 @@ module tile_fetch_walker
 
   sram_256x64 u_table (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (reading | access),
     .write      (access & table_write),
     .address    (frame_active ? walk_index[7:0] : table_index),
@@ -248,14 +250,24 @@ module tile_fetch_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (append) begin
-      list_line_first[append_entry] <= meets_line_first;
-      list_line_end[append_entry] <= meets_line_end;
-      list_first[append_entry] <= meets_first;
-      list_last[append_entry] <= meets_last;
-      list_phase_x[append_entry] <= meets_phase_x;
-      list_phase_y[append_entry] <= meets_phase_y;
+  // each entry on its own gated clock
+  for (genvar entry = 0; entry < 32; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (append && append_entry == 5'(entry)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      list_line_first[entry] <= meets_line_first;
+      list_line_end[entry] <= meets_line_end;
+      list_first[entry] <= meets_first;
+      list_last[entry] <= meets_last;
+      list_phase_x[entry] <= meets_phase_x;
+      list_phase_y[entry] <= meets_phase_y;
     end
   end
 

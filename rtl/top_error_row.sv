@@ -2,6 +2,7 @@ module top_error_row
   import grs_pkg::*;
 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        rst_n,
   input  logic        frame_start,
   input  logic        step_enable,
@@ -172,6 +173,7 @@ module top_error_row
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     sram_256x128 u_sram (
       .clk        (clk),
+      .test_mode  (test_mode),
       .enable     (bank_enable[bank]),
       .write      (bank_write[bank]),
       .address    (bank_address[bank]),

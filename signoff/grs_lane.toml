@@ -32,11 +32,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched during layout"
 
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition has no clock gate for test_mode to drive; the port is kept so that every level has the same test ports"
-
 # the lane alone at its own ports, for coverage and mutants
 [[extra_bench]]
 top = "lane_tb"

@@ -4,6 +4,7 @@ rtl/macros/fakeram_256x128.sv
 rtl/macros/fakeram_256x64.sv
 rtl/macros/fakeregfile_128x64.sv
 rtl/ahb_register_block.sv
+rtl/clock_gate.sv
 rtl/grs_lane.sv
 rtl/grs_tile_fetch.sv
 rtl/grs_top.sv

@@ -18,6 +18,13 @@ fi
 build=${BENCH_BUILD:-build/bench}
 rtl_list=${BENCH_RTL_LIST:-tests/rtl.f}
 threads=${BENCH_THREADS:-4}
+
+# the kit's models of the cells that the RTL instantiates (clock gates)
+cell_models=${BENCH_CELL_MODELS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
+if [ ! -f "$cell_models" ]; then
+  echo "FAIL no cell models at $cell_models"
+  exit 1
+fi
 simulators=${BENCH_SIMULATORS:-verilator four-state}
 mkdir -p "$build"
 
@@ -55,7 +62,7 @@ if [[ " $simulators " == *" verilator "* ]]; then
   start=$(date +%s)
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       --x-initial unique --x-assign unique -j "$threads" --Mdir "$build/verilator" -o bench "${defines[@]}" \
-      --top-module grs_tb -f "$rtl_list" -f tests/bench.f > "$build/verilator.log" 2>&1; then
+      --top-module grs_tb -f "$rtl_list" -f tests/bench.f "$cell_models" > "$build/verilator.log" 2>&1; then
     echo "FAIL build ($build/verilator.log)"
     grep -m 5 '%Error' "$build/verilator.log"
     exit 1
@@ -88,7 +95,7 @@ if [[ " $simulators " == *" four-state "* ]]; then
       if random_start "$run"; then
         random=1
       fi
-      four_state_run "$log" 7 "$random" "+test=$run" +period_ns=0.68 "${case_folder[@]}"
+      four_state_run "$log" 7 "$random" "$cell_models" "+test=$run" +period_ns=0.68 "${case_folder[@]}"
       judge $? "$log" "four-state $run"
     done
     echo "four-state runs took $(( $(date +%s) - start )) s"

@@ -13,6 +13,13 @@ if [ ${#levels[@]} -eq 0 ]; then
 fi
 
 threads=${BENCH_THREADS:-3}
+
+# the kit's models of the cells that the RTL instantiates (clock gates)
+cell_models=${BENCH_CELL_MODELS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
+if [ ! -f "$cell_models" ]; then
+  echo "FAIL no cell models at $cell_models"
+  exit 1
+fi
 simulators=${BENCH_SIMULATORS:-verilator four-state}
 defines=()
 
@@ -77,7 +84,7 @@ PYTHON
     start=$(date +%s)
     if verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
         --x-initial unique --x-assign unique -j "$threads" --Mdir "$build/verilator" -o bench \
-        --top-module "$bench_top" -f "$rtl_list" -f "$bench_list" > "$build/verilator.log" 2>&1; then
+        --top-module "$bench_top" -f "$rtl_list" -f "$bench_list" "$cell_models" > "$build/verilator.log" 2>&1; then
       echo "built in $(( $(date +%s) - start )) s"
       for run in "${runs[@]}"; do
         for state in zero ones random; do
@@ -102,7 +109,7 @@ PYTHON
     for run in "${runs[@]}"; do
       for random in 0 1; do
         log=$build/four_state.$run.$random.log
-        four_state_run "$log" 7 "$random" "+test=$run" +period_ns=0.68
+        four_state_run "$log" 7 "$random" "$cell_models" "+test=$run" +period_ns=0.68
         judge $? "$log" "four-state $bench_top $run$([ "$random" = 1 ] && echo ' from a random start')"
       done
     done
