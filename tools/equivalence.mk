@@ -62,9 +62,10 @@ equivalence-proof:
 	  NUM_CORES=$(EQUIVALENCE_THREADS) $(SYNTH_EXE) tools/equivalence/stages.tcl $(EQUIVALENCE_WORK)/in/stages \
 	  > $(EQUIVALENCE_WORK)/stages.log 2>&1 || { tail -20 $(EQUIVALENCE_WORK)/stages.log; exit 1; }
 
-# reference, with macros and partitions as black boxes
+# reference, with macros and partitions as black boxes, and the kit's cells
+# that the RTL instantiates (clock gates) from their Liberty
 	$(SYNTH_EXE) ref --top $(LEVEL) --threads $(EQUIVALENCE_THREADS) \
-	  $(addprefix -I ,$(VERILOG_INCLUDE_DIRS)) -G LINE_UNITS=$(LINE_UNITS) \
+	  $(addprefix -I ,$(VERILOG_INCLUDE_DIRS)) -G LINE_UNITS=$(LINE_UNITS) $(addprefix --lib ,$(SS_LIB_FILES)) \
 	  $(addprefix --blackbox ,$(call design_field,macros)) --remove-port scan_out \
 	  --findings $(EQUIVALENCE_WORK)/in/ref.findings -o $(EQUIVALENCE_WORK)/in/ref.v \
 	  $(call design_field,files) > $(EQUIVALENCE_WORK)/ref.log 2>&1 \
