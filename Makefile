@@ -120,8 +120,8 @@ peer-synth:
 endif
 PARTITION_NETLISTS = $(BUILD)/grs_lane/synth.v $(BUILD)/grs_tile_fetch/synth.v
 
-OUTLINE_SETTINGS = LANE_UTILIZATION FETCH_UTILIZATION TOP_UTILIZATION TOP_CELL_AREA DIE_ASPECT PARTITION_CHANNEL \
-  TAP_CELL_NAME TAP_DISTANCE
+OUTLINE_SETTINGS = LANE_UTILIZATION FETCH_UTILIZATION LANE_FROZEN_LOAD FETCH_FROZEN_LOAD TOP_UTILIZATION TOP_CELL_AREA \
+  DIE_ASPECT PARTITION_CHANNEL TAP_CELL_NAME TAP_DISTANCE
 OUTLINE_INPUTS = flow/outline.py $(R)/synth.v $(PEER_NETLIST) $(PARTITION_LEF_FILES)
 $(R)/outline.key: $(OUTLINE_INPUTS) FORCE
 	@$(call write_key,$(OUTLINE_SETTINGS),$(OUTLINE_INPUTS))
@@ -132,6 +132,7 @@ $(R)/outline.tcl: $(R)/outline.key
 	  --lef $(SC_LEF) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 	  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PARTITION_LEF_FILES) \
 	  --lane-utilization $(LANE_UTILIZATION) --fetch-utilization $(FETCH_UTILIZATION) \
+	  --lane-frozen-load $(LANE_FROZEN_LOAD) --fetch-frozen-load $(FETCH_FROZEN_LOAD) \
 	  --top-utilization $(TOP_UTILIZATION) --top-cell-area $(TOP_CELL_AREA) \
 	  --aspect $(DIE_ASPECT) --channel $(PARTITION_CHANNEL) \
 	  --tap-cell $(TAP_CELL_NAME) --tap-distance $(TAP_DISTANCE) \
@@ -158,7 +159,7 @@ $(R)/place.odb: $(R)/place.key
 	$(call run_pnr,flow/place.tcl,$(LOGS)/place.log)
 
 # the top's H-tree is planned from the partitions' clock pins
-CTS_SETTINGS = CORNERS HOLD_SLACK_MARGIN CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_BUFFERS CLOCK_INSERTION PADDED_CELLS PADDED_CELLS_WIDE \
+CTS_SETTINGS = CORNERS HOLD_SLACK_MARGIN CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_BUFFERS MEMORY_CLOCK_GATE CLOCK_INSERTION PADDED_CELLS PADDED_CELLS_WIDE \
   HTREE_BUFFER HTREE_PAD_BUFFER HTREE_LAYERS
 CTS_INPUTS = flow/load.tcl $(PNR_HOOKS) flow/cts.tcl flow/clock_tools.tcl flow/shift_hold.tcl flow/channel.tcl flow/vt_report.tcl \
   $(CONSTRAINT_FILES) \

@@ -1,16 +1,34 @@
-# clock pins of the memories, which join the register tree after it is built
+# Clock pins of the memories, which join the register tree after it is
+# built. A memory behind a clock gate leaves its gate in its place: the gate
+# takes the strong master that a lone macro pin needs, and its clock pin is
+# detached instead of the memory's.
 proc detach_memory_clocks {} {
   set detached {}
+  set gate_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_GATE)]
   foreach inst [[ord::get_db_block] getInsts] {
     if { [[$inst getMaster] getName] ni $::env(MACROS) } { continue }
     foreach iterm [$inst getITerms] {
-      if { [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk" } {
-        lappend detached [list $iterm [$iterm getNet]]
-        $iterm disconnect
+      if { [[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk" } { continue }
+      set gate [clock_gate_driver [$iterm getNet]]
+      if { $gate ne "" } {
+        $gate swapMaster $gate_master
+        set iterm [$gate findITerm CLK]
       }
+      lappend detached [list $iterm [$iterm getNet]]
+      $iterm disconnect
     }
   }
   return $detached
+}
+
+# the clock gate cell that drives a net, if any
+proc clock_gate_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK" } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 # A memory clock pin loads like fifty register pins, which would slow the
@@ -49,6 +67,11 @@ proc attach_memory_clocks { detached cell } {
     set parent [driver_input_net $best]
     if { $parent eq "" } {
       set parent $best
+    }
+    if { [[$iterm getMTerm] getName] eq "CLK" } {
+      $iterm connect $parent
+      puts "clock: $name gated from [$parent getName]"
+      continue
     }
     set buffer [odb::dbInst_create $block $master "${name}_clock_buffer"]
     set net [odb::dbNet_create $block "${name}_clock"]

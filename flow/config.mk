@@ -55,6 +55,11 @@ export SYNTH_EFFORT = medium
 # channel needs to route.
 export LANE_UTILIZATION = 62
 export FETCH_UTILIZATION = 61
+# Placed load of each partition's netlist at the RTL freeze, in um2 (cells,
+# scan twins and macros). The outlines are sized from these, so that the clock
+# gates added after the freeze keep them.
+export LANE_FROZEN_LOAD = 3598.65
+export FETCH_FROZEN_LOAD = 9375.84
 export TOP_UTILIZATION = 32
 export TOP_CELL_AREA = 3470
 export PARTITION_CHANNEL = 12
@@ -78,6 +83,9 @@ export SETUP_SLACK_MARGIN = 15
 
 # clock trees
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# A memory's clock gate drives its clock pin alone; the strong gate keeps
+# that pin's slew near the tree's buffers' (about 52 ps at SS into 30 fF).
+export MEMORY_CLOCK_GATE = ICGx8DC_ASAP7_75t_R
 export CTS_MAX_SKEW = 30
 # mean insertion delay of the partitions' trees at the slow corner, in ps
 export CLOCK_INSERTION = 215

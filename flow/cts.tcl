@@ -12,14 +12,18 @@ estimate_parasitics -placement
 if { [llength $::env(PARTITIONS)] } {
   source $::env(RESULTS_DIR)/htree.tcl
   set tree_nets [list $htree_top_net [clock_load_net hclk]]
-} else {
-  set tree_nets [list [clock_load_net clk]]
 }
 
-# register trees, memories hung on them afterwards
+# Register trees, memories hung on them afterwards. A partition's tree is
+# built from the clock port, because a tree built on a given net leaves the
+# nets behind its clock gates unbuffered.
 set memory_clocks [detach_memory_clocks]
+set tree_roots {}
+if { [llength $::env(PARTITIONS)] } {
+  set tree_roots [list -clk_nets [lmap net $tree_nets { $net getName }]]
+}
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) end] \
-  -clk_nets [lmap net $tree_nets { $net getName }] -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+  {*}$tree_roots -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
 attach_memory_clocks $memory_clocks [lindex $::env(CTS_BUFFERS) end]
 
 # Port budgets count from the mean arrival at the registers, so the

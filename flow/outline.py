@@ -98,18 +98,24 @@ def placed_load(area):
     return area["cell_area"] + area["scan_area"] + area["macro_area"]
 
 
-def core_needed(area, utilization, sizes, taps):
+def core_needed(load, utilization, sizes, taps):
     """Core area at which the placed load and the taps fill the share asked for.
     Taps stand in every row, one each tap distance and one at the row's end;
     the row's width is taken as the side of a square core."""
     tap_cell, tap_distance = taps
     tap_width = sizes[tap_cell][0]
     share = utilization / 100
-    core = placed_load(area) / share
+    core = load / share
     for _ in range(20):
         tap_share = tap_width * (1 / tap_distance + 1 / math.sqrt(core))
-        core = placed_load(area) / (share - tap_share)
+        core = load / (share - tap_share)
     return core
+
+
+def outline_load(area, frozen):
+    """The load that sizes the outline: the frozen RTL's where it is given, so
+    that a later RTL change keeps the outline."""
+    return frozen if frozen else placed_load(area)
 
 
 def fetch_offset(die_width, fetch_width, sizes, channel):
@@ -127,8 +133,8 @@ def partition_plan(args, sizes):
     lane = netlist_area(args.lane_netlist, sizes, "grs_lane")
     fetch = netlist_area(args.fetch_netlist, sizes, "grs_tile_fetch")
     taps = (args.tap_cell, args.tap_distance)
-    lane_core = core_needed(lane, args.lane_utilization, sizes, taps)
-    fetch_core = core_needed(fetch, args.fetch_utilization, sizes, taps)
+    lane_core = core_needed(outline_load(lane, args.lane_frozen_load), args.lane_utilization, sizes, taps)
+    fetch_core = core_needed(outline_load(fetch, args.fetch_frozen_load), args.fetch_utilization, sizes, taps)
     sram_width, sram_height = sizes["fakeram_256x128"]
     band_load = args.top_cell_area + 2 * sram_width * sram_height
     channel = args.channel
@@ -184,7 +190,8 @@ def partition_outline(args, sizes):
     plan = partition_plan(args, sizes)
     width, height, area = plan[args.level]
     utilization = args.lane_utilization if args.level == "grs_lane" else args.fetch_utilization
-    core_area = core_needed(area, utilization, sizes, (args.tap_cell, args.tap_distance))
+    frozen = args.lane_frozen_load if args.level == "grs_lane" else args.fetch_frozen_load
+    core_area = core_needed(outline_load(area, frozen), utilization, sizes, (args.tap_cell, args.tap_distance))
     extra = {"band_height": plan["band_height"], "core_area_needed": round(core_area, 1),
              "clock_x": plan["clock_x"][args.level]}
     return width, height, area, extra
@@ -242,6 +249,8 @@ def main():
                         help="cells and SRAMs of the top over the band beside the tile fetch, percent")
     parser.add_argument("--top-cell-area", type=float, default=3500,
                         help="the top's own cell area in um2, which the top's outline checks")
+    parser.add_argument("--lane-frozen-load", type=float, help="the lane's placed load at the RTL freeze, um2")
+    parser.add_argument("--fetch-frozen-load", type=float, help="the tile fetch's placed load at the RTL freeze, um2")
     parser.add_argument("--tap-cell", default="TAPCELL_ASAP7_75t_R")
     parser.add_argument("--tap-distance", type=float, default=25, help="um")
     parser.add_argument("--aspect", type=float, default=1.3)
