@@ -766,12 +766,13 @@ The tile fetch holds its nine SRAMs in two rows, the copy table and banks 0
 to 3 along its north edge and banks 4 to 7 along its south edge, bank b + 4
 below bank b. The row channel between the rows crosses the whole partition
 and carries every wire that passes a column of macros. The lanes' senders
-stand in it, and the link pins stand on the tile fetch's east edge facing
-it, link0 at the south. At the top the links leave through the 12 um side
-channel east of the tile fetch. Lane 3's links turn east into the band's
-east part, and most of those of lanes 0 to 2 run west along the channel
-between the band and the lanes to the lanes' south edges, with their
-repeaters in that channel.
+stand in it. The link pins (data, valid, kind and credit of each lane)
+stand on the tile fetch's north edge, each lane's group in lane order from
+west to east toward the lane above it, and the link port registers stand on
+the north side of the row channel. At the top each link crosses only the
+channel between the band and the lanes, from the tile fetch's north edge to
+its lane's south edge. The links reach the north edge over the north macro
+row on M5, which the partition's grid leaves free there.
 
 The clock enters at the south edge and an H-tree on M6 and M7 drives the five
 partition taps with matched buffers and wire, as "Mattole-GRS clock tree"
@@ -780,8 +781,22 @@ partitions' port budgets and every timing exception are in "Mattole-GRS
 timing". Scan uses the kit's scan flip-flops, swapped in after the
 floorplan and stitched by location after a first global placement: four
 chains in each partition, four on ``clk`` and one on ``hclk`` at the top, each
-partition chain on its own top-level scan port pair. The block has no clock
-gates.
+partition chain on its own top-level scan port pair.
+
+Clock gates stop the clock of what is idle, and only there. Every memory's
+clock runs only in the cycles in which the memory is enabled: each
+register file port on its own enable, and each SRAM on its chip enable.
+Three register groups that load in few cycles have a gate each: every line
+unit's descriptor slot, every entry of the walker's active list and every
+entry of the output FIFO's array. Their enable is the write condition that
+the ungated register used. Registers that load in most cycles stay on the
+ungated clock. Each gate is the kit's integrated gate, whose latch holds
+the enable while the clock is high, so an enable that changes after the
+rising edge acts at the next one. Its test enable is ``test_mode``, so every
+gated register and memory is clocked in every cycle of scan shift and
+capture. The gates follow from the power analysis of run r35. The memory
+models hold their read data and contents when not enabled, so gating them
+changes nothing seen at a port.
 
 The static IR drop limit of 2.5% is shared as 1.5% at the top and 1.0% in
 each partition, and the power sources are the parent chip's bumps as the
@@ -806,6 +821,15 @@ Changes after the freeze:
   levels without any warning (runs r16 and r25). At U = 8 the synthesized top
   netlist is the same file as before, byte for byte, and the top's
   equivalence check passes (run r25).
+* Clock gates in front of every memory and of three register groups
+  (``clock_gate`` in the memory wrappers, ``line_unit``,
+  ``tile_fetch_walker`` and ``top_output``), with ``test_mode`` carried to
+  them. Reason: the power analysis of run r35, in which each memory's clock
+  pin costs about 3.96 mW at TT in every cycle, enabled or not (110 mW over
+  the 13 memories), and these register groups hold about 3,400 flops that
+  load in under 1% of the cycles. The outlines stay those of the freeze,
+  sized from the frozen netlists' placed load (``LANE_FROZEN_LOAD`` and
+  ``FETCH_FROZEN_LOAD`` in the flow's settings).
 
 .. list-table:: Outline at the freeze, U = 8
    :header-rows: 1
