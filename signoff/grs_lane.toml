@@ -37,3 +37,8 @@ reason = "the scan flops are swapped in and stitched during layout"
 top = "lane_tb"
 files = ["tests/lane_tb.sv"]
 plusargs = ["+test=frames", "+test=reset_traffic", "+test=reset_edges"]
+
+# power at TT on the workload: no more than release 1.0.1's (run r32)
+[[goal]]
+figure = "power_mw"
+max = 36.24

@@ -43,3 +43,8 @@ reason = "the scan flops are swapped in and stitched during layout"
 top = "tile_fetch_tb"
 files = ["tests/tile_fetch_tb.sv"]
 plusargs = ["+test=frames", "+test=reset_traffic"]
+
+# power at TT on the workload: no more than release 1.0.1's (run r32)
+[[goal]]
+figure = "power_mw"
+max = 92.89

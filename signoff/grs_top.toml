@@ -80,3 +80,8 @@ reason = "the scan flops are swapped in and stitched during layout"
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "a slave needs only htrans[1]: IDLE and BUSY are no transfer, NONSEQ and SEQ are served alike"
+
+# power at TT on the workload: 10% under release 1.0.1's 282.89 mW (run r32)
+[[goal]]
+figure = "power_mw"
+max = 255
