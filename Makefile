@@ -159,7 +159,7 @@ $(R)/place.odb: $(R)/place.key
 	$(call run_pnr,flow/place.tcl,$(LOGS)/place.log)
 
 # the top's H-tree is planned from the partitions' clock pins
-CTS_SETTINGS = CORNERS HOLD_SLACK_MARGIN CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_BUFFERS MEMORY_CLOCK_GATE CLOCK_INSERTION PADDED_CELLS PADDED_CELLS_WIDE \
+CTS_SETTINGS = CORNERS HOLD_SLACK_MARGIN CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_BUFFERS CLOCK_INSERTION PADDED_CELLS PADDED_CELLS_WIDE \
   HTREE_BUFFER HTREE_PAD_BUFFER HTREE_LAYERS
 CTS_INPUTS = flow/load.tcl $(PNR_HOOKS) flow/cts.tcl flow/clock_tools.tcl flow/shift_hold.tcl flow/channel.tcl flow/vt_report.tcl \
   $(CONSTRAINT_FILES) \

@@ -1,21 +1,21 @@
 # Clock pins of the memories, which join the register tree after it is
-# built. A memory behind a clock gate leaves its gate in its place: the gate
-# takes the strong master that a lone macro pin needs, and its clock pin is
-# detached instead of the memory's.
+# built. A memory behind a clock gate keeps its gate: the gate moves next to
+# the memory's clock pin, and the gate's clock pin is detached instead.
 proc detach_memory_clocks {} {
   set detached {}
-  set gate_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_GATE)]
   foreach inst [[ord::get_db_block] getInsts] {
     if { [[$inst getMaster] getName] ni $::env(MACROS) } { continue }
     foreach iterm [$inst getITerms] {
       if { [[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk" } { continue }
+      set pin $iterm
       set gate [clock_gate_driver [$iterm getNet]]
       if { $gate ne "" } {
-        $gate swapMaster $gate_master
-        set iterm [$gate findITerm CLK]
+        lassign [$iterm getAvgXY] found x y
+        $gate setLocation [expr { round($x) }] [expr { round($y) }]
+        set pin [$gate findITerm CLK]
       }
-      lappend detached [list $iterm [$iterm getNet]]
-      $iterm disconnect
+      lappend detached [list $pin [$pin getNet] $iterm]
+      $pin disconnect
     }
   }
   return $detached
@@ -32,25 +32,26 @@ proc clock_gate_driver { net } {
 }
 
 # A memory clock pin loads like fifty register pins, which would slow the
-# leaf that it joins. Each memory gets a buffer of its own instead, fed from
-# the net above the leaf of its nearest register. The tree's strongest buffer
-# is given, because a register file's two clock pins held the next size at
-# 89 ps of slew, over the clock-path limit.
+# leaf that it joins. Each memory gets a buffer of its own instead, next to
+# its clock pin, fed from the net above the leaf of its nearest ungated
+# register; a gated memory's gate stands between that net and the buffer.
+# The tree's strongest buffer is given, because a register file's two clock
+# pins held the next size at 89 ps of slew, over the clock-path limit.
 proc attach_memory_clocks { detached cell } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
-  set memories {}
+  set groups {}
   foreach entry $detached {
-    lassign $entry iterm source
-    dict lappend memories [[$iterm getInst] getName] $entry
+    lassign $entry pin source memory_pin
+    dict lappend groups [[$pin getInst] getName] $entry
   }
-  dict for { name entries } $memories {
-    lassign [lindex $entries 0] iterm source
-    lassign [$iterm getAvgXY] found x y
+  dict for { name entries } $groups {
+    lassign [lindex $entries 0] pin source memory_pin
+    lassign [$memory_pin getAvgXY] found x y
     set best ""
     set best_distance 1e30
     foreach inst [$block getInsts] {
-      if { ![[$inst getMaster] isSequential] } { continue }
+      if { ![[$inst getMaster] isSequential] || [$inst findITerm GCLK] ne "NULL" } { continue }
       set clock_pin [$inst findITerm CLK]
       if { $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" } { continue }
       if { ![clock_root_is [$clock_pin getNet] $source] } { continue }
@@ -68,18 +69,22 @@ proc attach_memory_clocks { detached cell } {
     if { $parent eq "" } {
       set parent $best
     }
-    if { [[$iterm getMTerm] getName] eq "CLK" } {
-      $iterm connect $parent
-      puts "clock: $name gated from [$parent getName]"
-      continue
+
+    # the buffer's input: the tree, or the gate hung on the tree
+    set input $parent
+    if { $pin ne $memory_pin } {
+      $pin connect $parent
+      set input [[[$pin getInst] findITerm GCLK] getNet]
     }
     set buffer [odb::dbInst_create $block $master "${name}_clock_buffer"]
     set net [odb::dbNet_create $block "${name}_clock"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
+    [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
     foreach entry $entries {
-      [lindex $entry 0] connect $net
+      set memory_pin [lindex $entry 2]
+      $memory_pin disconnect
+      $memory_pin connect $net
     }
     $buffer setLocation [expr { round($x) }] [expr { round($y) }]
     $buffer setPlacementStatus PLACED
@@ -89,31 +94,27 @@ proc attach_memory_clocks { detached cell } {
   detailed_placement
 }
 
+# the input net of a net's driver, where that driver is a buffer or inverter
 proc driver_input_net { net } {
   foreach iterm [$net getITerms] {
     if { ![$iterm isOutputSignal] } { continue }
-    foreach input [[$iterm getInst] getITerms] {
-      if { [$input isInputSignal] && [$input getNet] ne "NULL" } { return [$input getNet] }
+    set inputs [lmap input [[$iterm getInst] getITerms] {
+      if { [$input isInputSignal] } { set input } else { continue }
+    }]
+    if { [llength $inputs] == 1 && [[lindex $inputs 0] getNet] ne "NULL" } {
+      return [[lindex $inputs 0] getNet]
     }
   }
   return ""
 }
 
-# whether a clock net lies below root, through buffers and inverters
+# Whether a clock net lies below root through buffers and inverters alone.
+# A clock gate ends the search, so that nothing is hung on a gated branch.
 proc clock_root_is { net root } {
   for { set depth 0 } { $depth < 40 } { incr depth } {
     if { $net eq $root } { return 1 }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
-    }
-    if { $driver eq "" } { return 0 }
-    set input ""
-    foreach iterm [$driver getITerms] {
-      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } { set input [$iterm getNet] }
-    }
-    if { $input eq "" } { return 0 }
-    set net $input
+    set net [driver_input_net $net]
+    if { $net eq "" } { return 0 }
   }
   return 0
 }

@@ -83,9 +83,6 @@ export SETUP_SLACK_MARGIN = 15
 
 # clock trees
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-# A memory's clock gate drives its clock pin alone; the strong gate keeps
-# that pin's slew near the tree's buffers' (about 52 ps at SS into 30 fF).
-export MEMORY_CLOCK_GATE = ICGx8DC_ASAP7_75t_R
 export CTS_MAX_SKEW = 30
 # mean insertion delay of the partitions' trees at the slow corner, in ps
 export CLOCK_INSERTION = 215
