@@ -786,11 +786,14 @@ partition chain on its own top-level scan port pair.
 Clock gates stop the clock of what is idle, and only there. Every memory's
 clock runs only in the cycles in which the memory is enabled: each
 register file port on its own enable, and each SRAM on its chip enable.
-Three register groups that load in few cycles have a gate each: every line
-unit's descriptor slot, every entry of the walker's active list and every
-entry of the output FIFO's array. Their enable is the write condition that
-the ungated register used. Registers that load in most cycles stay on the
-ungated clock. Each gate is the kit's integrated gate, whose latch holds
+Two register groups that load in few cycles have a gate each: every line
+unit's descriptor slot and every entry of the walker's active list. Their
+enable is the write condition that the ungated register used. Registers that
+load in most cycles stay on the ungated clock. The output FIFO's array also
+loads rarely, but it stays ungated: the top's register tree is built on its
+H-tree branch, and there a gated branch gets a tree of its own about 100 ps
+later than the other registers, which the skew over both levels cannot
+take for a saving of under 2 mW. Each gate is the kit's integrated gate, whose latch holds
 the enable while the clock is high, so an enable that changes after the
 rising edge acts at the next one. Its test enable is ``test_mode``, so every
 gated register and memory is clocked in every cycle of scan shift and
@@ -821,13 +824,13 @@ Changes after the freeze:
   levels without any warning (runs r16 and r25). At U = 8 the synthesized top
   netlist is the same file as before, byte for byte, and the top's
   equivalence check passes (run r25).
-* Clock gates in front of every memory and of three register groups
-  (``clock_gate`` in the memory wrappers, ``line_unit``,
-  ``tile_fetch_walker`` and ``top_output``), with ``test_mode`` carried to
-  them. Reason: the power analysis of run r35, in which each memory's clock
-  pin costs about 3.96 mW at TT in every cycle, enabled or not (110 mW over
-  the 13 memories), and these register groups hold about 3,400 flops that
-  load in under 1% of the cycles. The outlines stay those of the freeze,
+* Clock gates in front of every memory and of two register groups
+  (``clock_gate`` in the memory wrappers, ``line_unit`` and
+  ``tile_fetch_walker``), with ``test_mode`` carried to them. Reason: the
+  power analysis of run r35, in which each memory's clock pin costs about
+  3.96 mW at TT in every cycle, enabled or not (110 mW over the 13
+  memories), and these register groups hold 5,376 flops over the four lanes
+  and the tile fetch that load in under 1% of the cycles. The outlines stay those of the freeze,
   sized from the frozen netlists' placed load (``LANE_FROZEN_LOAD`` and
   ``FETCH_FROZEN_LOAD`` in the flow's settings).
 

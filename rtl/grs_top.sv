@@ -443,7 +443,6 @@ module grs_top
     .LINE_UNITS (LINE_UNITS)
   ) u_output (
     .clk          (clk),
-    .test_mode    (test_mode),
     .rst_n        (core_reset_n),
     .column_valid (column_valid),
     .column_last  (column_last),

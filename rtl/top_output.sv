@@ -4,7 +4,6 @@ module top_output
   parameter int LINE_UNITS = 8
 ) (
   input  logic                     clk,
-  input  logic                     test_mode,
   input  logic                     rst_n,
   input  logic                     column_valid,
   input  logic                     column_last,
@@ -82,19 +81,9 @@ module top_output
   assign through = count == '0;
   assign array_read = output_free && (!through || emit);
 
-  // each entry on its own gated clock
-  for (genvar entry = 0; entry < ARRAY_DEPTH; entry++) begin : g_entry
-    logic entry_clk;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (emit && write_pointer == POINTER_BITS'(entry)),
-      .test_enable (test_mode),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entries[entry] <= {beat_last, pack[127:0]};
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      entries[write_pointer] <= {beat_last, pack[127:0]};
     end
   end
 
