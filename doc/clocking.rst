@@ -167,12 +167,22 @@ Partition trees
 ---------------
 
 Each partition builds its own tree from its clock pin with a skew limit of
-30 ps. The memories' clock pins are taken off the tree while it is built,
-because the tree builder would otherwise balance them on a tree of their own.
-Each memory then gets its own buffer, fed from the net one level above the
-leaf of its nearest register. A memory clock pin loads a leaf like fifty
-register pins, and on a shared leaf it arrived about 50 ps after the
-registers.
+30 ps. The tree is built from the clock port itself, because a tree built on
+a given net leaves the nets behind clock gates as they are, with no buffers
+below the gates (231 ps of slew at 42 descriptor registers in a first trial).
+Built from the port, the tree builder places each register group's gate at
+the level that balances the gated branch against the rest of the tree.
+
+The memories' clock pins are taken off the tree while it is built, because
+the tree builder would otherwise balance them on a tree of their own. Each
+memory then gets its own buffer next to its clock pin, fed from the net one
+level above the leaf of its nearest ungated register. A memory clock pin
+loads a leaf like fifty register pins, and on a shared leaf it arrived about
+50 ps after the registers. A gated memory's gate stands next to the memory,
+between that net and the buffer, so the gated memory's clock comes one gate
+delay later than it did without the gate. The search for the nearest
+register passes buffers and inverters alone, so that a memory is never hung
+on a gated branch.
 
 Both partitions aim at the same mean insertion delay at the slow corner (215
 ps), so that the top sees the same arrival behind every tap. A partition whose
@@ -183,7 +193,7 @@ Top tree
 --------
 
 The top branch feeds an ordinary tree for the top's registers, built with the
-same skew limit. Buffers in series at its root bring the mean arrival at the
+same skew limit on the branch's net. Buffers in series at its root bring the mean arrival at the
 top's registers to the mean tap arrival plus the partitions' insertion delay,
 so that registers on either side of a partition port see about the same
 clock. The error row SRAMs join this tree as the memories do in the
