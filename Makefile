@@ -267,4 +267,5 @@ include tools/equivalence.mk
 include ci.mk
 include checks.mk
 include signoff.mk
+include power.mk
 include handoff.mk
