@@ -564,3 +564,13 @@ excerpts.
      -
      -
      -
+   * - r35
+     - d505923 (layouts), 4809cfa (power report)
+     - all three
+     - power analysis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
