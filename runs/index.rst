@@ -565,7 +565,7 @@ excerpts.
      -
      -
    * - r35
-     - d505923 (layouts), 4809cfa (power report)
+     - d505923 (layouts), 03b4eeb (power report)
      - all three
      - power analysis
      - \-

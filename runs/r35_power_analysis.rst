@@ -7,7 +7,7 @@ clock gate would pay. The source is run r32's layouts (commit d505923) and
 the sign-off command's output of that run at each level: its power figures,
 its power of every instance, the activity of the gate-level workload run,
 the final layout and the TT parasitics. ``make power-report`` (commit
-4809cfa) reads them and runs the timer a second time on each level, the
+03b4eeb) reads them and runs the timer a second time on each level, the
 three levels side by side, in a few minutes.
 
 The figures that sign-off states were checked against its files. The top
