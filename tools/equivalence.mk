@@ -84,3 +84,113 @@ equivalence-proof:
 	cd $$(realpath $(EQUIVALENCE_WORK)) || exit 1; \
 	  $(EQCHECK_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; echo $$status > eqcheck.rc; \
 	  grep -v 'diagnosis: suspect' eqcheck.out | tail -6; exit $$status
+
+# Clock gating against release 1.0.1. The release RTL and the current RTL are
+# each proved two ways, from reset, against one netlist of the current RTL in
+# which the memory models are built from registers. A memory black box would
+# see the gated clock at its pin, so the models stand in its place.
+GATING_RELEASE ?= 94014c2
+GATING_ROOT = $(EQUIVALENCE_ROOT)/gating
+GATING_RELEASE_DIR = $(GATING_ROOT)/release
+GATING_BUDGET ?= 1800
+GATING_RESET_CYCLES ?= 4
+GATING_TARGETS = $(addprefix gating-equivalence-,$(EQUIVALENCE_LEVELS))
+
+.PHONY: gating-equivalence $(GATING_TARGETS) gating-equivalence-broken gating-release gating-netlist gating-proof
+
+# one step and its result line: $(1) name, $(2) log, $(3) variables and target
+run_gating_step = start=$$(date +%s); \
+  if $(EQUIVALENCE_MAKE) $(3) > $(2) 2>&1; then result=PASS; else result=FAIL; fi; \
+  echo "GATING $(1) $$result $$(( $$(date +%s) - start ))"
+
+gating-equivalence: gating-release
+	@status=0; \
+	for level in $(EQUIVALENCE_LEVELS); do \
+	  $(EQUIVALENCE_MAKE) gating-equivalence-$$level || status=1; \
+	done; \
+	$(EQUIVALENCE_MAKE) gating-equivalence-broken || status=1; \
+	exit $$status
+
+gating-release:
+	@git rev-parse -q --verify $(GATING_RELEASE)^{commit} > /dev/null || { echo "gating: no commit $(GATING_RELEASE)"; exit 1; }
+	@rm -rf $(GATING_RELEASE_DIR)
+	@for file in $$(git ls-tree -r --name-only $(GATING_RELEASE) rtl designs); do \
+	  mkdir -p $(GATING_RELEASE_DIR)/$$(dirname $$file) && git show $(GATING_RELEASE):$$file > $(GATING_RELEASE_DIR)/$$file || exit 1; \
+	done
+
+$(GATING_TARGETS): gating-equivalence-%: gating-release
+	@mkdir -p $(GATING_ROOT)/$*
+	@$(call run_gating_step,$* netlist,$(GATING_ROOT)/$*/netlist.log,LEVEL=$* MACROS= \
+	  GATING_WORK=$(GATING_ROOT)/$*/netlist gating-netlist); \
+	test $$result = PASS || { tail -4 $(GATING_ROOT)/$*/netlist.log; exit 1; }; \
+	status=0; \
+	for golden in release current; do \
+	  $(call run_gating_step,$* $$golden,$(GATING_ROOT)/$*/$$golden.log,LEVEL=$* MACROS= GATING_GOLDEN=$$golden \
+	    GATING_WORK=$(GATING_ROOT)/$*/$$golden GATING_NETLIST=$(GATING_ROOT)/$*/netlist/synth.v gating-proof); \
+	  test $$result = PASS || { tail -4 $(GATING_ROOT)/$*/$$golden.log; status=1; }; \
+	done; \
+	exit $$status
+
+# A copy of the RTL whose descriptor slot gates compare against the next
+# slot. Its proof against the release must end with a difference (exit 1).
+GATING_BROKEN_DIR = $(GATING_ROOT)/broken
+gating-equivalence-broken: gating-release
+	@rm -rf $(GATING_BROKEN_DIR)
+	@mkdir -p $(GATING_BROKEN_DIR)
+	@cp -r rtl $(GATING_BROKEN_DIR)/rtl
+	@sed -i "s/descriptor_slot == 2'(slot_index)/descriptor_slot == 2'(slot_index + 1)/" $(GATING_BROKEN_DIR)/rtl/line_unit.sv
+	@diff rtl/line_unit.sv $(GATING_BROKEN_DIR)/rtl/line_unit.sv | grep '^>' | tee $(GATING_BROKEN_DIR)/change.txt
+	@test $$(wc -l < $(GATING_BROKEN_DIR)/change.txt) = 1 || { echo "gating: the broken copy does not differ in one line"; exit 1; }
+	@$(call run_gating_step,grs_lane broken netlist,$(GATING_BROKEN_DIR)/netlist.log,LEVEL=grs_lane MACROS= \
+	  GATING_RTL=$(GATING_BROKEN_DIR)/rtl GATING_WORK=$(GATING_BROKEN_DIR)/netlist gating-netlist); \
+	test $$result = PASS || { tail -4 $(GATING_BROKEN_DIR)/netlist.log; exit 1; }; \
+	$(call run_gating_step,grs_lane broken release,$(GATING_BROKEN_DIR)/release.log,LEVEL=grs_lane MACROS= \
+	  GATING_GOLDEN=release GATING_WORK=$(GATING_BROKEN_DIR)/release \
+	  GATING_NETLIST=$(GATING_BROKEN_DIR)/netlist/synth.v gating-proof); \
+	test "$$(cat $(GATING_BROKEN_DIR)/release/eqcheck.rc 2>/dev/null)" = 1 \
+	  || { tail -4 $(GATING_BROKEN_DIR)/release.log; exit 1; }
+
+# one netlist, run with LEVEL and MACROS= set
+GATING_RTL ?= rtl
+gating-netlist:
+	@for lib in $(filter %_ss.lib,$(PARTITION_LIB_FILES)); do \
+	  test -f $$lib || { echo "gating: no partition view $$lib"; exit 1; }; \
+	done
+	rm -rf $(GATING_WORK)
+	mkdir -p $(GATING_WORK)
+	RESULTS_DIR=$(GATING_WORK) REPORTS_DIR=$(GATING_WORK) NUM_CORES=$(EQUIVALENCE_THREADS) \
+	  VERILOG_INCLUDE_DIRS=$(GATING_RTL) VERILOG_FILES="$(patsubst rtl/%,$(GATING_RTL)/%,$(call design_field,files))" \
+	  $(SYNTH_EXE) tools/equivalence/models.tcl > $(GATING_WORK)/synth.log 2>&1 \
+	  || { tail -20 $(GATING_WORK)/synth.log; exit 1; }
+
+# one proof, run with LEVEL, MACROS=, GATING_GOLDEN (release or current),
+# GATING_WORK and GATING_NETLIST set
+GATING_GOLDEN_ROOT = $(if $(filter release,$(GATING_GOLDEN)),$(GATING_RELEASE_DIR),.)
+gating_golden_files = $(shell python3 -c 'import json, sys; print(*(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[2]))["files"]))' \
+  $(GATING_GOLDEN_ROOT) $(GATING_GOLDEN_ROOT)/designs/$(LEVEL).json)
+
+gating-proof:
+	@test -f $(GATING_GOLDEN_ROOT)/designs/$(LEVEL).json || { echo "gating: no design file in $(GATING_GOLDEN_ROOT)"; exit 1; }
+	@test -f $(GATING_NETLIST) || { echo "gating: no netlist $(GATING_NETLIST)"; exit 1; }
+	rm -rf $(GATING_WORK)
+	mkdir -p $(GATING_WORK)/in
+
+# golden with the memory models inside, and only the partitions as black boxes
+	$(SYNTH_EXE) ref --top $(LEVEL) --threads $(EQUIVALENCE_THREADS) \
+	  -I $(GATING_GOLDEN_ROOT)/rtl -G LINE_UNITS=$(LINE_UNITS) $(addprefix --lib ,$(SS_LIB_FILES)) \
+	  $(addprefix --blackbox ,$(PARTITIONS)) --remove-port scan_out \
+	  --findings $(GATING_WORK)/in/golden.findings -o $(GATING_WORK)/in/golden.v \
+	  $(gating_golden_files) > $(GATING_WORK)/ref.log 2>&1 \
+	  || { tail -20 $(GATING_WORK)/ref.log; exit 1; }
+
+	python3 tools/equivalence/netlist_copy.py $(GATING_NETLIST) $(GATING_WORK)/in/net.v \
+	  --top $(LEVEL) --remove-port scan_out
+
+	python3 tools/equivalence/write_job.py --design designs/$(LEVEL).json --template gating_job.yaml \
+	  --reset-cycles $(GATING_RESET_CYCLES) --findings $(GATING_WORK)/in/golden.findings \
+	  --liberty $(SS_LIB_FILES) $(MACRO_LIB_FILES) \
+	  --threads $(EQUIVALENCE_THREADS) --budget $(GATING_BUDGET) --output $(GATING_WORK)/job.yaml
+
+	cd $$(realpath $(GATING_WORK)) || exit 1; \
+	  $(EQCHECK_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; echo $$status > eqcheck.rc; \
+	  grep -v 'diagnosis: suspect' eqcheck.out | tail -6; exit $$status
