@@ -245,6 +245,25 @@ unit proofs of the residual range and the lane credit proof at U = 3 and 8
 were also run once with Z3 and passed as well. The lane proof of the residual
 range did not finish within 5 minutes under Z3, so it rests on Yices alone.
 
+Clock gating
+~~~~~~~~~~~~
+
+The clock gates added after release 1.0.1 are proved to leave every level's
+outputs unchanged with scan off. At each level the equivalence checker
+proves one netlist of the gated RTL, with the memory models built from
+registers, against release 1.0.1's RTL and against the gated RTL, both ways
+from reset. Together the two proofs give every state of either RTL after
+reset a state of the other with the same outputs for every input sequence.
+The memory models stand in for the macros, because a black box would see a
+different clock pin, and they show that a memory that holds its contents and
+read data while not enabled needs no clock then. ``make
+gating-equivalence`` takes release 1.0.1's RTL from git into the build
+folder and runs the three levels and a broken copy, whose descriptor slot
+gates compare against the wrong slot and which must end with a difference.
+It took about 14 minutes on four threads (run r38) and is not part of CI or
+sign-off. The top's proof reads the partitions' slow-corner views from the
+build folder.
+
 Testbench
 ---------
 

@@ -574,3 +574,14 @@ excerpts.
      - \-
      - \-
      - \-
+   * - r38
+     - 997d41a
+     - all three
+     - equivalence of the clock-gated RTL with release 1.0.1's RTL: proved at
+       every level, and the broken copy differs
+     - not timed
+     -
+     -
+     -
+     -
+     -
