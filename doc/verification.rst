@@ -245,8 +245,27 @@ unit proofs of the residual range and the lane credit proof at U = 3 and 8
 were also run once with Z3 and passed as well. The lane proof of the residual
 range did not finish within 5 minutes under Z3, so it rests on Yices alone.
 
-Clock gating
-~~~~~~~~~~~~
+The clock gate cell is a black box in the proofs, whose ports come from
+``formal/kit_cells.sv``. Under the proofs' single clock a register behind a
+gate therefore loads in every cycle. For a line unit's descriptor slots,
+whose data are free inputs of the unit proofs, this covers every pattern of
+loads. For the walker's active list in the tile fetch proof it replaces the
+list with whatever the walker offers in each cycle, which the credit
+property does not read. Gated memories are black boxes already.
+
+Clock gates
+-----------
+
+The clock gates change no function, and three kinds of check show it. The
+testbench runs on the gated RTL and on the synthesized and routed netlists
+with the kit's model of the gate cell, in which a gated register takes the
+data of the edge that opened its gate, as the cell does. The equivalence
+check proves each level's netlist equal to its gated RTL, with the gates
+present as the same cells on both sides. The gated RTL is proved equal to
+release 1.0.1's ungated RTL at every level's ports with scan off (run r38).
+The scan shift check shifts every chain with ``test_mode`` high, through the
+gated registers, and the four-state reset run checks that no control output
+is unknown after reset with the gates' latches starting unknown.
 
 The clock gates added after release 1.0.1 are proved to leave every level's
 outputs unchanged with scan off. At each level the equivalence checker
