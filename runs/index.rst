@@ -575,7 +575,7 @@ excerpts.
      - \-
      - \-
    * - r38
-     - 997d41a
+     - 256f85d, fed433f
      - all three
      - equivalence of the clock-gated RTL with release 1.0.1's RTL: proved at
        every level, and the broken copy differs

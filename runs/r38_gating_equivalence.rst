@@ -3,12 +3,15 @@ r38: clock gating proved against release 1.0.1
 
 Commit 5b799d3 puts an integrated clock gate in front of every memory and of
 three register groups: the line units' descriptor slots, the tile fetch
-walker's active list and the top's output FIFO entries. Release 1.0.1's RTL
-is that of commit 94014c2. Run r38 proved at every level that the gated RTL
-gives the same outputs as the release's RTL, with ``test_mode`` and
-``scan_en`` held at 0 and ``scan_out`` left out on both sides. It ran
-``make gating-equivalence`` at commit 997d41a, four threads for each proof
-and a budget of 1,800 s for each.
+walker's active list and the top's output FIFO entries. Commit 6270792 took
+the FIFO entries' gates out again. Release 1.0.1's RTL is that of commit
+94014c2. Run r38 proved at every level that the gated RTL gives the same
+outputs as the release's RTL, with ``test_mode`` and ``scan_en`` held at 0
+and ``scan_out`` left out on both sides. It ran ``make gating-equivalence``
+first on the RTL with the FIFO gates, and again at commit fed433f on the RTL
+without them, four threads for each proof and a budget of 1,800 s for each.
+Both runs proved every level. The figures below are the second run's, with
+the first run's times in parentheses.
 
 The equivalence checker takes only a netlist as the design under test, so
 each level is proved through one netlist of its gated RTL, which synthesis
@@ -34,7 +37,7 @@ covered by their own levels' proofs. The lane and the tile fetch take
 ``rst_n`` for four clock cycles, and the top takes ``rst_n`` and
 ``hresetn`` asserted together, whose asynchronous clear needs no clock.
 
-.. list-table:: Run r38, one level after the other
+.. list-table:: Run r38 at fed433f, one level after the other (first run in parentheses)
    :header-rows: 1
 
    * - level
@@ -45,30 +48,30 @@ covered by their own levels' proofs. The lane and the tile fetch take
      - result
    * - ``grs_lane``
      - 20,366 and 20,394
-     - 12
-     - 51
-     - 33
+     - 16 (12)
+     - 63 (51)
+     - 36 (33)
      - proved
    * - ``grs_tile_fetch``
      - 151,489 and 151,530
-     - 63
-     - 161
-     - 183
+     - 68 (63)
+     - 163 (161)
+     - 171 (183)
      - proved
    * - ``grs_top``
-     - 73,195 and 56,752
-     - 31
-     - 117
-     - 59
+     - 73,195 and 56,744 (first run 73,195 and 56,752)
+     - 19 (31)
+     - 86 (117)
+     - 53 (59)
      - proved
    * - ``grs_lane``, broken copy
      - 20,366 and 20,394
-     - 15
-     - 133
+     - 12 (15)
+     - 138 (133)
      -
      - differs, as required
 
-The whole run took 14 minutes 20 seconds, and at most 3.2 GB (the tile
+The first run took 14 minutes 20 seconds, and at most 3.2 GB (the tile
 fetch). The lane's netlist holds 28 more state bits than the release RTL,
 one latch for each clock gate. The top's netlist holds fewer because
 synthesis drops bits 96 to 127 of the error row's memory words, which
