@@ -78,18 +78,39 @@ set kept $results/route
 set faults_before [llength [check_faults $reports/eco_timing_before.rpt]]
 
 # Each pass repairs the layout that the pass before left, since the wires that
-# are drawn anew move the figures by some ps and can bring new slew misses (3
-# in the tile fetch of run r31). At most ECO_TIMING_PASSES passes, while a
-# margin is missed.
+# are redrawn move the figures by some ps and can bring new slew misses (3 in
+# the tile fetch of run r31). At most ECO_TIMING_PASSES passes, while a margin
+# is missed. A layout that meets every margin after routing is kept as it is.
+#
+# Only the nets that a pass changed are routed again: those of new, resized
+# and moved cells and every net whose pins changed lose their wires inside the
+# incremental global route, and the detailed router redraws them on the wires
+# that are left. Where it leaves faults, every wire is drawn anew from a new
+# global route with the spreading rounds, as in the route stage.
+proc net_pins { } {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {SIGNAL CLOCK} } {
+      dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+      }]]
+    }
+  }
+  return $pins
+}
+
+set passes 0
 for { set pass 1 } { $pass <= $::env(ECO_TIMING_PASSES) } { incr pass } {
   if { [dict get $figures setup] >= $setup_margin && [dict get $figures hold] >= $hold_margin
        && [dict get $figures electrical] == 0 } {
     break
   }
+  set start [clock seconds]
   set cells {}
   foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  set pins_before [net_pins]
 
   global_route -start_incremental
   repair_electrical -slew_margin $slew_margin -cap_margin $slew_margin
@@ -110,18 +131,39 @@ for { set pass 1 } { $pass <= $::env(ECO_TIMING_PASSES) } { incr pass } {
     }
     dict unset cells $name
   }
+  set names [cell_nets $changed]
+  dict for { name pins } [net_pins] {
+    if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins } {
+      lappend names $name
+    }
+  }
+  destroy_wires $names
   global_route -end_incremental
-  puts "eco: timing pass $pass, [llength $changed] cells changed, [dict size $cells] removed"
+
+  # the repair takes the wires off the nets that it changes, so the nets to
+  # route are counted as those left without wires
+  set rerouted 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      incr rerouted
+    }
+  }
+  puts "eco: timing pass $pass, [llength $changed] cells changed, [dict size $cells] removed, $rerouted nets to reroute"
   # a pass that changes no cell would draw the same wires again
   if { [llength $changed] == 0 && [dict size $cells] == 0 } {
     break
   }
-  # Every wire drawn anew from a new global route, since a further call on
-  # the routed wires need not end. On the guides that the incremental route
-  # left (an overflow of 483 in the tile fetch of run r31) the router still
-  # had 11,000 faults after 14 minutes.
-  set faults [spread_rounds $reports eco_timing [route_afresh $reports eco_timing new]]
-  puts "eco: $faults routing faults after timing pass $pass"
+  incr passes
+
+  detailed_route -output_drc $reports/eco_timing_drc.rpt -verbose 1
+  set faults [finish_route]
+  puts "eco: $faults routing faults after the reroute of pass $pass"
+  if { $faults > 0 } {
+    set faults [spread_rounds $reports eco_timing [route_afresh $reports eco_timing new]]
+    puts "eco: $faults routing faults after routing pass $pass afresh"
+  }
+  puts [format "eco: pass %d took %.1f min" $pass [expr { ([clock seconds] - $start) / 60.0 }]]
 
   set figures [extracted_figures $results/eco_extracted.spef]
   puts "eco: [describe $figures] after timing pass $pass"
@@ -131,6 +173,9 @@ for { set pass 1 } { $pass <= $::env(ECO_TIMING_PASSES) } { incr pass } {
     write_def $kept.def
     write_db $kept.odb
   }
+}
+if { $passes == 0 } {
+  puts "eco: no timing pass changed a cell"
 }
 puts "eco: [describe $best] kept"
 
