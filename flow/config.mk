@@ -92,6 +92,11 @@ export ROUTING_ADJUSTMENT = 0.25
 export ROUTE_SPREAD_ROUNDS = 3
 # passes of the ECO stage's timing step
 export ECO_TIMING_PASSES = 3
+# Leakage recovery after the timing passes: "vt" swaps SLVT cells with slack
+# to spare to LVT, "size" also takes smaller drive strengths and reroutes
+# their nets. The smaller drives are left out, because on the lane of run r37
+# their reroute left 4 router faults at a memory pin and 9.5 ps of hold.
+export RECOVER_STEPS = vt
 export DIODE_CELL =
 
 # fill, extraction and GDS
