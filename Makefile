@@ -184,18 +184,21 @@ $(R)/route.odb: $(R)/route.key
 # the router's last faults, rerouted on the routed database
 ECO_SETTINGS = CORNERS ECO_TIMING_PASSES ROUTE_SPREAD_ROUNDS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT PADDED_CELLS PADDED_CELLS_WIDE EXTRACTION_RULES \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ROUTE_SLEW_MARGIN RECOVER_STEPS
-ECO_INPUTS = flow/load.tcl $(PNR_HOOKS) flow/eco_timing.tcl flow/recover.tcl flow/vt_report.tcl flow/eco.tcl flow/route_tools.tcl \
+ECO_INPUTS = flow/load.tcl $(PNR_HOOKS) flow/eco_timing.tcl flow/recover.tcl flow/leakage.tcl flow/vt_report.tcl flow/eco.tcl flow/route_tools.tcl \
   $(CONSTRAINT_FILES) $(R)/route.odb
 $(R)/eco.key: $(ECO_INPUTS) FORCE
 	@$(call write_key,$(ECO_SETTINGS),$(ECO_INPUTS))
 
-# The timing passes, the leakage recovery on their layout, then the fault
-# steps, which run only where faults are left, one a session, each from the
-# best layout so far (flow/eco.tcl).
+# The timing passes, then the leakage recovery on their layout, with the
+# leakage at TT read before and after it in sessions of their own. The fault
+# steps run only where faults are left, one a session, each from the best
+# layout so far (flow/eco.tcl).
 ECO_STEPS = cells nets spread resize mirror area
 $(R)/eco.odb: $(R)/eco.key
 	$(call run_pnr,flow/eco_timing.tcl,$(LOGS)/eco_timing.log)
+	$(if $(RECOVER_STEPS),LEAKAGE_TAG=before $(call run_pnr_corner,flow/leakage.tcl,$(LOGS)/leakage_before.log,tt))
 	$(if $(RECOVER_STEPS),$(call run_pnr,flow/recover.tcl,$(LOGS)/recover.log))
+	$(if $(RECOVER_STEPS),LEAKAGE_TAG=after $(call run_pnr_corner,flow/leakage.tcl,$(LOGS)/leakage_after.log,tt))
 	rm -f $(R)/eco_faults.txt $(LOGS)/eco_step_*.log
 	cp $(R)/timed.odb $(R)/eco_kept.odb
 	cp $(R)/timed.def $(R)/eco_kept.def

@@ -1,5 +1,4 @@
-# Margins are held at SS and FF. TT is loaded for the leakage alone.
-set corners {ss tt ff}
+set corners $::env(CORNERS)
 set design_database $::env(RESULTS_DIR)/timed.odb
 source flow/load.tcl
 source flow/vt_report.tcl
@@ -36,9 +35,8 @@ proc extract { } {
   hold_test_inputs
 }
 
-# margins hold at SS and FF, not at TT
 proc worst { side } {
-  return [expr { min([worst_slack -$side -corner ss], [worst_slack -$side -corner ff]) }]
+  return [worst_slack -$side]
 }
 
 proc electrical_misses { } {
@@ -48,10 +46,8 @@ proc electrical_misses { } {
   return $count
 }
 
-# SLVT share of the logic cells, as the sign-off check counts it, and the
-# leakage at TT in uW
-proc figures { tag } {
-  global reports
+# SLVT share of the logic cells, as the sign-off check counts it
+proc figures { } {
   set counts {SL 0 L 0 R 0}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
@@ -60,28 +56,14 @@ proc figures { tag } {
     }
   }
   set total [tcl::mathop::+ {*}[dict values $counts]]
-  report_power -corner tt -digits 4 > $reports/recover_power_$tag.rpt
-  set file [open $reports/recover_power_$tag.rpt]
-  set text [read $file]
-  close $file
-  set leakage {}
-  foreach line [split $text \n] {
-    if { [regexp {^(Sequential|Combinational|Clock|Macro|Total)\s+\S+\s+\S+\s+(\S+)} $line -> group watts] } {
-      dict set leakage $group [expr { $watts * 1e6 }]
-    }
-  }
-  if { ![dict exists $leakage Total] || ![dict exists $leakage Macro] } {
-    error "recover: no leakage read from $reports/recover_power_$tag.rpt"
-  }
   return [dict create slvt [dict get $counts SL] cells $total \
-    share [expr { 100.0 * [dict get $counts SL] / $total }] leakage [dict get $leakage Total] \
-    cell_leakage [expr { [dict get $leakage Total] - [dict get $leakage Macro] }] \
+    share [expr { 100.0 * [dict get $counts SL] / $total }] \
     setup [worst max] hold [worst min] electrical [electrical_misses]]
 }
 
 proc describe { figures } {
-  return [format "SLVT %d of %d cells (%.1f%%), leakage %.3f uW at TT (%.3f uW in cells), setup %.1f ps, hold %.1f ps, %d electrical misses" \
-    [dict get $figures slvt] [dict get $figures cells] [dict get $figures share] [dict get $figures leakage] [dict get $figures cell_leakage] \
+  return [format "SLVT %d of %d cells (%.1f%%), setup %.1f ps, hold %.1f ps, %d electrical misses" \
+    [dict get $figures slvt] [dict get $figures cells] [dict get $figures share] \
     [dict get $figures setup] [dict get $figures hold] [dict get $figures electrical]]
 }
 
@@ -191,7 +173,7 @@ proc smaller_drive { name } {
 }
 
 extract
-set before [figures before]
+set before [figures]
 puts "recover: [describe $before] before"
 set limits [dict create \
   setup [expr { min($setup_margin, [dict get $before setup]) }] \
@@ -212,7 +194,7 @@ if { "vt" in $steps } {
 # and its nets are routed again.
 set resized {}
 if { "size" in $steps } {
-  puts "recover: [describe [figures swapped]] after the threshold swaps"
+  puts "recover: [describe [figures]] after the threshold swaps"
   set swaps [candidates smaller_drive]
   global_route -start_incremental
   set resized [swap_in_batches $swaps $limits]
@@ -232,13 +214,13 @@ if { "size" in $steps } {
   }
 }
 
-set after [figures after]
+set after [figures]
 puts "recover: [describe $after] after"
 puts [format "recover: took %.1f min" [expr { ([clock seconds] - $start) / 60.0 }]]
 
 set report [open $reports/recover.rpt w]
 puts $report [format "%-15s %12s %12s" "" before after]
-foreach {key label unit} {slvt "SLVT" "" cells "logic" "" share "SLVT share" % leakage "leakage" uW cell_leakage "leakage, cells" uW setup "setup" ps hold "hold" ps electrical "electrical" ""} {
+foreach {key label unit} {slvt "SLVT" "" cells "logic" "" share "SLVT share" % setup "setup" ps hold "hold" ps electrical "electrical" ""} {
   puts $report [format "%-15s %12s %12s %s" $label [format %.3f [dict get $before $key]] [format %.3f [dict get $after $key]] $unit]
 }
 puts $report "SLVT to LVT: [llength $swapped]"
