@@ -166,6 +166,73 @@ is read pessimistically by the flow's extraction at the partitions. The
 margins were kept, which leaves sign-off at least +13.6 ps of setup and
 +9.3 ps of hold at the partitions.
 
+ECO stage
+---------
+
+The route stage repairs on global routes, and detailed routing moves the
+figures by some picoseconds. The ECO stage therefore reads the routed layout
+on its extracted wires and repairs it as the route stage does, in at most
+``ECO_TIMING_PASSES`` passes while the setup or hold margin or a slew or
+load limit is missed. A layout that meets them all after routing is passed
+on as it is. A pass routes again only the nets that it changed: the nets of
+new, resized and moved cells and every net whose pins changed lose their
+wires, their global routes are updated, and the detailed router redraws them
+on the wires that are left. Where that leaves router faults, every wire is
+drawn anew from a new global route with the route stage's spreading rounds.
+A pass's layout is kept only if it is better than the best so far.
+
+After the timing passes, SLVT cells go to LVT where their slack allows
+(``RECOVER_STEPS``). An LVT cell has the same outline and pins as its SLVT
+twin, so no wire changes. A cell is tried only if the worst path through it
+keeps twice the setup margin, and cells are tried from the most slack down
+in batches of 100. A batch is kept if the worst setup and hold over SS and
+FF stay at their margins, or where they stood if that was lower, no slew or
+load limit is newly missed and every swapped cell keeps the setup margin.
+A batch that fails is halved until single cells are left. The SLVT share
+and the leakage at TT are reported before and after.
+
+.. list-table:: ECO stage on the routed layouts of run r32 (run r37)
+   :header-rows: 1
+
+   * - level
+     - after routing, setup / hold
+     - after the timing pass
+     - nets routed again
+     - SLVT share, before / after
+     - leakage of the cells at TT, before / after
+     - after recovery, setup / hold
+   * - lane
+     - +7.9 / +8.5 ps
+     - +12.8 / +10.2 ps
+     - 11
+     - 11.8% / 3.2%
+     - 24.3 / 14.2 uW
+     - +12.8 / +10.2 ps
+   * - tile fetch
+     - -3.9 / +4.5 ps
+     - +5.3 / +10.1 ps
+     - 228
+     - 15.8% / 5.3%
+     - 45.0 / 22.4 uW
+     - +5.3 / +10.1 ps
+   * - top
+     - +26.9 / +8.3 ps
+     - +26.9 / +10.9 ps
+     - 18
+     - 8.4% / 1.6%
+     - 43.7 / 14.1 uW
+     - +15.2 / +10.9 ps
+
+Smaller drive strengths are a second step of the same loop, which the flow
+leaves out. On the lane they saved a further 0.08 uW, and the reroute of
+their nets left 4 router faults at a memory pin and hold at +9.5 ps.
+
+The ECO stage reads its layouts without fill. With fill the tile fetch of
+run r37 read +0.1 ps of setup and +7.8 ps of hold in the final stage, since
+the constraints then pick another reference register for the port budgets,
+with less clock path in common with the link registers. Sign-off read the
+same layout at +5.9 ps and +9.6 ps.
+
 Clock tree
 ----------
 

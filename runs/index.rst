@@ -580,6 +580,44 @@ excerpts.
      - equivalence of the clock-gated RTL with release 1.0.1's RTL: proved at
        every level, and the broken copy differs
      - not timed
+   * - r37
+     - b94c8df
+     - grs_lane
+     - ECO and final stages on run r32's routed layout: one timing pass
+       rerouting 11 nets, SLVT 11.8% to 3.2%; flow's final reading
+     - +12.8
+     - 0
+     - +10.2
+     - as r32
+     - 0
+     - see record
+   * - r37
+     - as above
+     - grs_tile_fetch
+     - as above: 228 nets rerouted, SLVT 15.8% to 5.3%; the final reading
+       picks another reference register than the ECO stage (+5.3 / +10.1)
+     - +0.1
+     - 0
+     - +7.8
+     - as r32
+     - 0
+     - see record
+   * - r37
+     - as above
+     - grs_top
+     - as above, outside make with run r32's partition views: 18 nets
+       rerouted, SLVT 8.4% to 1.6%
+     - +15.1
+     - 0
+     - +10.9
+     - as r32
+     - 0
+     - see record
+   * - r37
+     - b94c8df
+     - all three
+     - CI from a fresh clone: 19 passed, 0 failed, in 21.5 minutes
+     - see record
      -
      -
      -

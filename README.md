@@ -93,7 +93,8 @@ Closed:
 - constraints by mode with a clock-path slew limit, sign-off
   configurations, and the flow to GDS at every level with scan, the H-tree
   script, partition views, hold repair in both modes and an ECO stage
-  (timing passes with the route stage's repairs, and router fault steps);
+  (timing passes with the route stage's repairs that reroute only what they
+  changed, SLVT to LVT recovery, and router fault steps);
 - detailed routing without a time limit, which ends by itself in the
   router's first call with no fault at every level, and builds that repeat
   byte for byte at four threads (runs r31, r32 and r33);
@@ -118,12 +119,15 @@ Open and known limits:
   further. Its global route still ends with an overflow on 141 gcell
   edges at the south edge under the source pins, which detailed routing
   resolves.
-- The ECO stage's timing passes route the whole level again each time: the
-  tile fetch's three took 46 and 45 minutes in runs r32 and r33, with other
-  builds beside them. CI runs the flow through the ECO stage, so it takes
-  well over its aim of 30 minutes: run r34 was stopped after 28 minutes with
-  the tile fetch's ECO stage in its second pass, 11 steps passed and 8 not
-  run (26.0 minutes on release 1.0, run r30).
+- The ECO stage's timing passes now route again only the nets that they
+  changed, and SLVT cells with slack to spare go to LVT after them (run
+  r37). The tile fetch's ECO stage took 3.0 minutes in CI, where its three
+  full reroutes had taken 46 and 45 minutes in runs r32 and r33, and CI
+  passed in 21.5 minutes. The fill moves the tile fetch's clock arrivals
+  enough for the constraints to pick another reference register for the
+  port budgets, and its final stage then read +0.1 ps of setup and +7.8 ps
+  of hold against the ECO stage's +5.3 and +10.1 ps. Sign-off read +5.9
+  and +9.6 ps (+6.1 and +9.6 ps in run r32).
 - The layouts repeat at four threads, the only count run. A build at
   another thread count gives other wires.
 - The release bars were not run on release 1.0.1's layouts.
