@@ -35,10 +35,6 @@ proc extract { } {
   hold_test_inputs
 }
 
-proc worst { side } {
-  return [worst_slack -$side]
-}
-
 proc electrical_misses { } {
   free_test_inputs
   set count [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
@@ -58,7 +54,7 @@ proc figures { } {
   set total [tcl::mathop::+ {*}[dict values $counts]]
   return [dict create slvt [dict get $counts SL] cells $total \
     share [expr { 100.0 * [dict get $counts SL] / $total }] \
-    setup [worst max] hold [worst min] electrical [electrical_misses]]
+    setup [worst_slack -max] hold [worst_slack -min] electrical [electrical_misses]]
 }
 
 proc describe { figures } {
@@ -96,7 +92,7 @@ proc try_swaps { swaps limits } {
   foreach swap $swaps {
     replace_cell [lindex $swap 0] [lindex $swap 1]
   }
-  set passed [expr { [worst max] >= [dict get $limits setup] && [worst min] >= [dict get $limits hold] }]
+  set passed [expr { [worst_slack -max] >= [dict get $limits setup] && [worst_slack -min] >= [dict get $limits hold] }]
   if { $passed } {
     foreach swap $swaps {
       if { [lindex [cell_slack [lindex $swap 0]] 0] < $setup_margin } {
