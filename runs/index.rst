@@ -581,7 +581,7 @@ excerpts.
        every level, and the broken copy differs
      - not timed
    * - r37
-     - b94c8df
+     - 0c78683
      - grs_lane
      - ECO and final stages on run r32's routed layout: one timing pass
        rerouting 11 nets, SLVT 11.8% to 3.2%; flow's final reading
@@ -614,7 +614,7 @@ excerpts.
      - 0
      - see record
    * - r37
-     - b94c8df
+     - 0c78683
      - all three
      - CI from a fresh clone: 19 passed, 0 failed, in 21.5 minutes
      - see record

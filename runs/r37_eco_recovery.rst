@@ -3,7 +3,7 @@ r37: ECO passes that reroute only their changes, and SLVT recovery
 
 The routed databases of run r32 (release 1.0.1) were copied into a build
 folder of their own, and the ECO stage was run on them with the commits
-e1039d5 (timing passes), cdd1059 and b94c8df (recovery). The lane and the
+97ba478 (timing passes), 8847a8b and 0c78683 (recovery). The lane and the
 tile fetch ran through ``make LEVEL=... eco`` and ``final``, side by side.
 The top ran the same scripts in the same order outside make, so that its
 partition views stayed those of run r32. Nothing else was changed, so the
@@ -137,7 +137,7 @@ layouts without fill, so it did not see this.
 CI
 --
 
-``.ci/run`` then ran on a fresh clone of commit b94c8df with an empty build
+``.ci/run`` then ran on a fresh clone of commit b94c8df (0c78683 on main) with an empty build
 folder. It ended::
 
    19 passed, 0 failed
