@@ -2,8 +2,9 @@ r37: ECO passes that reroute only their changes, and SLVT recovery
 ==================================================================
 
 The routed databases of run r32 (release 1.0.1) were copied into a build
-folder of their own, and the ECO stage was run on them with the commits
-97ba478 (timing passes), 8847a8b and 0c78683 (recovery). The lane and the
+folder of their own, and the ECO stage was run on them with release
+1.0.1's files and the changes of commits 97ba478 (timing passes), 8847a8b
+and 0c78683 (recovery), without this release's clock gates. The lane and the
 tile fetch ran through ``make LEVEL=... eco`` and ``final``, side by side.
 The top ran the same scripts in the same order outside make, so that its
 partition views stayed those of run r32. Nothing else was changed, so the
@@ -137,8 +138,8 @@ layouts without fill, so it did not see this.
 CI
 --
 
-``.ci/run`` then ran on a fresh clone of commit b94c8df (0c78683 on main) with an empty build
-folder. It ended::
+``.ci/run`` then ran on a fresh clone of release 1.0.1 with those three
+changes, before the clock gates, with an empty build folder. It ended::
 
    19 passed, 0 failed
 
