@@ -1,14 +1,16 @@
 # full sign-off: every level from a clean build to GDS, then the sign-off
-# command at each level, the own checks and the equivalence of the routed
-# netlists; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# command at each level, the own checks, the equivalence of the routed
+# netlists and the proof of the clock gates against release 1.0.1's RTL;
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-layouts signoff-partitions signoff-top release
+.PHONY: signoff signoff-layouts signoff-partitions signoff-top signoff-gating release
 
 signoff: signoff-layouts
+	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/verdicts
-	-@$(MAKE) --no-print-directory signoff-partitions
+	-@$(MAKE) --no-print-directory -j 2 signoff-partitions signoff-gating
 	-@$(MAKE) --no-print-directory signoff-top
 	-@$(MAKE) --no-print-directory -k checks > $(SIGNOFF_OUT)/checks.out 2>&1 \
 	  && echo "checks PASS" >> $(SIGNOFF_OUT)/verdicts || echo "checks FAIL (see $(SIGNOFF_OUT)/checks.out)" >> $(SIGNOFF_OUT)/verdicts
@@ -18,11 +20,18 @@ signoff: signoff-layouts
 	  verdicts = [open(f).read().strip().splitlines()[-1] for f in sorted(glob.glob('$(SIGNOFF_OUT)/*.log'))]; \
 	  verdicts += open('$(SIGNOFF_OUT)/verdicts').read().split('\n'); verdicts = [v for v in verdicts if v]; \
 	  print('\n'.join(verdicts)); \
-	  passed = len(verdicts) == 5 and all(v.startswith(('SIGNOFF PASS', 'checks PASS', 'equivalence PASS')) for v in verdicts); \
+	  passed = len(verdicts) == 6 and all(v.startswith(('SIGNOFF PASS', 'checks PASS', 'equivalence PASS', 'gating-equivalence PASS')) for v in verdicts); \
 	  sys.exit(0 if passed else 1)"
 
 signoff-layouts:
 	$(MAKE) --no-print-directory layouts
+
+# the clock gates' proof, beside the partitions' sign-off runs
+signoff-gating:
+	@mkdir -p $(SIGNOFF_OUT)
+	-@$(MAKE) --no-print-directory gating-equivalence > $(SIGNOFF_OUT)/gating_equivalence.out 2>&1 \
+	  && echo "gating-equivalence PASS" >> $(SIGNOFF_OUT)/verdicts \
+	  || echo "gating-equivalence FAIL (see $(SIGNOFF_OUT)/gating_equivalence.out)" >> $(SIGNOFF_OUT)/verdicts
 
 # one whole run at a time: each takes most of the machine's memory
 signoff-partitions:
