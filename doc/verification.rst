@@ -279,8 +279,9 @@ read data while not enabled needs no clock then. ``make
 gating-equivalence`` takes release 1.0.1's RTL from git into the build
 folder and runs the three levels and a broken copy, whose descriptor slot
 gates compare against the wrong slot and which must end with a difference.
-It took about 14 minutes on four threads (run r38) and is not part of CI or
-sign-off. The top's proof reads the partitions' slow-corner views from the
+It took about 14 minutes on four threads (run r38). ``make signoff`` runs it
+beside the partitions' sign-off runs, and fails unless it passes; CI does not
+run it. The top's proof reads the partitions' slow-corner views from the
 build folder.
 
 Testbench
