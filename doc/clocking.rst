@@ -178,9 +178,10 @@ the tree builder would otherwise balance them on a tree of their own. Each
 memory then gets its own buffer next to its clock pin, fed from the net one
 level above the leaf of its nearest ungated register. A memory clock pin
 loads a leaf like fifty register pins, and on a shared leaf it arrived about
-50 ps after the registers. A gated memory's gate stands next to the memory,
-between that net and the buffer, so the gated memory's clock comes one gate
-delay later than it did without the gate. The search for the nearest
+50 ps after the registers. Each gated clock pin has a gate and a buffer of
+its own (a register file has two of each, one for each port). The gate
+stands next to the memory, between that net and the buffer, so the gated
+memory's clock comes one gate delay later than it did without the gate. The search for the nearest
 register passes buffers and inverters alone, so that a memory is never hung
 on a gated branch.
 

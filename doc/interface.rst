@@ -543,7 +543,11 @@ and no beat is taken or given until the next ``START``. The register block
 keeps every register, ``BUSY`` reads 0, and ``DONE`` and the error flags are
 unchanged. A ``START`` or ``COPY_DATA_HI`` access that is waiting for the core
 ends with ERROR, and so does every such access until core ready has risen,
-two or three ``hclk`` cycles after the core leaves reset.
+two or three ``hclk`` cycles after the core leaves reset. A ``COPY_DATA_HI``
+write that the tile fetch has already begun when the core reset comes may
+have written its entry: after the ERROR the entry holds either the old or the
+new word, and ``COPY_INDEX`` is not advanced. Software that gets an ERROR on
+``COPY_DATA_HI`` writes the entry again.
 
 A bus reset alone returns the register block to its reset values. A frame
 that is running goes on with the core's own copies of ``FRAME_BANDS`` and
@@ -636,7 +640,7 @@ Meeting requests
    * - a command and a running frame in the core
      - refused, ERROR
    * - a command waiting for the core and a core reset
-     - ERROR
+     - ERROR; a copy table entry being written holds the old or the new word
    * - a word write and a prefetch read on one error row SRAM, in one cycle
      - the write goes first, the read one cycle later
    * - a beat into the output FIFO and a beat taken by the hub, in one cycle

@@ -789,17 +789,26 @@ register file port on its own enable, and each SRAM on its chip enable.
 Two register groups that load in few cycles have a gate each: every line
 unit's descriptor slot and every entry of the walker's active list. Their
 enable is the write condition that the ungated register used. Registers that
-load in most cycles stay on the ungated clock. The output FIFO's array also
-loads rarely, but it stays ungated: the top's register tree is built on its
-H-tree branch, and there a gated branch gets a tree of its own about 100 ps
-later than the other registers, which the skew over both levels cannot
-take for a saving of under 2 mW. Each gate is the kit's integrated gate, whose latch holds
-the enable while the clock is high, so an enable that changes after the
-rising edge acts at the next one. Its test enable is ``test_mode``, so every
-gated register and memory is clocked in every cycle of scan shift and
-capture. The gates follow from the power analysis of run r35. The memory
-models hold their read data and contents when not enabled, so gating them
-changes nothing seen at a port.
+load in most cycles stay on the ungated clock. Each entry of the output
+FIFO's array loads in one cycle of eight at full rate, and the array stays
+ungated: the top's register tree is built on its H-tree branch, and there a
+gated branch gets a tree of its own about 100 ps later than the other
+registers, which the skew over both levels cannot take for a saving of
+under 2 mW.
+
+Each gate is the kit's integrated gate, whose latch holds the enable while
+the clock is high, so an enable that changes after the rising edge acts at
+the next one. An enable computed in cycle n opens the edge that ends cycle
+n, so the data of cycle n is loaded, as with the ungated enable. Its test
+enable is ``test_mode``, so every gated register and memory is clocked in
+every cycle of scan shift and capture. In capture the gates are therefore
+open whatever their enables, and a fault in an enable's logic that keeps the
+gate open cannot be seen by scan; this is accepted, because every enable is
+the write condition of the registers it gates and the functional tests cover
+it. ``test_mode`` is a static test setting: it changes only with ``clk``
+stopped, because the gates' test enable is not timed. The gates follow from
+the power analysis of run r35. The memory models hold their read data and
+contents when not enabled, so gating them changes nothing seen at a port.
 
 The static IR drop limit of 2.5% is shared as 1.5% at the top and 1.0% in
 each partition, and the power sources are the parent chip's bumps as the
@@ -808,8 +817,8 @@ integration notes state.
 RTL freeze
 ----------
 
-The RTL is frozen at commit e4b8362, the last change of ``rtl/``. From then
-on a change to the RTL needs a reason from a report, a review finding or a
+The RTL was frozen at commit e4b8362, the last change of ``rtl/`` before the
+layout work. From then on a change to the RTL needs a reason from a report, a review finding or a
 failing test, and the commit that makes it names that reason. The outline is
 fixed from the synthesized areas of the frozen RTL at the utilization targets
 (62% for the lanes, 61% for the tile fetch, each flop counted at its scan
@@ -827,12 +836,13 @@ Changes after the freeze:
 * Clock gates in front of every memory and of two register groups
   (``clock_gate`` in the memory wrappers, ``line_unit`` and
   ``tile_fetch_walker``), with ``test_mode`` carried to them. Reason: the
-  power analysis of run r35, in which each memory's clock pin costs about
-  3.96 mW at TT in every cycle, enabled or not (110 mW over the 13
-  memories), and these register groups hold 5,376 flops over the four lanes
-  and the tile fetch that load in under 1% of the cycles. The outlines stay those of the freeze,
-  sized from the frozen netlists' placed load (``LANE_FROZEN_LOAD`` and
-  ``FETCH_FROZEN_LOAD`` in the flow's settings).
+  power analysis of run r35, in which each memory clock pin costs about
+  3.96 mW at TT in every cycle, enabled or not (106.8 mW over the 27 clock
+  pins of the 19 memories), and these register groups hold 5,376 flops over
+  the four lanes and the tile fetch that load in under 1% of the cycles. The
+  outlines stay those of the freeze, sized from the frozen netlists' placed
+  load (``LANE_FROZEN_LOAD`` and ``FETCH_FROZEN_LOAD`` in the flow's
+  settings).
 
 .. list-table:: Outline at the freeze, U = 8
    :header-rows: 1
