@@ -766,13 +766,15 @@ The tile fetch holds its nine SRAMs in two rows, the copy table and banks 0
 to 3 along its north edge and banks 4 to 7 along its south edge, bank b + 4
 below bank b. The row channel between the rows crosses the whole partition
 and carries every wire that passes a column of macros. The lanes' senders
-stand in it. The link pins (data, valid, kind and credit of each lane)
-stand on the tile fetch's north edge, each lane's group in lane order from
-west to east toward the lane above it, and the link port registers stand on
-the north side of the row channel. At the top each link crosses only the
-channel between the band and the lanes, from the tile fetch's north edge to
-its lane's south edge. The links reach the north edge over the north macro
-row on M5, which the partition's grid leaves free there.
+stand in it, and the link pins stand on the tile fetch's east edge facing
+it, link0 at the south. At the top the links leave through the 12 um side
+channel east of the tile fetch. Lane 3's links turn east into the band's
+east part, and most of those of lanes 0 to 2 run west along the channel
+between the band and the lanes to the lanes' south edges, with their
+repeaters in that channel. Link pins on the tile fetch's north edge, toward
+the lanes, were tried (run r36) and are not taken: with the senders drawn
+to the middle of the row channel, the channels between the macro columns
+overflowed by up to 4,550 tracks in the global route.
 
 The clock enters at the south edge and an H-tree on M6 and M7 drives the five
 partition taps with matched buffers and wire, as "Mattole-GRS clock tree"
