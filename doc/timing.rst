@@ -501,7 +501,12 @@ On the row links *Y* = 490 ps, so the tile fetch puts its link words on its
 ports by 170 ps after its mean clock and the top's wiring may take 260 - *s*.
 
 The budgets were set with *s* = 32 ps, the most that hold allows (see Hold
-below), which gives 198 ps. On the built tree *s* is measured. The port
+below), which gives 198 ps. On the built tree *s* is measured. The allowance
+takes each level's mean clock as one time and leaves out the OCV on the
+H-tree's branches that the two levels do not share, about 6 ps at SS for
+5% of the roughly 60 ps from the root to each tap. That share is left to
+the flat timing over both levels, which times every port path with both
+branches derated, and passes only where the wiring leaves room for it. The port
 budget check's flat timing of release 1.0.1's build (run r32) gives these
 mean arrivals, each midway between the early and the late arrival with 5%
 OCV. Run r29 measured release 1.0's layouts the same way.
@@ -614,7 +619,10 @@ mean clock, and the 8 ps hold uncertainty comes off that. The receiving level
 tolerates a change from 10 ps before its own mean clock. A change therefore
 cannot be captured in the wrong cycle while the receiving level's mean clock
 lies at most 30 + 10 - 8 = 32 ps after the sending level's, even where the
-top's wire adds no delay. This matters for the residual hand-off from lane
+top's wire adds no delay. This counts the 8 ps once more than it need be,
+since each level's own check already holds its share of it, so the true
+limit lies near 48 ps. The 32 ps figure is kept as a margin, and the setup
+budgets were set from it. This matters for the residual hand-off from lane
 *k* to lane *k* + 1, which is about 25 um long and joins two partitions on
 different taps of the tree. In run r29 the receiving level's mean clock lies
 at most 20.5 ps after the sending level's at SS (tile fetch to lanes) and
