@@ -325,3 +325,114 @@ them needs a change to the layout.
      - None needed.
      - Run r14: the scan shift simulation passes every chain, and chains
        hold 864 or 865 flops.
+
+Clock gates and link pins, release 1.1
+--------------------------------------
+
+The plan's clock gates, the tile fetch's link pins on its north edge and the
+link budgets that went with them were reviewed by a reader who had no part
+in them and was given only the requirements, the plan with its changed
+sections and the RTL that they name. The link pins were then left on the
+east edge (run r36), so the findings on them apply to that trial only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - G1
+     - Each lane's 68 link pins at a 0.24 um pitch need 16.1 um, more than
+       the span over one bank less the strap pairs, and lanes 0 and 1 need
+       32.4 um west of the clock pin where 30.9 um is free.
+     - high
+     - Not taken in this release. In the trial every one of the 272 pins
+       was placed, at 0.192 and 0.24 um between the strap pairs (lane 0
+       from 33.6 to 48.7 um). A pin count per group in the rule check is
+       left for a return to the north edge.
+     - Run r36's pin script output. Open for a return to the north edge.
+   * - G2
+     - The link output budget was stated as 460 ps in the table and 490 ps
+       in the text of the changed timing document.
+     - medium
+     - The changed timing document is not taken. Release 1.1 keeps release
+       1.0.1's single statement, 490 ps on the link outputs.
+     - The port budget check at SS and FF in both modes (run r39).
+   * - G3
+     - The wiring allowance between levels takes each level's mean clock as
+       one time and leaves out the OCV on the H-tree branches that the two
+       levels do not share, about 6 ps at SS.
+     - medium
+     - The timing document now says so, and leaves that share to the flat
+       timing, which derates both branches.
+     - Flat setup at SS over both levels in both modes (run r39).
+   * - G4
+     - The interface, timing and floorplan documents still described the
+       east-edge links under the north-edge plan.
+     - medium
+     - The pins stay on the east edge, where these documents hold.
+     - Floorplan rules check in CI.
+   * - G5
+     - A register file has two gated clock pins, and the plan gave one
+       buffer for each memory, so one gate would drive a macro pin directly,
+       over 80 ps of slew.
+     - medium
+     - Each gated clock pin has a gate and a buffer of its own, as the flow
+       builds it. The clocking document now says so.
+     - Own clock-path slew check at SS, TT and FF in both modes at every
+       level (run r39).
+   * - G6
+     - Gated memories launch their read data one gate delay later, and each
+       enable meets the gate's setup against an earlier clock, with setup
+       margins of 13.6 and 20.6 ps at the time of the plan.
+     - medium
+     - Measured on the layouts rather than assumed.
+     - Sign-off setup at every level, and the flow's timing after routing
+       (run r39).
+   * - G7
+     - The H-tree's tap wire runs on M6 along the tile fetch's north edge,
+       over the north-edge link pins of lanes 0 and 1.
+     - medium
+     - Not taken in this release: the link pins stay on the east edge.
+     - Open for a return to the north edge.
+   * - G8
+     - The hold limit between levels counts the 8 ps hold uncertainty once
+       more than needed: it is near 48 ps, not 32 ps.
+     - low
+     - Kept at 32 ps as a margin, and the timing document says so.
+     - None needed.
+   * - G9
+     - With ``test_mode`` on the gates' test enable, the gates are open in
+       capture, so an enable stuck open is not seen by scan, and the test
+       enable is not timed.
+     - low
+     - Accepted and written in the plan: the enables are the registers'
+       write conditions, which the functional tests cover, and
+       ``test_mode`` changes only with ``clk`` stopped.
+     - The testbench and the proof of the gates against release 1.0.1's
+       RTL (run r38).
+   * - G10
+     - The plan gave 110 mW over 13 memories, and called e4b8362 the last
+       change of ``rtl/``.
+     - low
+     - Corrected: 106.8 mW over the 27 clock pins of the 19 memories, and
+       e4b8362 as the freeze before the layout work.
+     - Document review.
+   * - G11
+     - The output FIFO's entries were said to load rarely; each loads in one
+       cycle of eight at full rate.
+     - low
+     - Corrected in the plan. The reason to leave them ungated stands.
+     - Document review.
+   * - G12
+     - A core reset from two cycles after a ``COPY_DATA_HI`` write has begun
+       until its acknowledge gives ERROR after the entry may have been
+       written, and the interface gave no outcome for the entry.
+     - medium
+     - The interface now states it: the entry holds the old or the new
+       word, ``COPY_INDEX`` is not advanced, and software writes the entry
+       again.
+     - No bench run resets the core in each cycle of a table write; open.
