@@ -568,18 +568,12 @@ excerpts.
      - d505923 (layouts), 03b4eeb (power report)
      - all three
      - power analysis
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-   * - r38
-     - 256f85d, fed433f
-     - all three
-     - equivalence of the clock-gated RTL with release 1.0.1's RTL: proved at
-       every level, and the broken copy differs
-     - not timed
+     -
+     -
+     -
+     -
+     -
+     -
    * - r37
      - 0c78683
      - grs_lane
@@ -618,6 +612,17 @@ excerpts.
      - all three
      - CI from a fresh clone: 19 passed, 0 failed, in 21.5 minutes
      - see record
+     -
+     -
+     -
+     -
+     -
+   * - r38
+     - 256f85d, fed433f
+     - all three
+     - equivalence of the clock-gated RTL with release 1.0.1's RTL: proved at
+       every level, and the broken copy differs
+     - not timed
      -
      -
      -
