@@ -574,6 +574,37 @@ excerpts.
      -
      -
      -
+   * - r36
+     - trial branch of 94014c2, not merged
+     - grs_lane
+     - views; final database equal to commit 94014c2's
+     - +13.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 3,202.7
+   * - r36
+     - as above
+     - grs_tile_fetch
+     - link pins on the north edge; detailed route not ended when recorded
+     - -48.1, global routes after repair
+     - -95.5
+     - +8.3
+     - 1,458 tracks, global route after repair
+     -
+     -
+   * - r36
+     - as above
+     - grs_top
+     - trial against a view of the placed tile fetch: final, links 120 to
+       163 um for lane 0 and 750 repeaters
+     - +59.2
+     - 0
+     - +10.3
+     - 7 tracks, global route after repair
+     - 0
+     - see record
    * - r37
      - 0c78683
      - grs_lane
