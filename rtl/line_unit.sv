@@ -33,8 +33,9 @@ module line_unit
   localparam int TRAIL_STEPS = DRAIN_STEPS - 2;
   localparam int TOP_STEPS = FIRST ? DRAIN_STEPS : TRAIL_STEPS;
 
-  // descriptors, each slot on its own gated clock
-  logic [41:0] descriptors [SLOTS];
+  // Descriptors, each slot on its own gated clock. The slots are a packed
+  // array, because slots written on separate clocks cannot form one memory.
+  logic [SLOTS-1:0][41:0] descriptors;
 
   for (genvar slot_index = 0; slot_index < SLOTS; slot_index++) begin : g_slot
     logic slot_clk;
