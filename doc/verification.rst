@@ -245,9 +245,8 @@ unit proofs of the residual range and the lane credit proof at U = 3 and 8
 were also run once with Z3 and passed as well. The lane proof of the residual
 range did not finish within 5 minutes under Z3, so it rests on Yices alone.
 
-The clock gate cell is a black box in the proofs, whose ports come from
-``formal/kit_cells.sv``. Under the proofs' single clock a register behind a
-gate therefore loads in every cycle. For a line unit's descriptor slots,
+In the proofs the clock gate cell passes its clock straight through
+(``formal/kit_cells.sv``), so a register behind a gate loads in every cycle. For a line unit's descriptor slots,
 whose data are free inputs of the unit proofs, this covers every pattern of
 loads. For the walker's active list in the tile fetch proof it replaces the
 list with whatever the walker offers in each cycle, which the credit

@@ -2,7 +2,6 @@
 -y rtl
 -y rtl/macros
 --blackboxed-module fakeram_256x64
---blackboxed-module ICGx2_ASAP7_75t_R
 kit_cells.sv
 rtl/grs_pkg.sv
 tile_fetch_credit_check.sv
