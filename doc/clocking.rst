@@ -232,13 +232,13 @@ Measured arrivals
 
 The flow's clock report step measures every arrival on the extracted layouts
 at each corner, and ``flow/htree.py`` tabulates them in
-``reports/clock_arrivals.rpt`` of the top. The figures below are from run r32
-(release 1.0.1's build), in ps from the ``clk`` pin, with run r29's (release
-1.0) in parentheses. Register arrivals cover both levels, each partition's
+``reports/clock_arrivals.rpt`` of the top. The figures below are from run r41
+(release 1.1's build), in ps from the ``clk`` pin, with run r32's (release
+1.0.1) in parentheses. Register arrivals cover both levels, each partition's
 own arrivals being added to its tap. The partitions are loaded by their
 abstract views in the top's report.
 
-.. list-table:: Tap arrivals, run r32 (run r29)
+.. list-table:: Tap arrivals, run r41 (run r32)
    :header-rows: 1
 
    * - corner
@@ -249,33 +249,33 @@ abstract views in the top's report.
      - tile fetch
      - tap spread
    * - SS
-     - 147.1 (147.7)
-     - 147.0 (148.2)
-     - 147.5 (147.4)
-     - 147.3 (147.3)
-     - 151.7 (149.2)
-     - 4.7 (1.9)
+     - 149.3 (147.1)
+     - 149.2 (147.0)
+     - 149.0 (147.5)
+     - 149.2 (147.3)
+     - 150.1 (151.7)
+     - 1.1 (4.7)
    * - TT
-     - 111.3 (111.8)
-     - 111.3 (112.3)
-     - 111.5 (111.5)
-     - 111.4 (111.4)
-     - 115.0 (113.3)
-     - 3.7 (1.9)
+     - 112.9 (111.3)
+     - 112.8 (111.3)
+     - 112.6 (111.5)
+     - 112.7 (111.4)
+     - 113.8 (115.0)
+     - 1.2 (3.7)
    * - FF
-     - 91.2 (91.7)
-     - 91.1 (92.1)
-     - 91.3 (91.4)
-     - 91.2 (91.3)
-     - 94.5 (93.1)
-     - 3.4 (1.8)
+     - 92.5 (91.2)
+     - 92.4 (91.1)
+     - 92.1 (91.3)
+     - 92.2 (91.2)
+     - 93.4 (94.5)
+     - 1.3 (3.4)
 
 In run r29 the top branch left ``htree_drive_top`` at 105.5 ps (SS), 79.5 ps
 (TT) and 65.2 ps (FF), midway between early and late in a timing session of
 the top with its partitions' views. Its padding buffers and register tree
 bring the top's registers to the arrivals below.
 
-.. list-table:: Register arrivals, run r32 (run r29)
+.. list-table:: Register arrivals, run r41 (run r32)
    :header-rows: 1
 
    * - corner
@@ -285,31 +285,32 @@ bring the top's registers to the arrivals below.
      - insertion
      - hub window
    * - SS
-     - 317.8, 330.6, 337.4 (341.0, 347.9, 352.7)
-     - 317.8 to 366.5 (334.2 to 364.0)
-     - 48.7 (29.8)
-     - 366.5 (364.0)
-     - 320.7 to 331.8 (342.6 to 349.5)
+     - 357.7, 365.6, 381.6 (317.8, 330.6, 337.4)
+     - 339.0 to 394.5 (317.8 to 366.5)
+     - 55.5 (48.7)
+     - 394.5 (366.5)
+     - 362.0 to 371.6 (320.7 to 331.8)
    * - TT
-     - 240.3, 249.9, 254.7 (260.0, 264.5, 269.1)
-     - 240.3 to 273.0 (248.6 to 270.3)
-     - 32.7 (21.7)
-     - 273.0 (270.3)
-     - 244.7 to 251.5 (261.5 to 266.0)
+     - 266.3, 273.4, 283.4 (240.3, 249.9, 254.7)
+     - 250.2 to 291.0 (240.3 to 273.0)
+     - 40.8 (32.7)
+     - 291.0 (273.0)
+     - 269.4 to 280.2 (244.7 to 251.5)
    * - FF
-     - 196.5, 204.9, 208.6 (214.0, 217.7, 222.2)
-     - 196.5 to 221.3 (200.3 to 222.2)
-     - 24.8 (21.9)
-     - 221.3 (222.2)
-     - 201.5 to 206.8 (215.8 to 220.4)
+     - 215.2, 221.5, 228.9 (196.5, 204.9, 208.6)
+     - 200.7 to 233.1 (196.5 to 221.3)
+     - 32.4 (24.8)
+     - 233.1 (221.3)
+     - 217.4 to 228.9 (201.5 to 206.8)
 
 Against the targets of 15 ps tap spread, 120 ps skew and 650 ps insertion,
-the largest figures of run r32 are 4.7 ps, 48.7 ps and 366.5 ps, all at SS.
-In run r32 the top's registers arrive about 12 ps earlier than the
-partitions' registers at SS, where run r29 had them together. The own clock
-tree check, which times both levels flat with the partitions' own netlists
-and parasitics and reads late arrivals, gave 8.4 ps, 42.0 ps and 381.3 ps at
-SS on the same layouts (4.8 ps, 37.8 ps and 381.6 ps in run r29). It takes
+the largest figures of run r41 are 1.3 ps, 55.5 ps and 394.5 ps, at FF, SS
+and SS. At SS the top's registers' mean lies 1.3 ps from its target, the
+mean tap arrival plus the partitions' 215 ps, where run r32's lay 32 ps short
+of it. The
+own clock tree check, which times both levels flat with the partitions' own
+netlists and parasitics and reads late arrivals, gave CLOCKCHECK at SS on
+the same layouts (8.4 ps, 42.0 ps and 381.3 ps in run r32). It takes
 each tap at the first cell inside the partition. The hub window is the
 arrival at the top's registers behind the source and exposure stream ports,
 which the hub's own boundary registers must match (see the integration
