@@ -276,8 +276,9 @@ The memory models stand in for the macros, because a black box would see a
 different clock pin, and they show that a memory that holds its contents and
 read data while not enabled needs no clock then. ``make
 gating-equivalence`` takes release 1.0.1's RTL from git into the build
-folder and runs the three levels and a broken copy, whose descriptor slot
-gates compare against the wrong slot and which must end with a difference.
+folder and runs the three levels. ``make gating-equivalence-broken`` runs the
+proofs' own test, a broken copy whose descriptor slot gates compare against
+the wrong slot and which must end with a difference.
 It took about 14 minutes on four threads (run r38). ``make signoff`` runs it
 beside the partitions' sign-off runs, and fails unless it passes; CI does not
 run it. The top's proof reads the partitions' slow-corner views from the
@@ -761,6 +762,15 @@ levels again with the partition benches, which catch lanes 2 and 97.
        waits for
      - equivalent
      - not run
+
+Run r41, on the clock-gated RTL, drew the same changes under new numbers
+(lane 19, tile fetch 29, top 15 and 18 for lane 17, tile fetch 28, top 14
+and 17) and one more survivor, top 12: the enable of lane 1's odd register
+file write gate stuck at 1, so that the macro's write clock runs in every
+cycle. The macro still writes only where its own ``wen_in`` is high, so no
+output changes, only the power. It is equivalent, as the sign-off command
+allows for a power-saving enable, whose own analysis does not finish on the
+top.
 
 "Equivalent at the top" marks the four partition mutants that can change a
 port of their partition. Lanes 2 and 17 do so only under inputs that the top
