@@ -103,12 +103,13 @@ run_gating_step = start=$$(date +%s); \
   if $(EQUIVALENCE_MAKE) $(3) > $(2) 2>&1; then result=PASS; else result=FAIL; fi; \
   echo "GATING $(1) $$result $$(( $$(date +%s) - start ))"
 
+# The levels' proofs. The broken copy is the proofs' own test, run on its own
+# as gating-equivalence-broken, as the netlists' check has its self-test.
 gating-equivalence: gating-release
 	@status=0; \
 	for level in $(EQUIVALENCE_LEVELS); do \
 	  $(EQUIVALENCE_MAKE) gating-equivalence-$$level || status=1; \
 	done; \
-	$(EQUIVALENCE_MAKE) gating-equivalence-broken || status=1; \
 	exit $$status
 
 gating-release:
