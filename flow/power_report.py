@@ -281,8 +281,11 @@ def analyse(level, folder, work, figures, rows, activity, groups, clocks):
     def dynamic(name):
         return rows[name][1] + rows[name][2]
 
-    # the clock-only session must agree on the tree itself
-    tree_error = max((abs(dynamic(name) - clock_only[name][1] - clock_only[name][2]) for name in clock_cells), default=0.0)
+    # The clock-only session must agree on the tree's buffers. A clock gate's
+    # power follows its enable, which that session holds still, so the gates
+    # are left out of the comparison and counted from sign-off alone.
+    tree_error = max((abs(dynamic(name) - clock_only[name][1] - clock_only[name][2]) for name in clock_cells - gates),
+                     default=0.0)
     if tree_error > 1e-7:
         raise Failure(f"{level}: the clock-only session gives the tree {tree_error * 1e3:.4f} mW apart from sign-off")
 
