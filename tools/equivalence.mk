@@ -135,6 +135,8 @@ $(GATING_TARGETS): gating-equivalence-%: gating-release
 # A copy of the RTL whose descriptor slot gates compare against the next
 # slot. Its proof against the release must end with a difference (exit 1).
 GATING_BROKEN_DIR = $(GATING_ROOT)/broken
+# the difference took 2,649 s to find with the descriptor slots packed (run r45)
+GATING_BROKEN_BUDGET ?= 3600
 gating-equivalence-broken: gating-release
 	@rm -rf $(GATING_BROKEN_DIR)
 	@mkdir -p $(GATING_BROKEN_DIR)
@@ -146,7 +148,7 @@ gating-equivalence-broken: gating-release
 	  GATING_RTL=$(GATING_BROKEN_DIR)/rtl GATING_WORK=$(GATING_BROKEN_DIR)/netlist gating-netlist); \
 	test $$result = PASS || { tail -4 $(GATING_BROKEN_DIR)/netlist.log; exit 1; }; \
 	$(call run_gating_step,grs_lane broken release,$(GATING_BROKEN_DIR)/release.log,LEVEL=grs_lane MACROS= \
-	  GATING_GOLDEN=release GATING_WORK=$(GATING_BROKEN_DIR)/release \
+	  GATING_GOLDEN=release GATING_WORK=$(GATING_BROKEN_DIR)/release GATING_BUDGET=$(GATING_BROKEN_BUDGET) \
 	  GATING_NETLIST=$(GATING_BROKEN_DIR)/netlist/synth.v gating-proof); \
 	test "$$(cat $(GATING_BROKEN_DIR)/release/eqcheck.rc 2>/dev/null)" = 1 \
 	  || { tail -4 $(GATING_BROKEN_DIR)/release.log; exit 1; }
