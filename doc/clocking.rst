@@ -309,8 +309,8 @@ and SS. At SS the top's registers' mean lies 1.3 ps from its target, the
 mean tap arrival plus the partitions' 215 ps, where run r32's lay 32 ps short
 of it. The
 own clock tree check, which times both levels flat with the partitions' own
-netlists and parasitics and reads late arrivals, gave CLOCKCHECK at SS on
-the same layouts (8.4 ps, 42.0 ps and 381.3 ps in run r32). It takes
+netlists and parasitics and reads late arrivals, gave 3.6 ps, 55.8 ps and 409.8 ps at SS
+on the same layouts (8.4 ps, 42.0 ps and 381.3 ps in run r32). It takes
 each tap at the first cell inside the partition. The hub window is the
 arrival at the top's registers behind the source and exposure stream ports,
 which the hub's own boundary registers must match (see the integration

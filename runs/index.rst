@@ -659,3 +659,86 @@ excerpts.
      -
      -
      -
+   * - r39
+     - 441255e
+     - all three
+     - make signoff from a fresh clone, stopped after the lane failed the
+       rtl check (descriptor slots read as a memory) and part of the tile
+       fetch was judged
+     - +19.1 lane, +12.3 tile fetch
+     -
+     - +7.5, +7.5
+     - 1 / 4 / 3 tracks
+     - 0
+     - see record
+   * - r41
+     - a42c6d8
+     - grs_lane
+     - make signoff --record from a fresh clone: SIGNOFF PASS, 22.10 mW
+     - +16.0
+     - 0
+     - +9.5
+     - 1 track
+     - 0
+     - 3,065.1
+   * - r41
+     - as above
+     - grs_tile_fetch
+     - SIGNOFF PASS, 68.76 mW
+     - +12.3
+     - 0
+     - +7.5
+     - 4 tracks
+     - 0
+     - 3,330.7
+   * - r41
+     - as above
+     - grs_top
+     - SIGNOFF PASS, 195.10 mW; own checks and equivalence pass, the gating
+       proof's broken copy undecided
+     - +13.6
+     - 0
+     - +8.9
+     - 2 tracks
+     - 0
+     - 4,934.1
+   * - r42
+     - a42c6d8
+     - all three
+     - second clean build: the same 20 layout digests as run r41
+     - as r41
+     -
+     -
+     -
+     -
+     -
+   * - r43
+     - a42c6d8
+     - all three
+     - CI from a fresh clone: 18 passed, 1 failed (formal), 22.4 minutes
+     - see record
+     -
+     -
+     -
+     -
+     -
+   * - r44
+     - 2f4616f
+     - all three
+     - CI from a fresh clone: 19 passed, 0 failed, 21.4 minutes
+     - see record
+     -
+     -
+     -
+     -
+     -
+   * - r45
+     - a42c6d8
+     - grs_lane
+     - the gating proof's broken copy alone: a difference after 2,649 s
+     - not timed
+     -
+     -
+     -
+     -
+     -

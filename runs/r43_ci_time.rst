@@ -1,5 +1,5 @@
 r43 and r44: CI with clock gates and the ECO stage that reroutes its changes
-===========================================================================
+============================================================================
 
 ``.ci/run`` ran on a fresh clone of commit a42c6d8 with an empty build
 folder and an empty home folder, while the sign-off run r41 judged the lane
@@ -21,7 +21,8 @@ their own. Run r44 then ran ``.ci/run`` the same way on a fresh clone of
 23 seconds with::
 
     19 passed, 0 failed
- Every other step passed, the flow at full size through detailed
+
+In run r43 every other step passed, the flow at full size through detailed
 routing, the ECO stage, the flow gate and the equivalence of every level's
 routed netlist included.
 
