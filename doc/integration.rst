@@ -209,7 +209,8 @@ The sign-off command computes each level's power on the testbench's
 sustained workload at TT (0.70 V). VDD carries the whole current and VSS
 returns it, so both rails carry the same current. The memories are the kit's
 stand-in macros, so these figures are estimates. Every figure is from run
-r29, the release build.
+r41, release 1.1's build, with release 1.0.1's run r32 in parentheses for
+the power.
 
 .. list-table:: Power and static drop of each rail
    :header-rows: 1
@@ -220,23 +221,26 @@ r29, the release build.
      - drop, VDD and VSS
      - limit
    * - ``grs_lane``, each of four
-     - 36.36 mW
-     - 51.9 mA
-     - 0.60%, 0.74%
+     - 22.10 mW (36.24)
+     - 31.6 mA
+     - 0.27%, 0.33%
      - 1.0%
    * - ``grs_tile_fetch``
-     - 92.84 mW
-     - 132.6 mA
-     - 0.54%, 0.26%
+     - 68.76 mW (92.89)
+     - 98.2 mA
+     - 0.23%, 0.20%
      - 1.0%
    * - ``grs_top``, whole block
-     - 283.45 mW
-     - 404.9 mA
-     - 0.92%, 1.00%
+     - 195.10 mW (282.89)
+     - 278.7 mA
+     - 0.66%, 0.61%
      - 1.5%
 
 The top's figure includes the four lanes and the tile fetch at their own
-runs' power, so the top's own cells and error row SRAMs take 45.2 mW.
+runs' power, so the top's own cells and error row SRAMs take 37.94 mW. The
+memories' clocks are gated, so their power follows the workload's enables:
+a source that keeps the staging banks or the register files busier than the
+testbench's workload draws more.
 
 The partitions' LEF views give each M5 supply strap as pieces of 5.4 um (one
 M6 pitch of the top), overlapping by 0.25 um at each end. The metal itself
