@@ -22,7 +22,9 @@ because the broken copy's proof, which must end with a difference, ended
 undecided after 1,454 s (exit 2)::
 
     GATING grs_lane broken release FAIL 1454
-    [eqcheck] Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1449 s
+
+The checker's own lines of both runs are in the Tools document, section
+"Clock gating against release 1.0.1".
 
 Rerun alone with a budget of 3,000 s (run r45, below) it ended with the
 difference after 2,649 s. The broken copy now runs as a target of its own
@@ -119,6 +121,6 @@ RTL from git and a budget of 3,000 s. The broken copy's lane netlist was
 proved against release 1.0.1's RTL and ended::
 
     GATING grs_lane broken release FAIL 2649
-    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
 
-which is the result the test requires.
+with the checker's exit code 1, a difference, which is the result the test
+requires.
