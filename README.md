@@ -36,8 +36,10 @@ RTL against release 1.0.1's RTL at every level pass. In run r41 the gating
 proof's own test, a broken copy that must end with a difference, ended
 undecided within its budget, so `make signoff`'s gating verdict read FAIL;
 rerun alone it ended with the difference (run r45), and it now runs as a
-target of its own. The release bars (`make release`) were started on run
-r41's layouts and had not ended when this was written. CI from a fresh
+target of its own. The release bars (`make release`) on run r41's layouts
+passed at the lane (SIGNOFF PASS, 29 checks, its figures equal to the
+record's); the tile fetch's and the top's release runs had not ended when
+this was written. CI from a fresh
 clone passed its 19 steps in 21.4 minutes (run r44), and the hand-off views
 of run r41's layouts were built and read back (21 of 21 steps). Not done:
 the tile fetch's row links on its north edge, which were tried and not taken
