@@ -742,3 +742,14 @@ excerpts.
      -
      -
      -
+   * - r46
+     - a42c6d8 (layouts), 2f4616f
+     - grs_lane
+     - make release on run r41's layouts: SIGNOFF PASS, 29 checks, record
+       16 of 16; the tile fetch's and the top's runs not ended at landing
+     - +16.0
+     - 0
+     - +9.5
+     - as r41
+     - 0
+     - as r41

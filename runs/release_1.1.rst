@@ -162,7 +162,7 @@ Known limits
 Not run
 -------
 
-* The release bars (``make release``) on run r41's layouts, started at
+* The release bars (``make release``, run r46) on run r41's layouts, started at
   23:05, passed at the lane (SIGNOFF PASS, 29 checks, the record check
   comparing 16 of 16 figures with ``runs/signoff.csv``); the tile fetch's
   and the top's release runs had not ended when this note was written.
