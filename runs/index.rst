@@ -743,7 +743,7 @@ excerpts.
      -
      -
    * - r46
-     - a42c6d8 (layouts), 2f4616f
+     - a42c6d8
      - grs_lane
      - make release on run r41's layouts: SIGNOFF PASS, 29 checks, record
        16 of 16; the tile fetch's and the top's runs not ended at landing
