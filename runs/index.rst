@@ -744,12 +744,13 @@ excerpts.
      -
    * - r46
      - a42c6d8
-     - grs_lane
-     - make release on run r41's layouts: SIGNOFF PASS, 29 checks, record
-       16 of 16; the tile fetch's and the top's runs not ended at landing
-     - +16.0
+     - grs_lane, grs_tile_fetch
+     - make release on run r41's layouts: SIGNOFF PASS at the lane and the
+       tile fetch, 29 checks each, record 16 of 16; the top's run not ended
+       at landing
+     - +16.0, +12.3
      - 0
-     - +9.5
+     - +9.5, +7.5
      - as r41
      - 0
      - as r41

@@ -163,9 +163,10 @@ Not run
 -------
 
 * The release bars (``make release``, run r46) on run r41's layouts, started at
-  23:05, passed at the lane (SIGNOFF PASS, 29 checks, the record check
-  comparing 16 of 16 figures with ``runs/signoff.csv``); the tile fetch's
-  and the top's release runs had not ended when this note was written.
+  23:05, passed at the lane and the tile fetch (SIGNOFF PASS, 29 checks
+  each, the record check comparing 16 of 16 figures with
+  ``runs/signoff.csv``); the top's release run had not ended when this note
+  was written.
 
 * The flow at sizes other than U = 8.
 * Test pattern generation for the scan chains.

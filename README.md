@@ -37,9 +37,9 @@ proof's own test, a broken copy that must end with a difference, ended
 undecided within its budget, so `make signoff`'s gating verdict read FAIL;
 rerun alone it ended with the difference (run r45), and it now runs as a
 target of its own. The release bars (`make release`, run r46) on run r41's
-layouts passed at the lane (SIGNOFF PASS, 29 checks, its figures equal to the
-record's); the tile fetch's and the top's release runs had not ended when
-this was written. CI from a fresh
+layouts passed at the lane and the tile fetch (SIGNOFF PASS, 29 checks
+each, their figures equal to the record's); the top's release run had not
+ended when this was written. CI from a fresh
 clone passed its 19 steps in 21.4 minutes (run r44), and the hand-off views
 of run r41's layouts were built and read back (21 of 21 steps). Not done:
 the tile fetch's row links on its north edge, which were tried and not taken
