@@ -162,17 +162,6 @@ def tile_fetch_macro_rules(layout, masters, core, boxes):
     return faults
 
 
-def row_channel(layout, boxes, core):
-    """Bottom and top of the channel between the tile fetch's macro rows."""
-    middle = (core[1] + core[3]) / 2
-    memories = [box for name, box in boxes.items() if layout.components[name]["master"] == "fakeram_256x64"]
-    south = [box[3] for box in memories if box[3] < middle]
-    north = [box[1] for box in memories if box[1] > middle]
-    if not south or not north:
-        return None
-    return max(south), min(north)
-
-
 def top_macro_rules(layout, masters, core, boxes, outline):
     faults = []
     expected = {}
@@ -234,36 +223,51 @@ def expected_edge(level, port):
         if port == "clk":
             return "N"
         if port.startswith("link"):
-            return "E"
+            return "N"
         return "S" if port.startswith("src_") else "W"
     return None
 
 
-# tile fetch link pins in the row channel, link0 southmost
-def check_link_pins(layout, channel):
-    if channel is None:
-        return ["no channel between two rows of macros"]
+# tile fetch link pins on the north edge over the north row of macros, each
+# lane's pins together, lane 0 westmost, and under its lane where the lane
+# stands over the tile fetch
+def check_link_pins(layout, boxes, core, lanes_x):
+    north = [box for name, box in boxes.items()
+             if layout.components[name]["master"] == "fakeram_256x64" and box[1] > (core[1] + core[3]) / 2]
+    if not north:
+        return ["no macros in the north row"]
     faults = []
     links = {}
     for port, entry in layout.pins.items():
         match = re.match(r"link(\d)_", port)
         if not match:
             continue
-        links.setdefault(int(match.group(1)), []).append(entry["y"])
-        if entry["layer"] != "M4":
-            faults.append(f"pin {port} is on {entry['layer']}, the plan has M4")
-        if not channel[0] - TOLERANCE <= entry["y"] <= channel[1] + TOLERANCE:
-            faults.append(f"pin {port} at y {entry['y']:.3f} is outside the row channel "
-                          f"{channel[0]:.3f} to {channel[1]:.3f}")
+        links.setdefault(int(match.group(1)), []).append(entry["x"])
+        if entry["layer"] != "M5":
+            faults.append(f"pin {port} is on {entry['layer']}, the plan has M5")
+        if not any(box[0] - TOLERANCE <= entry["x"] <= box[2] + TOLERANCE for box in north):
+            faults.append(f"pin {port} at x {entry['x']:.3f} is over no macro of the north row")
     if sorted(links) != [0, 1, 2, 3]:
-        faults.append(f"link pins of lanes {sorted(links)}, the plan has 0 to 3")
-    for lane in sorted(links)[:-1]:
-        if lane + 1 in links and max(links[lane]) >= min(links[lane + 1]):
-            faults.append(f"link{lane}_* pins do not all lie south of link{lane + 1}_*")
+        return faults + [f"link pins of lanes {sorted(links)}, the plan has 0 to 3"]
+    spans = {lane: (min(xs), max(xs)) for lane, xs in links.items()}
+    for lane in range(3):
+        if spans[lane][1] >= spans[lane + 1][0]:
+            faults.append(f"link{lane}_* pins do not all lie west of link{lane + 1}_*")
+    others = [port for port, entry in layout.pins.items() if not port.startswith("link")
+              and layout.pin_edge(port) == "N" and entry["x"] is not None]
+    for port in others:
+        for lane, (start, end) in spans.items():
+            if start < layout.pins[port]["x"] < end:
+                faults.append(f"pin {port} lies among the link{lane}_* pins")
+    for lane, (lane_start, lane_end) in enumerate(lanes_x):
+        over_core = lane_start < core[2] and lane_end > core[0]
+        if over_core and not (spans[lane][0] < lane_end and spans[lane][1] > lane_start):
+            faults.append(f"link{lane}_* pins ({spans[lane][0]:.3f} to {spans[lane][1]:.3f}) do not lie under "
+                          f"lane {lane} ({lane_start:.3f} to {lane_end:.3f})")
     return faults
 
 
-def check_pins(level, layout, south_order, channel=None):
+def check_pins(level, layout, south_order, links=None):
     faults = []
     ports = [port for port, entry in layout.pins.items() if entry["direction"] in ("INPUT", "OUTPUT", "INOUT")
              and not port.startswith(("VDD", "VSS"))]
@@ -278,7 +282,7 @@ def check_pins(level, layout, south_order, channel=None):
             if edge != expected_edge(level, port):
                 faults.append(f"pin {port} is on the {edge} edge, the plan has {expected_edge(level, port)}")
         if level == "grs_tile_fetch":
-            faults += check_link_pins(layout, channel)
+            faults += check_link_pins(layout, *links)
         return faults
     south = [port for port in ports if layout.pin_edge(port) == "S"]
     south.sort(key=lambda port: layout.pins[port]["x"])
@@ -353,8 +357,8 @@ def judge_level(level, build, masters, south_order, partition_chains):
     channel_top = outline["channel_y"][1] if level == "grs_top" else None
     findings.item("keepouts", check_keepouts(layout, masters, boxes, band_top, channel_top))
 
-    channel = row_channel(layout, boxes, core) if level == "grs_tile_fetch" else None
-    findings.item("pin_sides", check_pins(level, layout, south_order, channel))
+    links = (boxes, core, outline["lanes_x"]) if level == "grs_tile_fetch" else None
+    findings.item("pin_sides", check_pins(level, layout, south_order, links))
 
     faults, highest = check_layers(level, layout)
     findings.item("routing_layers", faults, highest, f"M{TOP_LAYER[level]}")

@@ -139,7 +139,7 @@ outline = {"level": "grs_lane", "die": [0, 0, 40, 40], "core": list(core), "band
 (work / "floorplan/grs_lane/outline.json").write_text(json.dumps(outline))
 
 # a tile fetch laid out as reviewed, except that bank 5 hangs from bank 1 as
-# in the first plan and link2_valid stands on the north edge
+# in the first plan and link2_valid stands over the pocket of channel B
 die = (130.896, 122.58)
 core = (1.08, 1.08, 129.816, 121.5)
 fetch_rows = [(1.08, 1.08 + 0.27 * index, 2403) for index in range(4)]
@@ -154,12 +154,13 @@ for bank in range(8):
     memories.append((f"u_staging.g_bank\\[{bank}\\].u_bank.u_macro", "fakeram_256x64", x, y, orient))
 fetch_pins = [("clk", "INPUT", "M5", 65.244, die[1]), ("src_data[0]", "INPUT", "M5", 0.252, 0),
               ("rst_n", "INPUT", "M4", 0, 2.22), ("link2_valid", "OUTPUT", "M5", 80, die[1])]
-for lane in range(4):
-    fetch_pins.append((f"link{lane}_data[0]", "OUTPUT", "M4", die[0], 47 + 7.5 * lane))
-    fetch_pins.append((f"link{lane}_credit", "INPUT", "M4", die[0], 48 + 7.5 * lane))
+for lane, start in enumerate((1.692, 33.42, 86.892, 103.644)):
+    fetch_pins.append((f"link{lane}_data[0]", "OUTPUT", "M5", start + 1, die[1]))
+    fetch_pins.append((f"link{lane}_credit", "INPUT", "M5", start + 15, die[1]))
 for stage in ("place", "floorplan"):
     write_def(work / f"floorplan/grs_tile_fetch/{stage}.def", "grs_tile_fetch", die, fetch_rows, memories, fetch_pins)
-outline = {"level": "grs_tile_fetch", "die": [0, 0, *die], "core": list(core), "band_height": 0}
+outline = {"level": "grs_tile_fetch", "die": [0, 0, *die], "core": list(core), "band_height": 0,
+           "lanes_x": [[-86.832, -19.872], [-7.872, 59.088], [71.088, 138.048], [150.048, 217.008]]}
 (work / "floorplan/grs_tile_fetch/outline.json").write_text(json.dumps(outline))
 
 # a chain of three scan flops, one inverter and the output buffer

@@ -84,3 +84,11 @@ foreach entry [lsort -dictionary -index 0 $banks] {
   incr index
 }
 
+# Channel B's north pocket, between banks 1 and 2, gets a soft blockage, so
+# that only repair and legalization put cells there. The link senders stand in
+# the row channel below it, and the placer filled the pocket with their logic
+# until more nets had to leave it than its mouth has tracks. Blocking the south
+# pocket as well drove the logic into the other pockets, which overflowed more.
+set pocket_west [expr { $x + 2 * $width }]
+set pocket_east [expr { $x + 2 * $width + $middle_channel }]
+[odb::dbBlockage_create $block $pocket_west $north $pocket_east [$core yMax]] setSoft

@@ -178,11 +178,14 @@ def partition_plan(args, sizes):
         sys.exit(f"outline: band {band} um high, too low for the error row SRAMs")
     # the H-tree root stands over the tile fetch's clock pin at the die's centre
     fetch_x = fetch_offset(die_width, fetch_width, sizes, channel)
+    lanes_over_fetch = [[round(TOP_MARGIN + k * (lane_width + channel) - fetch_x, 4),
+                         round(TOP_MARGIN + k * (lane_width + channel) + lane_width - fetch_x, 4)] for k in range(4)]
     return {
         "grs_lane": (lane_width, lane_height, lane),
         "grs_tile_fetch": (fetch_width, fetch_height, fetch),
         "band_height": band,
         "clock_x": {"grs_lane": round(lane_width / 2, 4), "grs_tile_fetch": round(die_width / 2 - fetch_x, 4)},
+        "lanes_over_fetch": lanes_over_fetch,
     }
 
 
@@ -194,6 +197,9 @@ def partition_outline(args, sizes):
     core_area = core_needed(outline_load(area, frozen), utilization, sizes, (args.tap_cell, args.tap_distance))
     extra = {"band_height": plan["band_height"], "core_area_needed": round(core_area, 1),
              "clock_x": plan["clock_x"][args.level]}
+    # where the lanes stand at the top, in the tile fetch's own x, for its link pins
+    if args.level == "grs_tile_fetch":
+        extra["lanes_x"] = plan["lanes_over_fetch"]
     return width, height, area, extra
 
 

@@ -9,9 +9,20 @@ HORIZONTAL_LAYER = "M4"
 VERTICAL_LAYER = "M5"
 # the tile fetch's copy table hangs from its north core edge and is 42 um tall
 FETCH_TABLE_DEPTH = 1.08 + 42 + 1.0
-# height of the tile fetch's east edge that holds the link pins, within the row
-# channel between the two rows of macros
-LINK_SPAN = 30.0
+# the tile fetch's macro columns, as flow/grs_tile_fetch_macros.tcl places them
+FETCH_SRAM_WIDTH = 16.72
+SITE_WIDTH = 0.054
+# M5 tracks, and the partitions' M5 strap pairs of flow/pdn_partition.tcl
+M5_OFFSET = 0.012
+M5_PITCH = 0.048
+STRAP_OFFSET = 1.08
+STRAP_PITCH = 4.32
+STRAP_PAIR = (0.0, 0.192)
+# a track this close to a strap's centre line is taken by the strap
+STRAP_CLEARANCE = 0.06 + 0.024 + 0.012
+# link pins stay this far inside their macro's sides, and off the clock pin
+LINK_INSET = 0.5
+CLOCK_CLEARANCE = 1.0
 
 
 def read_ports(path, top):
@@ -87,21 +98,69 @@ def lane_pins(ports, outline):
     return pins
 
 
-def tile_fetch_pins(ports, outline):
-    width = outline["die"][2]
-    height = outline["die"][3]
-    pins = []
-    # Every lane reads every staging bank, so the senders stand in the row channel
-    # between the two rows of macros, and the link pins on the east edge face
-    # that channel. Pins on the north edge drew the senders into the pockets
-    # between the macros, whose mouths then overflowed.
+def fetch_north_columns(outline):
+    """x spans of the macros in the tile fetch's north row, west to east."""
+    core = outline["core"]
+    spare = core[2] - core[0] - 5 * FETCH_SRAM_WIDTH
+    first_channel = int(spare * 3 / 9 / SITE_WIDTH + 1e-6) * SITE_WIDTH
+    middle_channel = int(spare * 4 / 9 / SITE_WIDTH + 1e-6) * SITE_WIDTH
+    first_bank = core[0] + FETCH_SRAM_WIDTH + first_channel
+    starts = [core[0], first_bank, first_bank + FETCH_SRAM_WIDTH,
+              first_bank + 2 * FETCH_SRAM_WIDTH + middle_channel, first_bank + 3 * FETCH_SRAM_WIDTH + middle_channel]
+    return [(x, x + FETCH_SRAM_WIDTH) for x in starts]
+
+
+def free_m5_tracks(start, end, core_x):
+    """M5 tracks within [start, end] that the strap pairs leave free."""
+    tracks = []
+    index = int((start - M5_OFFSET) / M5_PITCH) + 1
+    while M5_OFFSET + index * M5_PITCH <= end:
+        x = M5_OFFSET + index * M5_PITCH
+        phase = (x - core_x - STRAP_OFFSET) % STRAP_PITCH
+        distances = [min(abs(phase - centre), STRAP_PITCH - abs(phase - centre)) for centre in STRAP_PAIR]
+        if min(distances) >= STRAP_CLEARANCE:
+            tracks.append(round(x, 3))
+        index += 1
+    return tracks
+
+
+def link_windows(outline):
+    """The x span that holds each lane's link pins: the four staging banks of
+    the north row, west to east, clear of the clock pin. The copy table's
+    column stays free."""
     clock_x = outline["clock_x"]
-    links = []
-    for lane in range(4):
-        links += take(ports, rf"link{lane}_valid", rf"link{lane}_kind\[\d+\]", rf"link{lane}_data\[\d+\]",
-                      rf"link{lane}_credit")
-    middle = height / 2
-    pins += [("E", name, y) for name, y in spread(links, middle - LINK_SPAN / 2, middle + LINK_SPAN / 2)]
+    windows = []
+    for start, end in fetch_north_columns(outline)[1:]:
+        if start <= clock_x <= end:
+            if clock_x - start > end - clock_x:
+                end = clock_x - CLOCK_CLEARANCE
+            else:
+                start = clock_x + CLOCK_CLEARANCE
+        windows.append((start + LINK_INSET, end - LINK_INSET))
+    return windows
+
+
+def tile_fetch_pins(ports, outline):
+    height = outline["die"][3]
+    width = outline["die"][2]
+    pins = []
+    # Each lane's link pins stand on the north edge over a staging bank of the
+    # north row, lane 0 westmost, so that lanes 1 and 2 have theirs under them
+    # and lanes 0 and 3 toward them. The wires reach the row channel on M5 over
+    # the bank, and the link registers stand on the channel's north side
+    # (flow/place.tcl). Every lane reads every bank, so the four senders are
+    # kept together in the middle of the channel: with lane 0's pins over the
+    # copy table and lane 3's over the east bank, the banks' read data spread
+    # along the whole channel and overflowed it.
+    clock_x = outline["clock_x"]
+    for lane, (start, end) in enumerate(link_windows(outline)):
+        links = take(ports, rf"link{lane}_valid", rf"link{lane}_kind\[\d+\]", rf"link{lane}_data\[\d+\]",
+                     rf"link{lane}_credit")
+        tracks = free_m5_tracks(start, end, outline["core"][0])
+        if len(tracks) < len(links):
+            sys.exit(f"pins: {len(links)} link{lane} pins, {len(tracks)} free M5 tracks over their macro")
+        chosen = [tracks[int((index + 0.5) * len(tracks) / len(links))] for index in range(len(links))]
+        pins += [("N", name, x) for name, x in zip(links, chosen)]
     pins.append(("N", "clk", clock_x))
 
     west = take(ports, "rst_n", "test_mode", "scan_en", r"scan_in\[\d+\]", r"scan_out\[\d+\]",

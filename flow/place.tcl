@@ -43,20 +43,36 @@ if { ![llength $::env(PARTITIONS)] } {
     }
   }
 
+  # An output's register and port buffer move the same way, but only where
+  # the pin lies behind a macro: the tile fetch's link pins stand over the
+  # north macros, and the placer drew their registers into the pockets
+  # between them.
   set moved 0
+  set moved_outputs 0
   foreach bterm [$block getBTerms] {
-    if { [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" } { continue }
+    set direction [$bterm getIoType]
+    if { $direction ni {INPUT OUTPUT} || [$bterm getNet] eq "NULL" } { continue }
     set chain {}
     set net [$bterm getNet]
-    for { set depth 0 } { $depth < 3 } { incr depth } {
-      set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? [$iterm getInst] : [continue] } }]
-      if { [llength $loads] != 1 } { break }
-      set load [lindex $loads 0]
-      lappend chain $load
-      if { [[$load getMaster] isSequential] } { break }
-      set outputs [lmap iterm [$load getITerms] { expr { [$iterm isOutputSignal] ? [$iterm getNet] : [continue] } }]
-      if { [llength $outputs] != 1 || [lindex $outputs 0] eq "NULL" } { break }
-      set net [lindex $outputs 0]
+    # synthesis leaves up to a buffer and an inverter between a register and its output
+    set reach [expr { $direction eq "INPUT" ? 3 : 5 }]
+    for { set depth 0 } { $depth < $reach } { incr depth } {
+      if { $direction eq "INPUT" } {
+        set next [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? [$iterm getInst] : [continue] } }]
+      } else {
+        set next [lmap iterm [$net getITerms] { expr { [$iterm isOutputSignal] ? [$iterm getInst] : [continue] } }]
+      }
+      if { [llength $next] != 1 } { break }
+      set cell [lindex $next 0]
+      lappend chain $cell
+      if { [[$cell getMaster] isSequential] } { break }
+      if { $direction eq "INPUT" } {
+        set nets [lmap iterm [$cell getITerms] { expr { [$iterm isOutputSignal] ? [$iterm getNet] : [continue] } }]
+      } else {
+        set nets [lmap iterm [$cell getITerms] { expr { [$iterm isInputSignal] ? [$iterm getNet] : [continue] } }]
+      }
+      if { [llength $nets] != 1 || [lindex $nets 0] eq "NULL" } { break }
+      set net [lindex $nets 0]
     }
     if { ![llength $chain] || ![[[lindex $chain end] getMaster] isSequential] } { continue }
 
@@ -66,6 +82,16 @@ if { ![llength $::env(PARTITIONS)] } {
     set height [$master getHeight]
     set pin_x [expr { min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width) }]
     set pin_y [expr { min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height) }]
+    if { $direction eq "OUTPUT" } {
+      set behind 0
+      foreach box $blocked {
+        lassign $box x0 y0 x1 y1
+        if { $pin_x < $x1 && $pin_x + $width > $x0 && $pin_y < $y1 && $pin_y + $height > $y0 } {
+          set behind 1
+        }
+      }
+      if { !$behind } { continue }
+    }
     set candidates [list [list $pin_x $pin_y]]
     set across_rows [expr { [$pin yMax] <= [$core yMin] || [$pin yMin] >= [$core yMax] }]
     foreach box $blocked {
@@ -100,9 +126,10 @@ if { ![llength $::env(PARTITIONS)] } {
       $inst setLocation [lindex $best 1] [lindex $best 2]
       $inst setPlacementStatus PLACED
     }
-    incr moved
+    incr [expr { $direction eq "INPUT" ? "moved" : "moved_outputs" }]
   }
   puts "place: $moved input port registers moved beside their pins"
+  puts "place: $moved_outputs output port registers moved to the far side of the macros before their pins"
 }
 
 # scan chains
