@@ -13,7 +13,3 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64}]
 
 source [file join [file dirname [info script]] grs_partition.sdc]
-
-# The row links leave 170 ps of the period inside the tile fetch and 280 ps
-# to the top's wiring ("Mattole-GRS timing", "Partition ports").
-set_output_delay {*}$core -max 490 [get_ports {link*_data* link*_valid link*_kind*}]

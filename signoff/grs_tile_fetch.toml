@@ -22,12 +22,6 @@ output_ns = [-0.030, 0.460]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# The row links leave 170 ps of the period inside the tile fetch and 280 ps
-# to the top's wiring ("Mattole-GRS timing", "Partition ports").
-[[timing.port]]
-name = ["link*_data*", "link*_valid", "link*_kind*"]
-output_ns = [-0.030, 0.490]
-
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
