@@ -90,6 +90,8 @@ export CLOCK_INSERTION = 215
 # routing and antennas; rounds of spreading at the faults that the router leaves
 export ROUTING_ADJUSTMENT = 0.25
 export ROUTE_SPREAD_ROUNDS = 3
+# 1 lets detailed routing start from a global route that overflows, for trials
+export ALLOW_ROUTE_OVERFLOW = 0
 # passes of the ECO stage's timing step
 export ECO_TIMING_PASSES = 3
 # Leakage recovery after the timing passes: "vt" swaps SLVT cells with slack

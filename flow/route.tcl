@@ -7,10 +7,32 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set reports $::env(REPORTS_DIR)
 
+# Overflow of the last global route, as {gcell edges, tracks}, from its
+# congestion report. The router writes the report only where overflow is
+# left, so the file is removed before each route.
+proc overflow { report } {
+  if { ![file exists $report] } {
+    return {0 0}
+  }
+  set text [read [set file [open $report]]][close $file]
+  set edges [regexp -all -line {^violation type} $text]
+  set tracks 0
+  foreach { - over } [regexp -all -inline {congestion:(\d+)} $text] {
+    incr tracks $over
+  }
+  if { $edges != [llength [regexp -all -inline {congestion:\d+} $text]] } {
+    error "route: $report holds $edges entries with unreadable overflow"
+  }
+  return [list $edges $tracks]
+}
+
 # global route, judged for overflow before anything else
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+file delete $reports/congestion.rpt $reports/congestion_repaired.rpt
 global_route -congestion_report_file $reports/congestion.rpt -verbose
+lassign [overflow $reports/congestion.rpt] edges tracks
+puts "route: global route overflow $tracks tracks on $edges gcell edges"
 
 # repair on the global routes
 estimate_parasitics -global_routing
@@ -48,6 +70,7 @@ if { ![llength $::env(PARTITIONS)] } {
 }
 detailed_placement
 clear_straps
+file delete $reports/congestion_repaired.rpt
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 
 # Legalizing and rerouting after the repair moved registers on the clock
@@ -61,7 +84,21 @@ if { ![llength $::env(PARTITIONS)] && [worst_slack -min] < $::env(HOLD_SLACK_MAR
   repair_electrical -slew_margin $margin -cap_margin $margin
   detailed_placement
   clear_straps
+  file delete $reports/congestion_repaired.rpt
   global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+}
+
+# Detailed routing starts only from a global route without overflow. The
+# router does open an overflow of a few tracks, but a layout that needs it is
+# not one to judge: set ALLOW_ROUTE_OVERFLOW=1 for a trial all the same.
+lassign [overflow $reports/congestion_repaired.rpt] edges tracks
+puts "route: global route overflow after repair $tracks tracks on $edges gcell edges"
+if { $edges > 0 } {
+  if { !$::env(ALLOW_ROUTE_OVERFLOW) } {
+    error "route: the global route ends with overflow of $tracks tracks on $edges gcell edges\
+      ($reports/congestion_repaired.rpt); detailed routing not started"
+  }
+  puts "route: WARNING detailed routing starts from a global route with overflow, ALLOW_ROUTE_OVERFLOW=1"
 }
 
 estimate_parasitics -global_routing
