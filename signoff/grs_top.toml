@@ -81,6 +81,12 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "a slave needs only htrans[1]: IDLE and BUSY are no transfer, NONSEQ and SEQ are served alike"
 
+# core resets in each cycle of a copy table write
+[[extra_bench]]
+top = "copy_reset_tb"
+files = ["tests/tb_pkg.sv", "tests/tb_ahb_checker.sv", "tests/copy_reset_tb.sv"]
+plusargs = ["+test=table_write", "+test=table_write_shifted"]
+
 # power at TT on the workload: 10% under release 1.0.1's 282.89 mW (run r32)
 [[goal]]
 figure = "power_mw"
