@@ -598,6 +598,98 @@ from its own start and a random one. It takes the RTL from
 ``designs/LEVEL.json`` and the bench and runs from the level's
 configuration, and takes level names as arguments.
 
+Copy table writes under a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``copy_reset_tb`` drives ``grs_top`` at its ports with the bus alone active
+and checks the outcome that the interface description gives for a
+``COPY_DATA_HI`` write cut by a core reset (review finding G12). It first
+times one write with no reset, from the falling ``hclk`` edge that drives its
+address phase to the edge that completes it. Each trial then writes known
+words to three neighbouring entries, loads ``COPY_INDEX`` and
+``COPY_DATA_LO`` for the middle one, i, and writes its high word with
+``rst_n`` falling k ``clk`` periods after the address phase. ``rst_n`` stays
+low for the minimum that the interface gives, 15 ``clk`` periods. k runs from 0 to
+six ``hclk`` periods past the timed completion, so the reset starts once in
+every ``clk`` cycle of the crossing and two or three times in every ``hclk``
+cycle. Entry i is 255 + 37k modulo 256, so the first trial also sees
+``COPY_INDEX`` wrap to 0.
+
+The two clocks return to the same phase every 34 ns, and every trial starts
+its address phase at the same point of that period, so the offsets of all
+trials count from one point of the crossing. The run ``table_write`` starts
+at the first falling ``hclk`` edge of the period, and ``table_write_shifted``
+16 ns later, which puts the address phase 0.36 ns later against ``clk``.
+
+.. list-table:: Copy table reset bench checks
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - response
+     - ERROR where the reset reaches the core logic (5 ``clk`` edges) and
+       core ready falls at the bus side (3 ``hclk`` edges) at least one
+       ``hclk`` edge before the timed completion, OKAY where ``rst_n``
+       falls after it, either in between
+   * - bus registers
+     - after the response, ``COPY_INDEX`` reads i after ERROR and i + 1
+       after OKAY, and ``COPY_DATA_LO`` keeps the low word
+   * - entry
+     - read back once the core takes commands again (8 ``clk`` edges after
+       the rise and 4 ``hclk`` periods), the new word after OKAY and the old
+       or the new word after ERROR
+   * - rewrite
+     - after ERROR the entry is written again and must get OKAY, with
+       ``COPY_INDEX`` at i + 1 and the new word read back
+   * - neighbours
+     - entries i - 1 and i + 1 keep their words
+   * - streams
+     - ``exp_valid`` and ``src_tready`` stay low
+
+The testbench's AHB checker runs beside these checks, and a watchdog ends
+the run at 30 us. Each run prints one line for each offset and counts the
+outcomes.
+
+.. list-table:: Outcomes at 0.68 ns, 41 offsets each (run r47)
+   :header-rows: 1
+
+   * - run
+     - ERROR due
+     - either
+     - OKAY due
+     - ERROR, old word
+     - ERROR, new word
+     - OKAY
+   * - ``table_write``
+     - 6
+     - 17
+     - 18
+     - 7
+     - 6
+     - 28
+   * - ``table_write_shifted``
+     - 6
+     - 17
+     - 18
+     - 6
+     - 6
+     - 29
+
+The write without a reset takes 7 wait states, 15 ns from its address
+phase. An ERROR with the new word in the entry, the case of G12, comes from
+offsets 7 to 12 (4.76 to 8.16 ns) in ``table_write`` and 6 to 11 in
+``table_write_shifted``. Both simulators and every start state give the same
+outcome at every offset.
+
+The bench stands under ``[[extra_bench]]`` in ``signoff/grs_top.toml``, so
+it counts in the top's coverage and mutants checks and not at a release. In
+run r47 it caught no mutant and reached no line or branch that ``grs_tb``
+misses, so the top stays at 27 of 30 and 17 of 20 mutants, 99.56% of lines
+and 98.65% of branches.
+
+``tests/run_partition_bench.sh grs_top`` runs it in both simulators from the
+same start states as the partition benches.
+
 Mutants
 ~~~~~~~
 
@@ -944,6 +1036,10 @@ Each run of the partition benches takes under 0.1 s in Verilator, and each
 run under 1 s in the four-state simulator, build included.
 ``tests/run_partition_bench.sh`` takes about 100 s on three threads, of which
 the two Verilator builds take 70 s and 28 s (run r20).
+
+Each run of ``copy_reset_tb`` simulates 8 us and takes under 1.2 s in
+Verilator and about 2 s in the four-state simulator once built. Its
+Verilator build takes about 110 s on three threads (run r47).
 
 Not checked
 ~~~~~~~~~~~
