@@ -435,4 +435,7 @@ east edge (run r36), so the findings on them apply to that trial only.
      - The interface now states it: the entry holds the old or the new
        word, ``COPY_INDEX`` is not advanced, and software writes the entry
        again.
-     - No bench run resets the core in each cycle of a table write; open.
+     - Bench ``copy_reset_tb``, runs ``table_write`` and
+       ``table_write_shifted``: a core reset in each ``clk`` cycle of the
+       write, from its address phase to six ``hclk`` cycles past its
+       response (run r47).
