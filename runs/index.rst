@@ -754,3 +754,16 @@ excerpts.
      - as r41
      - 0
      - as r41
+   * - r47
+     - 50225cc
+     - grs_top
+     - bench copy_reset_tb, a core reset in each clk cycle of a table write:
+       10 of 10 runs pass in both simulators, 13 and 12 ERROR and 28 and 29
+       OKAY of 41 offsets; mutants and coverage pass as in r41; both broken
+       copies fail
+     - not timed
+     -
+     -
+     -
+     -
+     -
