@@ -84,11 +84,12 @@ foreach entry [lsort -dictionary -index 0 $banks] {
   incr index
 }
 
-# Channel B's north pocket, between banks 1 and 2, gets a soft blockage, so
-# that only repair and legalization put cells there. The link senders stand in
-# the row channel below it, and the placer filled the pocket with their logic
-# until more nets had to leave it than its mouth has tracks. Blocking the south
-# pocket as well drove the logic into the other pockets, which overflowed more.
+# Channel B's south pocket, between banks 5 and 6, gets a soft blockage, so
+# that only repair and legalization put cells there. The placer filled it with
+# logic of the row channel, and the nets between the two overflowed the
+# pocket's mouth. In run r49 the first global route after placement overflowed
+# by 274 tracks with no blockage, by 1,554 after the clock tree with the north
+# pocket blocked instead, and by 2 with this one.
 set pocket_west [expr { $x + 2 * $width }]
 set pocket_east [expr { $x + 2 * $width + $middle_channel }]
-[odb::dbBlockage_create $block $pocket_west $north $pocket_east [$core yMax]] setSoft
+[odb::dbBlockage_create $block $pocket_west $south $pocket_east [expr { $south + $height }]] setSoft
