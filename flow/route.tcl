@@ -7,32 +7,32 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set reports $::env(REPORTS_DIR)
 
-# Overflow of the last global route, as {gcell edges, tracks}, from its
-# congestion report. The router writes the report only where overflow is
-# left, so the file is removed before each route.
-proc overflow { report } {
-  if { ![file exists $report] } {
-    return {0 0}
+# A full global route with its overflow, as {tracks, report entries}. The
+# tracks come from the total of the router's final congestion table, and a
+# route that prints none cannot be judged. The router writes the report only
+# where overflow is left.
+proc route_globally { report } {
+  file delete $report
+  tee -variable output [list global_route -congestion_report_file $report -verbose]
+  if { ![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*\n} $output - tracks] } {
+    error "route: no congestion table in the global route's output"
   }
-  set text [read [set file [open $report]]][close $file]
-  set edges [regexp -all -line {^violation type} $text]
-  set tracks 0
-  foreach { - over } [regexp -all -inline {congestion:(\d+)} $text] {
-    incr tracks $over
+  set entries 0
+  if { [file exists $report] } {
+    set text [read [set file [open $report]]][close $file]
+    set entries [regexp -all -line {^violation type} $text]
   }
-  if { $edges != [llength [regexp -all -inline {congestion:\d+} $text]] } {
-    error "route: $report holds $edges entries with unreadable overflow"
+  if { ($tracks > 0) != ($entries > 0) } {
+    error "route: the router reports $tracks tracks of overflow and $report $entries entries"
   }
-  return [list $edges $tracks]
+  return [list $tracks $entries]
 }
 
 # global route, judged for overflow before anything else
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-file delete $reports/congestion.rpt $reports/congestion_repaired.rpt
-global_route -congestion_report_file $reports/congestion.rpt -verbose
-lassign [overflow $reports/congestion.rpt] edges tracks
-puts "route: global route overflow $tracks tracks on $edges gcell edges"
+lassign [route_globally $reports/congestion.rpt] tracks entries
+puts "route: first global route overflow $tracks tracks"
 
 # repair on the global routes
 estimate_parasitics -global_routing
@@ -70,8 +70,13 @@ if { ![llength $::env(PARTITIONS)] } {
 }
 detailed_placement
 clear_straps
-file delete $reports/congestion_repaired.rpt
-global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+global_route -end_incremental
+
+# The incremental route after the repair patches only the nets that the
+# repair touched, with no rounds against congestion. In the tile fetch of run
+# r49 it left 168 tracks of overflow where the first route had 3, so the
+# whole design is routed again.
+set repaired [route_globally $reports/congestion_repaired.rpt]
 
 # Legalizing and rerouting after the repair moved registers on the clock
 # nets, and one input port's path of the tile fetch lost 8 ps of hold. A
@@ -84,18 +89,18 @@ if { ![llength $::env(PARTITIONS)] && [worst_slack -min] < $::env(HOLD_SLACK_MAR
   repair_electrical -slew_margin $margin -cap_margin $margin
   detailed_placement
   clear_straps
-  file delete $reports/congestion_repaired.rpt
-  global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+  global_route -end_incremental
+  set repaired [route_globally $reports/congestion_repaired.rpt]
 }
 
 # Detailed routing starts only from a global route without overflow. The
 # router does open an overflow of a few tracks, but a layout that needs it is
 # not one to judge: set ALLOW_ROUTE_OVERFLOW=1 for a trial all the same.
-lassign [overflow $reports/congestion_repaired.rpt] edges tracks
-puts "route: global route overflow after repair $tracks tracks on $edges gcell edges"
-if { $edges > 0 } {
+lassign $repaired tracks entries
+puts "route: global route overflow after repair $tracks tracks"
+if { $tracks > 0 } {
   if { !$::env(ALLOW_ROUTE_OVERFLOW) } {
-    error "route: the global route ends with overflow of $tracks tracks on $edges gcell edges\
+    error "route: the global route ends with $tracks tracks of overflow\
       ($reports/congestion_repaired.rpt); detailed routing not started"
   }
   puts "route: WARNING detailed routing starts from a global route with overflow, ALLOW_ROUTE_OVERFLOW=1"
