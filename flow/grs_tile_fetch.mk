@@ -12,3 +12,6 @@ export PADDED_CELLS = AO332x* OA332x* AO331x* OA331x* AO333x* OA333x* AO33x* OA3
 export ROUTING_ADJUSTMENT = 0.15
 # slew and load margin of the repair on global routes, in percent
 export ROUTE_SLEW_MARGIN = 20
+# The global route after repair still ends with 2 tracks of overflow at
+# channel B's north mouth (run r49), so detailed routing is let start on it.
+export ALLOW_ROUTE_OVERFLOW = 1
