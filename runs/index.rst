@@ -755,7 +755,7 @@ excerpts.
      - 0
      - as r41
    * - r47
-     - 50225cc
+     - dde622b
      - grs_top
      - bench copy_reset_tb, a core reset in each clk cycle of a table write:
        10 of 10 runs pass in both simulators, 13 and 12 ERROR and 28 and 29
@@ -767,3 +767,14 @@ excerpts.
      -
      -
      -
+   * - r48
+     - a42c6d8
+     - grs_top
+     - the top's release bars alone on run r41's layouts: SIGNOFF PASS, 30
+       checks, record 18 of 18, in 43 minutes
+     - +13.6
+     - 0
+     - +8.9
+     - as r41
+     - 0
+     - as r41

@@ -6,8 +6,8 @@ comes while a ``COPY_DATA_HI`` write is in the crossing, after the tile fetch
 may already have written the entry. The interface description gives the
 outcome under "Reset of one domain alone": the response is ERROR, the entry
 holds the old or the new word, ``COPY_INDEX`` is not advanced, and software
-writes the entry again. Commit 50225cc adds the bench ``copy_reset_tb``,
-which checks that outcome at the top's ports, and commit 4282f97 lists its two
+writes the entry again. Commit dde622b adds the bench ``copy_reset_tb``,
+which checks that outcome at the top's ports, and commit ea27aff lists its two
 runs under ``[[extra_bench]]`` in the top's sign-off configuration. The
 bench and its checks are described under "Copy table writes under a core
 reset" in the verification plan.

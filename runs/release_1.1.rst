@@ -153,20 +153,26 @@ Known limits
 * The flow reads the tile fetch at +0.4 ps of setup and +2.2 ps of hold on
   its link outputs, below its own margins, where sign-off reads +12.3 and
   +7.5 ps (run r39 explains the difference).
-* Review finding G12 has no bench run; the interface states the outcome.
+* Review finding G12 had no bench run at this release. The bench
+  ``copy_reset_tb`` covers it since (run r47).
 * The memories are stand-in macros: their power, timing and drop are
   estimates, and their clock pin power, which the gates save, is the kit's
   model's.
 * The layouts repeat at four threads only.
 
+Release bars
+------------
+
+``make release`` ran the sign-off command with the release bars on run r41's
+layouts, one level at a time. The lane and the tile fetch passed in run r46
+(SIGNOFF PASS, 29 checks each, the record check comparing 16 of 16 figures
+with ``runs/signoff.csv``). The top's run was stopped before it ended, and
+was run again alone on the same layouts as run r48: SIGNOFF PASS,
+30 checks, the record check comparing 18 of 18 figures, in 43 minutes. The
+output is in ``runs/signoff/r41_release/``.
+
 Not run
 -------
-
-* The release bars (``make release``, run r46) on run r41's layouts, started at
-  23:05, passed at the lane and the tile fetch (SIGNOFF PASS, 29 checks
-  each, the record check comparing 16 of 16 figures with
-  ``runs/signoff.csv``); the top's release run had not ended when this note
-  was written.
 
 * The flow at sizes other than U = 8.
 * Test pattern generation for the scan chains.
