@@ -204,8 +204,10 @@ The nine ``fakeram_256x64`` (16.72 x 42 um) stand in two rows, one hanging
 from the north core edge and one on the south core edge. Between the rows
 runs the row channel, across the whole partition (y 43.10 to 79.49 um in run
 r14, 36.38 um high). The macros block M1 to M4, so every wire that crosses a
-column of macros passes through the row channel. M5 is free over the macros,
-so the pins of the north and south edges reach the row channel over them.
+column of macros passes through the row channel. Columns of macros from edge
+to edge, the plan's first layout, left only the strips above and below them
+for wires that cross the partition. M5 is free over the macros, so the pins
+of the north and south edges reach the row channel over them.
 
 The copy table is the SRAM that is written from the ``cfg_table_*`` ports. It
 stands in the north row at the west edge, MY, above the configuration pins.
@@ -253,11 +255,12 @@ to the site, and C takes the rest. Every macro is placed with
 ``place_macro``, which puts its pins on the routing tracks, because the
 router finds no way into a pin that lies between tracks.
 
-The placer is free within the channels. In run r14 the walker stands in
-column 1's part of the row channel and in channel A's north pocket, the
-descriptor builders mostly in the row channel, and the active lists along
-the row channel, in channel B's south pocket and in column 1's south part.
-The link port registers stand in channel C at the east pins.
+The placer is free within the channels, apart from the port registers and
+the blockage described below. In run r14, with the link pins on the east
+edge, the walker stood in column 1's part of the row channel and in channel
+A's north pocket, the descriptor builders mostly in the row channel, and the
+active lists along the row channel, in channel B's south pocket and in
+column 1's south part.
 
 The source pins are spread along the whole south edge, and in run r14, 134
 of the 256 ``src_data`` pins lie under a south bank. Their port registers
@@ -265,12 +268,13 @@ stand in the row channel just above the south row, about 47 um from their
 pins, and the others stand at their pins. The inputs under the banks meet
 setup at SS by at least 24.1 ps and the others by at least 12.5 ps.
 
-Every lane reads every staging bank, so the lanes' senders belong in the row
-channel, and the link pins stand on the east edge facing it. With the link
-pins on the north edge the senders were drawn into the pockets between the
-north macros, whose mouths into the channel then overflowed. Columns of
-macros from edge to edge, the plan's first layout, left only the strips above
-and below them for wires that cross the partition.
+Every lane reads every staging bank, so the lanes' senders stand in the row
+channel. Each lane's link pins stand on the north edge over one staging bank
+of the north row, lane k over bank k, so that lanes 1 and 2 have theirs under
+them and lanes 0 and 3 toward them. The wires reach the row channel on M5
+over the banks. With lane 0's pins over the copy table instead, and the
+other lanes' over banks 0, 2 and 3, the global route overflowed more (see
+the trials below).
 
 .. list-table:: Tile fetch pins
    :header-rows: 1
@@ -280,11 +284,11 @@ and below them for wires that cross the partition.
      - pins
    * - north
      - M5
-     - ``clk`` under the H-tree root
+     - ``link0_*`` to ``link3_*`` over banks 0 to 3, ``clk`` under the H-tree
+       root
    * - east
-     - M4
-     - ``link0_*`` to ``link3_*`` over 30 um centred on the edge, within the
-       row channel
+     -
+     - none
    * - west
      - M4
      - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
@@ -293,12 +297,75 @@ and below them for wires that cross the partition.
      - M5
      - ``src_data``, ``src_valid``, ``src_last``, ``src_first``, ``src_ready``
 
-The link pins run from link0 at the south to link3 at the north, and within
-each link ``valid``, ``kind``, ``data`` and ``credit`` with the bits
-ascending to the north. In run r14 they span y 46.33 to 76.24 um, which
-leaves 3.2 um of the row channel clear at each end. The rules check fails a
-link pin outside the row channel, so the channel cannot become lower than
-the pin window unnoticed.
+Within a lane's group the pins run ``valid``, ``kind``, ``data`` and
+``credit`` from west to east, with the bits ascending, 68 pins a lane. They
+are spread evenly over the free M5 tracks of a window that lies 0.5 um inside
+the bank's sides. A track is free if it lies at least 0.096 um from the
+centre line of every M5 strap. The clock pin stands over bank 1, so that
+bank's window is measured from 1.0 um west of the clock pin instead of from
+the bank's east side. The pin script stops when a window holds fewer free
+tracks than its lane's pins.
+
+.. list-table:: Link pins on the north edge (y 122.58 um), run r49
+   :header-rows: 1
+
+   * - pins
+     - over
+     - x in the tile fetch
+   * - ``link0_*``
+     - bank 0
+     - 33.4 to 48.9 um
+   * - ``link1_*``
+     - bank 1
+     - 50.1 to 63.7 um
+   * - ``link2_*``
+     - bank 2
+     - 86.9 to 102.4 um
+   * - ``link3_*``
+     - bank 3
+     - 103.6 to 119.1 um
+
+The floorplan rules check fails a link pin that is not on M5 or not over a
+macro of the north row, lane groups that overlap or are not in order from
+west to east, another north pin among a group's pins, and a group that does
+not overlap its lane where the lane stands over the tile fetch (lanes 1 and
+2). It does not count the pins of a group, and it does not hold a group to
+its own bank.
+
+A port register whose pin lies behind a macro is placed straight across the
+macro, on the row channel's side, together with the cells between it and its
+pin: the port buffer, and on an output up to a buffer and an inverter that
+synthesis leaves there. The link registers thus stand on the row channel's
+north side under their pins. These registers are held at their spots
+(``FIRM``) through the first global placement and then released to
+legalization. In run r49, 271 output and 158 input port registers are held
+in this way. Moved to their spots only after the first placement (run r36),
+the link registers had drawn their logic into the pockets between the north
+macros, whose mouths then overflowed.
+
+Channel B's south pocket, between banks 5 and 6, has a soft blockage, so that
+only repair and legalization put cells there. With the link registers held on
+the row channel's north side, the placer filled that pocket with logic of the
+row channel, and the nets between the two overflowed the pocket's mouth. The
+other trials of run r49 overflowed more:
+
+.. list-table:: Tile fetch trials, global route after placement, run r49
+   :header-rows: 1
+
+   * - trial
+     - overflow
+   * - channel B's south pocket blocked (the built layout)
+     - 2 tracks
+   * - no blockage
+     - 274 tracks
+   * - channel B's north pocket blocked
+     - 1,554 tracks after the clock tree
+   * - both pockets of channel B blocked
+     - 1,645 tracks, at channel C's north pocket
+   * - lane 0's pins over the copy table, lanes 1 to 3 over banks 0, 2 and 3
+     - 1,805 tracks, at channel B's north mouth
+   * - a 3 um halo round the macros
+     - 1,784 tracks
 
 The clock pin lies over bank 1 (see "Band"), so its input buffer cannot stand
 under it. In run r14 the buffer stands in the row channel, 48.6 um below the
@@ -308,25 +375,39 @@ The tile fetch's global routing holds back 15% of each layer's tracks
 (``ROUTING_ADJUSTMENT``) instead of the flow's 25%, because all the crossing
 wires share the row channel.
 
-.. list-table:: Routing of the tile fetch, run r14
+After the repair on global routes the route stage routes the whole design
+globally again. The incremental route patches only the repaired nets, with no
+rounds against congestion, and in the tile fetch of run r49 it left 168
+tracks of overflow where the first route had 3. The tile fetch's route still
+ends with 2 tracks of overflow, so its settings let detailed routing start
+on it (``ALLOW_ROUTE_OVERFLOW``). Release 1.1's tile fetch, with the link pins
+on the east edge, ended its global route with 4 tracks and 85 after repair
+(run r41).
+
+.. list-table:: Routing of the tile fetch, runs r49 and r14
    :header-rows: 1
 
    * - step
-     - result
-   * - global routing, first routes
-     - overflow of 41,367 tracks
+     - run r49, link pins on the north edge
+     - run r14, link pins on the east edge
    * - global routing, after its iterations
+     - 3 tracks
      - 89 tracks on 74 gcell edges, the tightest area at channel B's south
-       mouth (124% of what detailed routing can fill)
+       mouth (124% of what detailed routing can fill), from 41,367 on the
+       first routes
    * - global routing, after repair
+     - 2 tracks, at channel B's north mouth, with the whole design routed
+       again
      - 122 tracks on 94 gcell edges, all within the tracks held back. Of the
        70 gcells listed, 50 lie in channel B's south pocket, 11 where that
        pocket meets the south core margin and 4 in the row channel.
    * - detailed routing
+     - 0 faults
      - 8 shorts on M2 at cells' pins, 7 in the row channel and one in
        channel B's south pocket
-   * - ECO stage and sign-off
-     - 0 router violations, 0 opens
+   * - after the ECO stage
+     - 0 faults
+     - 0 router violations, 0 opens, also at sign-off
 
 Top
 ---
@@ -351,51 +432,66 @@ inverters in the channel are held where they stand, and only other cells are
 moved out. Long nets are estimated on M6 and M7, on which the
 inter-partition buses run.
 
-The links leave the tile fetch's east edge into the 12 um side channel
-between the tile fetch and the band's east part. Lane 3's links turn east
-through the band's east part. Most of those of lanes 0 to 2 rise through
-the side channel and run west along the channel between the band and the
-lanes, where their repeaters stand. The top has no rows over the tile fetch, so a link
-that crosses it westward on M6 and M7 has its next repeater in the band's
-west part. In run r14 the router took that way for 31 of lane 0's links and
-3 of lane 1's, and one of lane 0's went round through the ingress strip.
+The links rise from the tile fetch's north edge into the channel between the
+band and the lanes, and reach the lanes' link pins in the west halves of
+their south edges. Lane 2's links cross the channel almost straight. Those
+of lanes 0 and 1 run west along the channel and those of lane 3 east. The
+table counts the ``data``, ``valid`` and ``kind`` nets, 67 a lane, from the
+tile fetch's pin to the lane's on the top's final DEF
+(``flow/link_report.py``). The links' timing against the top's share of the
+cycle is given in "Mattole-GRS timing", "Partition ports".
 
-.. list-table:: Links at the top, run r14
+.. list-table:: Links at the top, runs r49 and r14
    :header-rows: 1
 
    * - lane
-     - routed length
-     - repeaters
-     - setup at SS, hold at FF
+     - routed length, r49
+     - repeaters, r49
+     - routed length, r14
+     - repeaters, r14
    * - 0
+     - 117.3 to 138.1 um
+     - 206
      - 274 to 390 um
      - 360, 3 to 9 a net
-     - +78.3 ps, +173.1 ps
    * - 1
+     - 52.1 to 69.5 um
+     - 99
      - 186 to 237 um
      - 260, 3 to 6 a net
-     - +83.9 ps, +164.3 ps
    * - 2
+     - 12.0 to 22.9 um
+     - 0
      - 97 to 148 um
      - 167, 1 to 4 a net
-     - +99.6 ps, +128.6 ps
    * - 3
+     - 63.5 to 85.1 um
+     - 159
      - 89 to 113 um
      - 74, 1 to 3 a net
-     - +181.1 ps, +120.7 ps
 
-The slacks are those of the flat timing of run r14's final netlists through
-each lane's ``link*`` pins, from the tile fetch's port register to the
-lane's. The
-credits meet setup by at least 97.6 ps and hold by at least 137.1 ps. Of the
-861 repeaters, 386 stand in the channel between the band and the lanes, 227
-in the side channel, 174 in the band's west part and the side channel west of
-the tile fetch, 71 in the band's east part and 3 in the ingress strip. The
-worst slew at a lane's link pin is 58.1 ps at SS.
+In run r49 the links take 464 repeaters and 18,214 um of wire. Release 1.1's
+layouts (run r41), with the link pins on the east edge and counted in the
+same way, had 887 repeaters and 48,799 um, lane 0's links from 273.6 to
+396.9 um and lane 3's from 89.1 to 109.0 um. Run r14's figures, also of east
+edge pins, include the credit nets, 68 a lane. There the links rose through
+the 12 um side channel between the tile fetch and the band's east part, and
+of their 861 repeaters 386 stood in the channel between the band and the
+lanes and 227 in the side channel.
 
-The clock trunk from the top's ``clk`` pin shares the side channel. It rises
-on M7 5.3 um east of the tile fetch to the channel between the band and the
-lanes, and runs west on M6 to the H-tree root.
+The top's global route overflows by 18 tracks, and by 31 after repair (run
+r49, against 2 and 4 in run r41). The overflow after repair is all
+horizontal and lies at the tile fetch's two north corners, in the channel
+between the band and the lanes (x 88 to 94 um and 219 to 227 um). There the
+links of lanes 0 and 1 run west and those of lane 3 east past the corners,
+beside the repeater chains of ``pix_data`` nets to the deskew stages that the
+placer put west of the tile fetch. The top's settings therefore let detailed
+routing start on the overflow (``ALLOW_ROUTE_OVERFLOW``), and in run r49 it
+ended with 0 faults.
+
+The clock trunk from the top's ``clk`` pin rises on M7 in the side channel
+east of the tile fetch, 5.3 um from it in run r14, to the channel between the
+band and the lanes, and runs west on M6 to the H-tree root.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -482,14 +578,11 @@ without a fault in the router's first call (run r31).
 The M6 straps are offset so that the band's top edge, which is the tile
 fetch's north edge, lies midway between two straps, 2.7 um from each. The
 H-tree's tap wire reaches the tile fetch's ``clk`` pin on M6 along that edge
-and drops to the pin there (y 130.13 um in run r14). A strap along the edge
-once shorted the vias of the link pins that stood there before they moved to
-the east edge.
-
-On the east edge the nearest M7 straps stand 1.0 and 1.6 um from the tile
-fetch, along the whole link pin window, and five pairs of M6 straps cross
-the window. Run r14 routed the links past them with no router violation and
-no short.
+and drops to the pin there (y 130.13 um in run r14). On its way east from
+the branch buffer it passes over the link pins of lanes 0 and 1, which stand
+on the same edge. A strap along the edge once shorted the vias of the link
+pins of the plan's first layout. In run r49 the top routed with no router
+fault.
 
 The vias from M6 to M7 are cut at a pitch of 0.078 um and those from M8 to M9
 at 0.114 um, because the default pitch breaks the via spacing rules. M8 and M9
