@@ -367,9 +367,7 @@ level, the top's wiring and the inside of the receiving level. Each partition
 sees its share as input and output delays, counted from its own mean clock
 arrival. One set serves every port of the four lanes and of the tile fetch,
 so the lane's budgets hold for each of its four instances, whatever the top's
-route to it. The tile fetch's link outputs alone have a maximum delay of their
-own, 490 ps, which gives the top's wiring of the row links 30 ps more (see
-Setup below).
+route to it.
 
 .. list-table:: Port budgets, ps from the partition's mean ``clk`` arrival
    :header-rows: 1
@@ -434,8 +432,8 @@ Setup below).
      - ``linkK_data``, ``linkK_valid``, ``linkK_kind``, K = 0 to 3
      - out
      - lane K
-     - 490
-     - 490
+     - 460
+     - 460
      - -30
    * - tile fetch
      - ``linkK_credit``
@@ -497,8 +495,8 @@ than the sending level's, the wiring at the top may take::
 
     w <= X + Y - (T - u) - s = 230 - s
 
-On the row links *Y* = 490 ps, so the tile fetch puts its link words on its
-ports by 170 ps after its mean clock and the top's wiring may take 260 - *s*.
+Every output has *Y* = 460 ps, the row links included, so the tile fetch
+puts its link words on its ports by 200 ps after its mean clock.
 
 The budgets were set with *s* = 32 ps, the most that hold allows (see Hold
 below), which gives 198 ps. On the built tree *s* is measured. The allowance
@@ -507,36 +505,37 @@ H-tree's branches that the two levels do not share, about 6 ps at SS for
 5% of the roughly 60 ps from the root to each tap. That share is left to
 the flat timing over both levels, which times every port path with both
 branches derated, and passes only where the wiring leaves room for it. The port
-budget check's flat timing of release 1.0.1's build (run r32) gives these
-mean arrivals, each midway between the early and the late arrival with 5%
-OCV. Run r29 measured release 1.0's layouts the same way.
+budget check's flat timing of run r49's layouts gives these mean arrivals at
+SS, each midway between the early and the late arrival with 5% OCV. Run r32
+measured release 1.0.1's layouts the same way, at SS and FF. The FF means of
+run r49 are not given here.
 
-.. list-table:: Mean ``clk`` arrival at the registers in the flat timing, run r32 (run r29)
+.. list-table:: Mean ``clk`` arrival at the registers in the flat timing, run r49 (run r32)
    :header-rows: 1
 
    * - registers
      - SS
-     - FF
+     - FF, run r32
    * - top
-     - 330.6 ps (347.9)
-     - 204.9 ps (217.7)
+     - 357.3 ps (330.6)
+     - 204.9 ps
    * - ``u_lane_0``, ``u_lane_1``
-     - 342.4, 342.3 ps (347.7, 348.3)
-     - 206.7, 206.6 ps (210.3, 210.8)
+     - 339.3, 339.5 ps (342.4, 342.3)
+     - 206.7, 206.6 ps
    * - ``u_lane_2``, ``u_lane_3``
-     - 342.8, 342.6 ps (347.2, 347.0)
-     - 206.8, 206.7 ps (210.0, 209.8)
+     - 340.1, 339.8 ps (342.8, 342.6)
+     - 206.8, 206.7 ps
    * - ``u_tile_fetch``
-     - 336.9 ps (327.8)
-     - 206.5 ps (201.0)
+     - 357.6 ps (336.9)
+     - 206.5 ps
 
 The top's wiring below is taken from the output port buffer of the sending
 partition to the input port buffer of the receiving one. It includes the
-top's repeaters and the few microns of partition wire at each pin. The row
-links are allowed 30 ps more in run r32 than in run r29, from the tile
-fetch's 490 ps output budget.
+top's repeaters and the few microns of partition wire at each pin. In run
+r32 the tile fetch's link outputs had a maximum delay of 490 ps, as in
+releases 1.0.1 and 1.1, and the row links were allowed 30 ps more.
 
-.. list-table:: Top's wiring between partitions at SS, run r32 (run r29)
+.. list-table:: Top's wiring between partitions at SS, run r49 (run r32)
    :header-rows: 1
 
    * - path
@@ -544,49 +543,50 @@ fetch's 490 ps output budget.
      - allowed
      - measured
    * - tile fetch to lane 0, link
-     - -5.5 ps
-     - 265.5 ps
-     - 265.1 ps (237.6)
+     - 18.3 ps (-5.5)
+     - 211.7 ps (265.5)
+     - 204.7 ps (265.1)
    * - tile fetch to lane 1, link
-     - -5.4 ps
-     - 265.4 ps
-     - 238.6 ps (252.2)
+     - 18.1 ps (-5.4)
+     - 211.9 ps (265.4)
+     - 140.0 ps (238.6)
    * - tile fetch to lane 2, link
-     - -5.9 ps
-     - 265.9 ps
-     - 235.6 ps (231.2)
+     - 17.6 ps (-5.9)
+     - 212.4 ps (265.9)
+     - 10.0 ps (235.6)
    * - tile fetch to lane 3, link
-     - -5.7 ps
-     - 265.7 ps
-     - 97.5 ps (104.8)
+     - 17.9 ps (-5.7)
+     - 212.1 ps (265.7)
+     - 180.0 ps (97.5)
    * - lane 0 to tile fetch, credit
-     - 5.5 ps
-     - 224.5 ps
-     - 215.1 ps (170.6)
+     - -18.3 ps (5.5)
+     - 248.3 ps (224.5)
+     - 223.7 ps (215.1)
    * - lane 1 to tile fetch, credit
-     - 5.4 ps
-     - 224.6 ps
-     - 172.5 ps (142.8)
+     - -18.1 ps (5.4)
+     - 248.1 ps (224.6)
+     - 89.5 ps (172.5)
    * - lane 2 to tile fetch, credit
-     - 5.9 ps
-     - 224.1 ps
-     - 111.1 ps (164.1)
+     - -17.6 ps (5.9)
+     - 247.6 ps (224.1)
+     - 5.1 ps (111.1)
    * - lane 3 to tile fetch, credit
-     - 5.7 ps
-     - 224.3 ps
-     - 118.2 ps (93.2)
-   * - lane k to lane k + 1, residuals
+     - -17.9 ps (5.7)
+     - 247.9 ps (224.3)
+     - 105.0 ps (118.2)
+   * - lane k to lane k + 1, residuals, run r32 only
      - -0.5 to 0.2 ps
      - 229.8 to 230.5 ps
-     - 1.0 ps (0.8)
+     - 1.0 ps
 
-The links leave the tile fetch's east edge, so their top routes differ from
-lane to lane (see "Mattole-GRS floorplan", "Top"). Every path fits its share
-in run r32. Lane 0's link wiring is the closest, 0.4 ps inside; with the
-single 460 ps output budget of release 1.0 it would have been 29.6 ps over,
-covered only by the tile fetch's spare at its ports. The tile fetch puts its
-link words on its ports 142.5 to 147.1 ps after its mean clock, 22.9 ps
-inside its 170 ps at the least.
+The links rise from the tile fetch's north edge, lane 2's under its lane and
+lane 0's farthest from it, so their top routes differ from lane to lane (see
+"Mattole-GRS floorplan", "Top"). Every link and credit fits its share in run
+r49. Lane 0's link wiring is the closest, 7.0 ps inside. In run r32, with
+the link pins on the east edge, it was 0.4 ps inside the 30 ps larger share
+of the 490 ps budget. The tile fetch puts its link words on its ports 139.4
+to 151.3 ps after its mean clock, the latest on lane 0's link, 48.7 ps
+inside its 200 ps at the least.
 
 The top's own registers on paths to and from the partitions are timed
 directly against the partitions' views, so they need no budget of their
@@ -668,7 +668,10 @@ its reference register. Run r23 found every lane instance and the tile fetch
 within the budgets on run r21's layouts, with at least 44.3 ps to spare for
 setup and 48.6 ps for hold at SS, and 9.9 ps for hold at FF. On the release
 build (run r29) the least spare is 49.1 ps for setup and 47.7 ps for hold at
-SS, and 9.4 ps for hold at FF, in both modes.
+SS, and 9.4 ps for hold at FF, in both modes. On run r49's layouts, with one
+output budget for every port, the partitions' sides keep at least 39.6 ps for
+setup at SS and 12.3 ps for hold at FF, and the far registers 3.4 ps at SS
+(``src_ready``) and 25.7 ps at FF.
 
 Exceptions
 ----------
