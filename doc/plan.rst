@@ -765,16 +765,19 @@ pin placement, the power grid and the scan chains.
 The tile fetch holds its nine SRAMs in two rows, the copy table and banks 0
 to 3 along its north edge and banks 4 to 7 along its south edge, bank b + 4
 below bank b. The row channel between the rows crosses the whole partition
-and carries every wire that passes a column of macros. The lanes' senders
-stand in it, and the link pins stand on the tile fetch's east edge facing
-it, link0 at the south. At the top the links leave through the 12 um side
-channel east of the tile fetch. Lane 3's links turn east into the band's
-east part, and most of those of lanes 0 to 2 run west along the channel
-between the band and the lanes to the lanes' south edges, with their
-repeaters in that channel. Link pins on the tile fetch's north edge, toward
-the lanes, were tried (run r36) and are not taken: with the senders drawn
-to the middle of the row channel, the channels between the macro columns
-overflowed by up to 4,550 tracks in the global route.
+and carries every wire that passes a column of macros, and the lanes'
+senders stand in it. Each lane's link pins stand on the tile fetch's north
+edge over one bank of the north row, lane k over bank k, on M5. The link
+registers stand straight below their pins on the row channel's north side,
+where they are held through the first global placement, and a soft blockage
+keeps the placer's logic out of channel B's south pocket. At the top the
+links rise into the channel between the band and the lanes, lane 2's almost
+straight to its lane, those of lanes 0 and 1 west along the channel and
+lane 3's east. Run r49 built this plan with 464 link repeaters at the top,
+where the east-edge pins of release 1.1 needed 887 (run r41). A first try of
+the north-edge pins (run r36), with the link registers moved under their
+pins only after placement, overflowed the channels between the macro
+columns by up to 4,550 tracks in the global route.
 
 The clock enters at the south edge and an H-tree on M6 and M7 drives the five
 partition taps with matched buffers and wire, as "Mattole-GRS clock tree"
