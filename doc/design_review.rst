@@ -332,8 +332,10 @@ Clock gates and link pins, release 1.1
 The plan's clock gates, the tile fetch's link pins on its north edge and the
 link budgets that went with them were reviewed by a reader who had no part
 in them and was given only the requirements, the plan with its changed
-sections and the RTL that they name. The link pins were then left on the
-east edge (run r36), so the findings on them apply to that trial only.
+sections and the RTL that they name. Release 1.1 left the link pins on the
+east edge after the trial of run r36. The pins stand on the north edge again
+in run r49, and the fixes and coverage of the findings on them are those of
+run r49's layouts.
 
 .. list-table::
    :header-rows: 1
@@ -349,18 +351,29 @@ east edge (run r36), so the findings on them apply to that trial only.
        the span over one bank less the strap pairs, and lanes 0 and 1 need
        32.4 um west of the clock pin where 30.9 um is free.
      - high
-     - Not taken in this release. In the trial every one of the 272 pins
-       was placed, at 0.192 and 0.24 um between the strap pairs (lane 0
-       from 33.6 to 48.7 um). A pin count per group in the rule check is
-       left for a return to the north edge.
-     - Run r36's pin script output. Open for a return to the north edge.
+     - The pins have no fixed pitch. Each lane's 68 pins are spread evenly
+       over the free M5 tracks of a window 0.5 um inside its bank's sides,
+       measured on bank 1 from 1.0 um west of the clock pin, and the pin
+       script stops when a window has fewer free tracks than pins. In run
+       r49 all 272 pins were placed over the four banks, lane 0's from 33.4
+       to 48.9 um and lane 1's from 50.1 to 63.7 um.
+     - Run r49's pin script output, and the floorplan rules check's
+       ``pin_sides``, which fails a link pin off M5 or over no north-row
+       macro, groups out of order or overlapping, another pin within a
+       group and a group away from its lane where the lane stands over the
+       tile fetch. Open: the check does not count a group's pins or hold a
+       group to its own bank.
    * - G2
      - The link output budget was stated as 460 ps in the table and 490 ps
        in the text of the changed timing document.
      - medium
-     - The changed timing document is not taken. Release 1.1 keeps release
-       1.0.1's single statement, 490 ps on the link outputs.
-     - The port budget check at SS and FF in both modes (run r39).
+     - One output budget of 460 ps serves every partition output, the link
+       outputs included, in the constraints, the sign-off configuration and
+       the timing document.
+     - The port budget check at SS and FF on run r49's layouts: the tile
+       fetch's link words reach its ports 139.4 to 151.3 ps after its mean
+       clock against 200 ps, and lane 0's link wiring takes 204.7 of the
+       211.7 ps allowed.
    * - G3
      - The wiring allowance between levels takes each level's mean clock as
        one time and leaves out the OCV on the H-tree branches that the two
@@ -373,8 +386,11 @@ east edge (run r36), so the findings on them apply to that trial only.
      - The interface, timing and floorplan documents still described the
        east-edge links under the north-edge plan.
      - medium
-     - The pins stay on the east edge, where these documents hold.
-     - Floorplan rules check in CI.
+     - "Mattole-GRS floorplan", "Mattole-GRS timing", "Mattole-GRS
+       interface", "Integration notes", "Mattole-GRS checks" and
+       "Mattole-GRS design plan" now describe the north-edge pins of run
+       r49.
+     - Floorplan rules check in CI, which holds the north-edge plan.
    * - G5
      - A register file has two gated clock pins, and the plan gave one
        buffer for each memory, so one gate would drive a macro pin directly,
@@ -396,8 +412,11 @@ east edge (run r36), so the findings on them apply to that trial only.
      - The H-tree's tap wire runs on M6 along the tile fetch's north edge,
        over the north-edge link pins of lanes 0 and 1.
      - medium
-     - Not taken in this release: the link pins stay on the east edge.
-     - Open for a return to the north edge.
+     - No change. The tap wire to the tile fetch runs on M6 along the
+       channel over the north edge, above the M5 pins, and the top's M6
+       straps keep clear of that edge.
+     - Run r49: the top routed with 0 faults. Its DRC is judged by
+       sign-off, pending run r50.
    * - G8
      - The hold limit between levels counts the 8 ps hold uncertainty once
        more than needed: it is near 48 ps, not 32 ps.
