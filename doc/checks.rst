@@ -152,12 +152,14 @@ taken from the floorplan DEF, before placement adds repair buffers.
        buffers, inverters, taps and fillers
    * - ``pin_sides``
      - The lane has ``err_in_*`` on the west edge, ``err_out_*`` on the east
-       and all others on the south. The tile fetch has ``clk`` on the north
-       edge, ``link*`` on the east, ``src_*`` on the south and all others on
-       the west. Its link pins are on M4 within the row channel between the
-       macro rows, link0 to link3 from south to north. The top's south edge
-       follows ``flow/pin_order_south.txt`` from west to east, and all other
-       top pins are on the west edge.
+       and all others on the south. The tile fetch has ``clk`` and ``link*``
+       on the north edge, ``src_*`` on the south and all others on the west.
+       Its link pins are on M5, each over a macro of the north row, the
+       groups link0 to link3 from west to east without overlap and with no
+       other pin among them, and each group overlaps its lane where the lane
+       stands over the tile fetch. The pins of a group are not counted. The
+       top's south edge follows ``flow/pin_order_south.txt`` from west to
+       east, and all other top pins are on the west edge.
    * - ``routing_layers``
      - signal wires and pins on M5 or below in the partitions and on M7 or
        below at the top
@@ -193,8 +195,8 @@ The port budget check times every port group
 of every partition instance in the same session and measures its side from
 the port buffer's leaf pin, because a partition's pin is not a timing node.
 Each port's budgets are the sign-off configuration's entry for every port,
-tightened by any later entry that names the port (the tile fetch's link
-outputs).
+tightened by any later entry that names the port. The partitions'
+configurations hold only that entry.
 The clock tap of a partition is the first pin inside it on the clock
 path back from one of its registers. Skew and insertion are taken over the
 clock pins of every register and macro of both levels, for each clock.

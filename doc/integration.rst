@@ -118,15 +118,15 @@ Port budgets
 The block's own ports carry the budgets of "Mattole-GRS timing", "Top-level
 ports". Inside the block every partition port is budgeted from the mean
 clock arrival of its partition: inputs 430 ps at most and -10 ps at least,
-outputs 460 ps at most and -30 ps at least, in both modes, except the tile
-fetch's link outputs, whose maximum is 490 ps. One set serves the four lane
-instances and the tile fetch, and the sign-off configurations of
-``grs_lane`` and ``grs_tile_fetch`` hold it. "Mattole-GRS timing", "Partition
-ports" derives the set from the built tree and the top's wiring, and the own
-port budget check found every partition instance within it on the layouts of
-run r21 (run r23), of release 1.0 (run r29) and of release 1.0.1 (run r32). The block's timing
-views already contain the partitions, so the parent times the block through
-them alone.
+outputs 460 ps at most and -30 ps at least, in both modes. One set serves
+every port of the four lane instances and of the tile fetch, and the sign-off
+configurations of ``grs_lane`` and ``grs_tile_fetch`` hold it. "Mattole-GRS
+timing", "Partition ports" derives the set from the built tree and the top's
+wiring, and the own port budget check found every partition instance within it on the layouts of
+run r21 (run r23), of release 1.0 (run r29), of release 1.0.1 (run r32) and
+of run r49. Releases 1.0.1 and 1.1 gave the tile fetch's link outputs a
+maximum of 490 ps. The block's timing views already contain the partitions,
+so the parent times the block through them alone.
 
 Resets
 ------
