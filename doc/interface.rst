@@ -269,8 +269,8 @@ Tile fetch (``grs_tile_fetch``)
    * - ``linkK_data``, ``linkK_valid``, ``linkK_kind``, ``linkK_credit``
      - 64, 1, 2, 1
      - out, out, out, in
-     - east, facing the row channel between the macro rows (see
-       "Mattole-GRS floorplan", "Tile fetch")
+     - north, lane K's over staging bank K (see "Mattole-GRS floorplan",
+       "Tile fetch")
      - row link to lane K, K = 0 to 3
    * - ``cfg_start``
      - 1
