@@ -778,3 +778,15 @@ excerpts.
      - as r41
      - 0
      - as r41
+   * - r49
+     - 6b69d31
+     - all three
+     - the tile fetch's link pins on its north edge: trials to the first
+       global route, then make layouts from a clean build and make checks,
+       121 own checks PASS; overflow after repair 0 / 2 / 31 tracks
+     - +6.0, +7.4, +15.7 (flow)
+     -
+     - +10.4, +10.2, +10.3 (flow)
+     - 0 / 2 / 31 tracks
+     - 0
+     - see record
