@@ -15,6 +15,6 @@ export HTREE_BUFFER = BUFx16f_ASAP7_75t_L
 export HTREE_LAYERS = M6-M7
 export HTREE_PAD_BUFFER = BUFx4_ASAP7_75t_L
 # The global route after repair still ends with overflow at the corners of
-# the channel above the tile fetch (28 tracks in run r49), so detailed
+# the channel above the tile fetch (31 tracks in run r49), so detailed
 # routing is let start on it.
 export ALLOW_ROUTE_OVERFLOW = 1
