@@ -790,3 +790,44 @@ excerpts.
      - 0 / 2 / 31 tracks
      - 0
      - see record
+   * - r50
+     - 51b3aa3
+     - grs_lane
+     - make signoff --record from a fresh clone: SIGNOFF PASS, 22.10 mW
+     - +16.7
+     - 0
+     - +9.9
+     - 0 tracks
+     - 0
+     - 3,065.1
+   * - r50
+     - as above
+     - grs_tile_fetch
+     - SIGNOFF PASS, 68.93 mW
+     - +12.3
+     - 0
+     - +8.2
+     - 2 tracks
+     - 0
+     - 3,395.5
+   * - r50
+     - as above
+     - grs_top
+     - SIGNOFF PASS, 195.18 mW; own checks, equivalence and the gating
+       proof pass
+     - +12.1
+     - 0
+     - +9.1
+     - 31 tracks
+     - 0
+     - 4,937.0
+   * - r51
+     - 51b3aa3
+     - all three
+     - second clean build: the same 20 layout digests as run r50
+     - as r50
+     -
+     -
+     -
+     -
+     -

@@ -81,8 +81,8 @@ now routes the whole design globally again after the repair (commit
 router's final congestion table and stops before detailed routing on any
 overflow. Both were seen to stop a build::
 
-    Error: route.tcl, 110 route: the global route ends with overflow of 2 tracks on 2 gcell edges (build/grs_tile_fetch/reports/congestion_repaired.rpt); detailed routing not started
-    Error: route.tcl, 107 route: the global route ends with 2001 tracks of overflow (build/grs_tile_fetch/reports/congestion_repaired.rpt); detailed routing not started
+    route: the global route ends with overflow of 2 tracks on 2 gcell edges (build/grs_tile_fetch/reports/congestion_repaired.rpt); detailed routing not started
+    route: the global route ends with 2001 tracks of overflow (build/grs_tile_fetch/reports/congestion_repaired.rpt); detailed routing not started
 
 The first line came from the trial with the overflow read from the
 congestion report, the second from the build with the 3 um halo and the

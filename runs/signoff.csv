@@ -1,45 +1,45 @@
 name,figure,value
 grs_lane,bench_line_units,8
 grs_lane,bench_pixels_per_cycle,31.4774
-grs_lane,cell_area_um2,3065.05
+grs_lane,cell_area_um2,3065.12
 grs_lane,core_area_um2,5878.66
 grs_lane,die_area_um2,6219.24
 grs_lane,excepted_endpoints,0
 grs_lane,exceptions,4
-grs_lane,hold_slack_ns,0.009495
+grs_lane,hold_slack_ns,0.009915
 grs_lane,period_ns,0.68
-grs_lane,power_mw,22.0992
-grs_lane,setup_slack_ns,0.016007
+grs_lane,power_mw,22.0974
+grs_lane,setup_slack_ns,0.016721
 grs_lane,synth_cells,17895
 grs_lane,timed_endpoints,15894
-grs_lane,wire_length_um,92224.1
+grs_lane,wire_length_um,92232.9
 grs_tile_fetch,bench_line_units,8
 grs_tile_fetch,bench_pixels_per_cycle,31.4774
-grs_tile_fetch,cell_area_um2,3330.71
+grs_tile_fetch,cell_area_um2,3395.48
 grs_tile_fetch,core_area_um2,15502.4
 grs_tile_fetch,die_area_um2,16045.2
 grs_tile_fetch,excepted_endpoints,0
 grs_tile_fetch,exceptions,4
-grs_tile_fetch,hold_slack_ns,0.007494
+grs_tile_fetch,hold_slack_ns,0.008215
 grs_tile_fetch,period_ns,0.68
-grs_tile_fetch,power_mw,68.7579
-grs_tile_fetch,setup_slack_ns,0.012256
+grs_tile_fetch,power_mw,68.9335
+grs_tile_fetch,setup_slack_ns,0.012285
 grs_tile_fetch,synth_cells,18418
 grs_tile_fetch,timed_endpoints,15926
-grs_tile_fetch,wire_length_um,260327
+grs_tile_fetch,wire_length_um,277840
 grs_top,bench_line_units,8
 grs_top,bench_pixels_per_cycle,31.4774
-grs_top,cell_area_um2,4934.11
+grs_top,cell_area_um2,4936.99
 grs_top,core_area_um2,42453.2
 grs_top,die_area_um2,73120.7
 grs_top,excepted_endpoints,1106
 grs_top,exceptions,12
-grs_top,hold_slack_ns,0.008917
+grs_top,hold_slack_ns,0.009062
 grs_top,max_delays_ns,2.68
 grs_top,period_ns,0.68
-grs_top,power_mw,195.095
-grs_top,setup_slack_ns,0.013551
-grs_top,synth_cells,21444
+grs_top,power_mw,195.177
+grs_top,setup_slack_ns,0.012132
+grs_top,synth_cells,21458
 grs_top,throughput_ratio,0.999999
 grs_top,timed_endpoints,31778
-grs_top,wire_length_um,265127
+grs_top,wire_length_um,251074
