@@ -415,8 +415,8 @@ run r49's layouts.
      - No change. The tap wire to the tile fetch runs on M6 along the
        channel over the north edge, above the M5 pins, and the top's M6
        straps keep clear of that edge.
-     - Run r49: the top routed with 0 faults. Its DRC is judged by
-       sign-off, pending run r50.
+     - Run r49: the top routed with 0 faults. Sign-off of the same layouts
+       (run r50): the top's routing and DRC checks pass.
    * - G8
      - The hold limit between levels counts the 8 ps hold uncertainty once
        more than needed: it is near 48 ps, not 32 ps.
