@@ -232,13 +232,13 @@ Measured arrivals
 
 The flow's clock report step measures every arrival on the extracted layouts
 at each corner, and ``flow/htree.py`` tabulates them in
-``reports/clock_arrivals.rpt`` of the top. The figures below are from run r41
-(release 1.1's build), in ps from the ``clk`` pin, with run r32's (release
-1.0.1) in parentheses. Register arrivals cover both levels, each partition's
-own arrivals being added to its tap. The partitions are loaded by their
-abstract views in the top's report.
+``reports/clock_arrivals.rpt`` of the top. The figures below are from run r50
+(release 1.1's build with the north-edge row links), in ps from the ``clk``
+pin, with run r41's (release 1.1's first build) in parentheses. Register
+arrivals cover both levels, each partition's own arrivals being added to its
+tap. The partitions are loaded by their abstract views in the top's report.
 
-.. list-table:: Tap arrivals, run r41 (run r32)
+.. list-table:: Tap arrivals, run r50 (run r41)
    :header-rows: 1
 
    * - corner
@@ -249,33 +249,33 @@ abstract views in the top's report.
      - tile fetch
      - tap spread
    * - SS
-     - 149.3 (147.1)
-     - 149.2 (147.0)
-     - 149.0 (147.5)
-     - 149.2 (147.3)
-     - 150.1 (151.7)
-     - 1.1 (4.7)
+     - 150.3 (149.3)
+     - 150.4 (149.2)
+     - 150.7 (149.0)
+     - 150.5 (149.2)
+     - 153.9 (150.1)
+     - 3.6 (1.1)
    * - TT
-     - 112.9 (111.3)
-     - 112.8 (111.3)
-     - 112.6 (111.5)
-     - 112.7 (111.4)
-     - 113.8 (115.0)
-     - 1.2 (3.7)
+     - 113.9 (112.9)
+     - 114.0 (112.8)
+     - 114.2 (112.6)
+     - 113.9 (112.7)
+     - 116.8 (113.8)
+     - 2.9 (1.2)
    * - FF
-     - 92.5 (91.2)
-     - 92.4 (91.1)
-     - 92.1 (91.3)
-     - 92.2 (91.2)
-     - 93.4 (94.5)
-     - 1.3 (3.4)
+     - 93.5 (92.5)
+     - 93.6 (92.4)
+     - 93.7 (92.1)
+     - 93.5 (92.2)
+     - 96.1 (93.4)
+     - 2.6 (1.3)
 
 In run r29 the top branch left ``htree_drive_top`` at 105.5 ps (SS), 79.5 ps
 (TT) and 65.2 ps (FF), midway between early and late in a timing session of
 the top with its partitions' views. Its padding buffers and register tree
 bring the top's registers to the arrivals below.
 
-.. list-table:: Register arrivals, run r41 (run r32)
+.. list-table:: Register arrivals, run r50 (run r41)
    :header-rows: 1
 
    * - corner
@@ -285,32 +285,31 @@ bring the top's registers to the arrivals below.
      - insertion
      - hub window
    * - SS
-     - 357.7, 365.6, 381.6 (317.8, 330.6, 337.4)
-     - 339.0 to 394.5 (317.8 to 366.5)
-     - 55.5 (48.7)
-     - 394.5 (366.5)
-     - 362.0 to 371.6 (320.7 to 331.8)
+     - 350.8, 357.3, 379.1 (357.7, 365.6, 381.6)
+     - 341.1 to 406.7 (339.0 to 394.5)
+     - 65.6 (55.5)
+     - 406.7 (394.5)
+     - 355.4 to 367.5 (362.0 to 371.6)
    * - TT
-     - 266.3, 273.4, 283.4 (240.3, 249.9, 254.7)
-     - 250.2 to 291.0 (240.3 to 273.0)
-     - 40.8 (32.7)
-     - 291.0 (273.0)
-     - 269.4 to 280.2 (244.7 to 251.5)
+     - 266.1, 270.8, 284.8 (266.3, 273.4, 283.4)
+     - 252.0 to 300.3 (250.2 to 291.0)
+     - 48.3 (40.8)
+     - 300.3 (291.0)
+     - 268.3 to 278.9 (269.4 to 280.2)
    * - FF
-     - 215.2, 221.5, 228.9 (196.5, 204.9, 208.6)
-     - 200.7 to 233.1 (196.5 to 221.3)
-     - 32.4 (24.8)
-     - 233.1 (221.3)
-     - 217.4 to 228.9 (201.5 to 206.8)
+     - 217.0, 221.9, 231.2 (215.2, 221.5, 228.9)
+     - 202.4 to 239.9 (200.7 to 233.1)
+     - 37.5 (32.4)
+     - 239.9 (233.1)
+     - 218.7 to 229.0 (217.4 to 228.9)
 
 Against the targets of 15 ps tap spread, 120 ps skew and 650 ps insertion,
-the largest figures of run r41 are 1.3 ps, 55.5 ps and 394.5 ps, at FF, SS
-and SS. At SS the top's registers' mean lies 1.3 ps from its target, the
-mean tap arrival plus the partitions' 215 ps, where run r32's lay 32 ps short
-of it. The
-own clock tree check, which times both levels flat with the partitions' own
-netlists and parasitics and reads late arrivals, gave 3.6 ps, 55.8 ps and 409.8 ps at SS
-on the same layouts (8.4 ps, 42.0 ps and 381.3 ps in run r32). It takes
+the largest figures of run r50 are 3.6 ps, 65.6 ps and 406.7 ps, all at SS.
+The tile fetch's tap lies 2.4 to 3.6 ps later than the lanes', where it lay
+0.8 to 1.3 ps later in run r41. The own clock tree check, which times both
+levels flat with the partitions' own netlists and parasitics and reads late
+arrivals, gave 7.0 ps, 58.3 ps and 413.7 ps at SS on the same layouts (3.6
+ps, 55.8 ps and 409.8 ps in run r41). It takes
 each tap at the first cell inside the partition. The hub window is the
 arrival at the top's registers behind the source and exposure stream ports,
 which the hub's own boundary registers must match (see the integration
