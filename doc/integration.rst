@@ -209,7 +209,7 @@ The sign-off command computes each level's power on the testbench's
 sustained workload at TT (0.70 V). VDD carries the whole current and VSS
 returns it, so both rails carry the same current. The memories are the kit's
 stand-in macros, so these figures are estimates. Every figure is from run
-r41, release 1.1's build, with release 1.0.1's run r32 in parentheses for
+r50, release 1.1's build, with release 1.0.1's run r32 in parentheses for
 the power.
 
 .. list-table:: Power and static drop of each rail
@@ -223,21 +223,21 @@ the power.
    * - ``grs_lane``, each of four
      - 22.10 mW (36.24)
      - 31.6 mA
-     - 0.27%, 0.33%
+     - 0.27%, 0.34%
      - 1.0%
    * - ``grs_tile_fetch``
-     - 68.76 mW (92.89)
-     - 98.2 mA
-     - 0.23%, 0.20%
+     - 68.93 mW (92.89)
+     - 98.5 mA
+     - 0.31%, 0.20%
      - 1.0%
    * - ``grs_top``, whole block
-     - 195.10 mW (282.89)
-     - 278.7 mA
-     - 0.66%, 0.61%
+     - 195.18 mW (282.89)
+     - 278.8 mA
+     - 0.66%, 0.81%
      - 1.5%
 
 The top's figure includes the four lanes and the tile fetch at their own
-runs' power, so the top's own cells and error row SRAMs take 37.94 mW. The
+runs' power, so the top's own cells and error row SRAMs take 37.85 mW. The
 memories' clocks are gated, so their power follows the workload's enables:
 a source that keeps the staging banks or the register files busier than the
 testbench's workload draws more.

@@ -84,7 +84,7 @@ handoff`` and ``make handoff-check``, 21 of 21 steps).
 Release bars
 ------------
 
-Run r52 ran ``make release`` on run r50's layouts from 04:05, one level at
+Run r52 ran ``make release`` on run r50's layouts from 04:12, one level at
 a time:
 
 @R52_LINES@
