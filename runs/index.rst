@@ -831,3 +831,14 @@ excerpts.
      -
      -
      -
+   * - r52
+     - 51b3aa3
+     - all three
+     - make release on run r50's layouts: SIGNOFF PASS at every level, 29,
+       29 and 30 checks, record 16, 16 and 18 of as many
+     - as r50
+     - 0
+     - as r50
+     - as r50
+     - 0
+     - as r50

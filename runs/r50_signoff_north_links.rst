@@ -87,7 +87,15 @@ Release bars
 Run r52 ran ``make release`` on run r50's layouts from 04:12, one level at
 a time:
 
-@R52_LINES@
+::
+
+    SIGNOFF PASS grs_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS grs_tile_fetch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS grs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compared 16, 16 and 18 figures with ``runs/signoff.csv``
+and found them equal, and the run ended at 05:24. The output is in
+``runs/signoff/r50_release/``.
 
 What failed or was not done
 ---------------------------

@@ -204,7 +204,10 @@ was run again alone on the same layouts as run r48: SIGNOFF PASS,
 30 checks, the record check comparing 18 of 18 figures, in 43 minutes. The
 output is in ``runs/signoff/r41_release/``.
 
-On run r50's layouts, ``make release`` (run r52) gave: @R52_NOTE@
+On run r50's layouts, ``make release`` (run r52) gave SIGNOFF PASS at every
+level, with 29, 29 and 30 checks, the record check comparing 16, 16 and 18
+figures with ``runs/signoff.csv``. Its output is in
+``runs/signoff/r50_release/``.
 
 Not run
 -------
