@@ -107,6 +107,7 @@ module ahb_register_block
   logic [31:0] copy_data_hi;
   logic        expected_parity;
   logic        parity_known;
+  logic        count_held;
 
   logic        status_busy_next;
   logic        status_done_next;
@@ -121,6 +122,7 @@ module ahb_register_block
   logic [31:0] copy_data_hi_next;
   logic        expected_parity_next;
   logic        parity_known_next;
+  logic        count_held_next;
 
   // access decode, from the bus or from an access held over reset
   logic        holding;
@@ -294,6 +296,7 @@ module ahb_register_block
     copy_data_hi_next = copy_data_hi;
     expected_parity_next = expected_parity;
     parity_known_next = parity_known;
+    count_held_next = count_held;
 
     if (commit) begin
       case (access_index)
@@ -321,6 +324,7 @@ module ahb_register_block
           band_count_next = '0;
           expected_parity_next = response_parity;
           parity_known_next = 1'b1;
+          count_held_next = 1'b0;
         end
         COMMAND_WRITE: begin
           copy_data_hi_next = command_data[63:32];
@@ -338,16 +342,21 @@ module ahb_register_block
       status_source_error_next = status_source_error_next || status_word[STATUS_SOURCE_ERROR];
       if (parity_match) begin
         status_busy_next = status_word[STATUS_BUSY];
-        band_count_next = status_word[15:0];
+        if (!count_held_next) begin
+          band_count_next = status_word[15:0];
+        end
         expected_parity_next = status_word[STATUS_PARITY];
         parity_known_next = 1'b1;
       end
     end
 
-    // a core reset ends the frame and forgets its parity
+    // A core reset ends the frame and forgets its parity. BAND_COUNT keeps
+    // the count of that frame until the next START: the reset core's words
+    // give BUSY and the parity, but their count is not the frame's.
     if (!core_ready) begin
       status_busy_next = 1'b0;
       parity_known_next = 1'b0;
+      count_held_next = 1'b1;
     end
   end
 
@@ -385,6 +394,7 @@ module ahb_register_block
       copy_data_hi <= '0;
       expected_parity <= 1'b0;
       parity_known <= 1'b0;
+      count_held <= 1'b0;
     end else begin
       phase <= phase_next;
       hreadyout <= hreadyout_next;
@@ -403,6 +413,7 @@ module ahb_register_block
       copy_data_hi <= copy_data_hi_next;
       expected_parity <= expected_parity_next;
       parity_known <= parity_known_next;
+      count_held <= count_held_next;
     end
   end
 
