@@ -87,6 +87,13 @@ top = "copy_reset_tb"
 files = ["tests/tb_pkg.sv", "tests/tb_ahb_checker.sv", "tests/copy_reset_tb.sv"]
 plusargs = ["+test=table_write", "+test=table_write_shifted"]
 
+# BAND_COUNT over a core reset in a frame, a core reset after a frame and a
+# bus reset in a frame
+[[extra_bench]]
+top = "band_count_reset_tb"
+files = ["tests/tb_pkg.sv", "tests/tb_ahb_checker.sv", "tests/band_count_reset_tb.sv"]
+plusargs = ["+test=frame_cut", "+test=frame_ended", "+test=bus_reset"]
+
 # power at TT on the workload: 10% under release 1.0.1's 282.89 mW (run r32)
 [[goal]]
 figure = "power_mw"

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# usage: tests/run_partition_bench.sh [grs_lane|grs_tile_fetch ...]
+# usage: tests/run_partition_bench.sh [grs_lane|grs_tile_fetch|grs_top ...]
 #
-# Runs each partition's own bench, the [[extra_bench]] of its sign-off
-# configuration, in Verilator and in the four-state simulator. The RTL list
-# comes from designs/LEVEL.json and the runs from signoff/LEVEL.toml.
+# Runs every [[extra_bench]] of each level's sign-off configuration (a
+# partition's own bench, the top's directed reset benches) in Verilator and in
+# the four-state simulator. The RTL list comes from designs/LEVEL.json and the
+# benches and runs from signoff/LEVEL.toml.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -49,22 +50,23 @@ if [[ " $simulators " == *" four-state "* ]]; then
   fi
 fi
 
-for level in "${levels[@]}"; do
-  build=${BENCH_BUILD:-build/partition_bench}/$level
+run_bench() {
+  local level=$1 index=$2
+  build=${BENCH_BUILD:-build/partition_bench}/$level/$index
   mkdir -p "$build"
   rtl_list=$build/rtl.f
   bench_list=$build/bench.f
   bench_dut=$level
 
   # bench top, files and runs from the sign-off configuration
-  if ! python3 - "$level" "$rtl_list" "$bench_list" > "$build/runs.txt" <<'PYTHON'
+  if ! python3 - "$level" "$index" "$rtl_list" "$bench_list" > "$build/runs.txt" <<'PYTHON'
 import json
 import sys
 import tomllib
 
-level, rtl_list, bench_list = sys.argv[1:]
+level, index, rtl_list, bench_list = sys.argv[1:]
 design = json.load(open(f"designs/{level}.json"))
-bench = tomllib.load(open(f"signoff/{level}.toml", "rb"))["extra_bench"][0]
+bench = tomllib.load(open(f"signoff/{level}.toml", "rb"))["extra_bench"][int(index)]
 open(rtl_list, "w").write("\n".join(design["files"]) + "\n")
 open(bench_list, "w").write("\n".join(bench["files"]) + "\n")
 print(bench["top"])
@@ -72,9 +74,9 @@ for run in bench["plusargs"]:
     print(run.removeprefix("+test="))
 PYTHON
   then
-    echo "FAIL $level: no partition bench in signoff/$level.toml"
+    echo "FAIL $level: extra bench $index of signoff/$level.toml unreadable"
     failed=$((failed + 1))
-    continue
+    return
   fi
   bench_top=$(head -n 1 "$build/runs.txt")
   mapfile -t runs < <(tail -n +2 "$build/runs.txt")
@@ -114,6 +116,18 @@ PYTHON
       done
     done
   fi
+}
+
+for level in "${levels[@]}"; do
+  if ! benches=$(python3 -c "import sys, tomllib; print(len(tomllib.load(open(sys.argv[1], 'rb')).get('extra_bench', [])))" "signoff/$level.toml") \
+      || [ "$benches" -eq 0 ]; then
+    echo "FAIL $level: no extra bench in signoff/$level.toml"
+    failed=$((failed + 1))
+    continue
+  fi
+  for ((index = 0; index < benches; index++)); do
+    run_bench "$level" "$index"
+  done
 done
 
 echo "$passed passed, $failed failed"
