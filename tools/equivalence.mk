@@ -90,6 +90,11 @@ equivalence-proof:
 # which the memory models are built from registers. A memory black box would
 # see the gated clock at its pin, so the models stand in its place.
 GATING_RELEASE ?= 94014c2
+# Files of the current RTL that replace the release's in its copy: functional
+# fixes made after the clock gates, in modules that hold no clock gate, so
+# that the proof still compares the gates alone. The register block keeps
+# BAND_COUNT over a core reset since release 1.1.
+GATING_CARRIED ?= rtl/ahb_register_block.sv
 GATING_ROOT = $(EQUIVALENCE_ROOT)/gating
 GATING_RELEASE_DIR = $(GATING_ROOT)/release
 GATING_BUDGET ?= 1800
@@ -117,6 +122,11 @@ gating-release:
 	@rm -rf $(GATING_RELEASE_DIR)
 	@for file in $$(git ls-tree -r --name-only $(GATING_RELEASE) rtl designs); do \
 	  mkdir -p $(GATING_RELEASE_DIR)/$$(dirname $$file) && git show $(GATING_RELEASE):$$file > $(GATING_RELEASE_DIR)/$$file || exit 1; \
+	done
+	@for file in $(GATING_CARRIED); do \
+	  test -f $(GATING_RELEASE_DIR)/$$file || { echo "gating: $$file is not in the release"; exit 1; }; \
+	  ! grep -q clock_gate $$file || { echo "gating: $$file holds a clock gate and cannot be carried"; exit 1; }; \
+	  cp $$file $(GATING_RELEASE_DIR)/$$file || exit 1; \
 	done
 
 $(GATING_TARGETS): gating-equivalence-%: gating-release
