@@ -430,8 +430,11 @@ resets"), so ``BAND_COUNT`` and the flags follow the core by up to about 10
 flag leaves the flag set.
 
 An ERROR response is two cycles, the first with ``hreadyout`` low and the
-second with it high, both with ``hresp`` high. No register changes on an
-access that gets an ERROR response. The cases are:
+second with it high, both with ``hresp`` high. An ERROR known from the address
+phase is these two cycles alone. One that depends on ``hwdata`` (``START``
+while ``BUSY`` or with ``FRAME_BANDS`` = 0, ``COPY_COUNT`` above 256) follows
+one wait state, and one that waits for the core follows the core's answer. No
+register changes on an access that gets an ERROR response. The cases are:
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +473,9 @@ Clocks and resets
 -----------------
 
 ``clk`` and ``hclk`` are asynchronous to each other. Both clocks must run
-while either reset is asserted.
+while either reset is asserted. Each clock may run at any frequency up to its
+rated one and may stop while neither reset is asserted. Figures given in
+``hclk`` cycles hold at the rated frequencies.
 
 Reset depth
 ~~~~~~~~~~~
@@ -501,6 +506,12 @@ leaves reset on the same edge.
      - 2 synchronizer, 2 plain
      - 2nd ``hclk`` edge after the fall
      - 4th ``hclk`` edge after the rise (5th if metastable)
+
+The logic's registers take the reset on the next edge, so ``src_tready`` and
+``exp_valid`` are low after the 6th ``clk`` edge after the fall of ``rst_n``,
+and ``hreadyout`` is high after the 3rd ``hclk`` edge after the fall of
+``hresetn``. A beat that moves on the 6th ``clk`` edge belongs to the frame
+that the reset ends.
 
 The last core stage of the top is synchronized into ``hclk`` (core ready),
 and the last bus stage into ``clk`` (bus ready), each through a two-flop
@@ -541,25 +552,32 @@ Reset of one domain alone
 A core reset alone ends any frame. ``src_tready`` and ``exp_valid`` are low,
 and no beat is taken or given until the next ``START``. The register block
 keeps every register, ``BUSY`` reads 0, and ``DONE`` and the error flags are
-unchanged. A ``START`` or ``COPY_DATA_HI`` access that is waiting for the core
-ends with ERROR, and so does every such access until core ready has risen,
-two or three ``hclk`` cycles after the core leaves reset. A ``COPY_DATA_HI``
-write that the tile fetch has already begun when the core reset comes may
-have written its entry: after the ERROR the entry holds either the old or the
-new word, and ``COPY_INDEX`` is not advanced. Software that gets an ERROR on
+unchanged. An event or band that the core completes less than one status word
+(about 10 ``hclk`` cycles) before the reset may be lost. A ``START`` or
+``COPY_DATA_HI`` access that is waiting for the core ends with ERROR, and so
+does every such access until core ready has risen, two or three ``hclk``
+cycles after the core leaves reset. A ``COPY_DATA_HI`` write that the tile
+fetch has already begun when the core reset comes may have written its entry:
+after the ERROR the entry holds either the old or the new word, and
+``COPY_INDEX`` is not advanced. Software that gets an ERROR on
 ``COPY_DATA_HI`` writes the entry again.
 
-A bus reset alone returns the register block to its reset values. A frame
-that is running goes on with the core's own copies of ``FRAME_BANDS`` and
+A bus reset alone returns the register block to its reset values. A frame that
+is running goes on with the core's own copies of ``FRAME_BANDS`` and
 ``COPY_COUNT``, and events that occur meanwhile are held in the core and set
-their flags after the reset. ``BUSY`` reads 0 until the first status word
-after the reset, about 10 ``hclk`` cycles later. A copy table access that
-the tile fetch has already begun completes there, and its result is dropped.
+their flags after the reset. An event raised less than one status word before
+the reset may set its flag after the reset or be lost. ``BUSY`` reads 0 until
+the first status word after the reset, about 10 ``hclk`` cycles later. A copy
+table access that the tile fetch has already begun completes there, and its
+result is dropped.
 
-During a bus reset ``hreadyout`` is high. An access whose address phase
-falls while the bus reset is still being released (``hresetn`` already high,
-the block still in reset) is captured, ``hreadyout`` is held low, and the
-access is served as soon as the block leaves reset.
+``hresetn`` resets the AHB-Lite bus as well: while it is low the block must
+not be addressed, as AHB-Lite requires of masters in reset, and a transfer
+that its fall cuts is abandoned. During a bus reset ``hreadyout`` is high. An
+access whose address phase falls while the bus reset is still being released
+(``hresetn`` already high, the block still in reset) is captured,
+``hreadyout`` is held low, and the access is served as soon as the block
+leaves reset.
 
 Crossings
 ~~~~~~~~~
@@ -615,11 +633,12 @@ so none is lost, though two of a kind may merge. The register block takes the
 word when it sees the request, sets the flags of the events, and
 acknowledges.
 
-Frame parity. Each ``START`` that the core takes toggles a parity bit, and
-the response to ``START`` carries the new value. The register block takes
-``BUSY`` and ``BAND_COUNT`` only from status words with that parity, so a
-word captured before the ``START`` cannot clear ``BUSY`` after it. After
-either reset the register block adopts the parity of the next word.
+Frame parity. Each ``START`` that the core takes toggles a parity bit, and the
+response to ``START`` carries the new value. The register block takes ``BUSY``
+and ``BAND_COUNT`` only from status words with that parity, so a word captured
+before the ``START`` cannot clear ``BUSY`` after it. After either reset the
+register block adopts the parity of the next word. After a core reset it keeps
+``BAND_COUNT`` until the next ``START``.
 
 Meeting requests
 ~~~~~~~~~~~~~~~~
