@@ -848,6 +848,13 @@ Changes after the freeze:
   outlines stay those of the freeze, sized from the frozen netlists' placed
   load (``LANE_FROZEN_LOAD`` and ``FETCH_FROZEN_LOAD`` in the flow's
   settings).
+* ``ahb_register_block`` keeps ``BAND_COUNT`` from a core reset until the
+  next ``START`` completes, while it still takes ``BUSY`` and the frame
+  parity from the reset core's first status word. Reason: a failing test,
+  ``band_count_reset_tb`` (runs ``frame_cut`` and ``frame_ended``), against
+  the interface description's "Reset of one domain alone", which has the
+  register block keep every register over a core reset. Only the top's
+  logic changes; the partitions' RTL is unchanged.
 
 .. list-table:: Outline at the freeze, U = 8
    :header-rows: 1

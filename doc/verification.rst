@@ -276,7 +276,10 @@ The memory models stand in for the macros, because a black box would see a
 different clock pin, and they show that a memory that holds its contents and
 read data while not enabled needs no clock then. ``make
 gating-equivalence`` takes release 1.0.1's RTL from git into the build
-folder and runs the three levels. ``make gating-equivalence-broken`` runs the
+folder and runs the three levels. The release's copy takes the current
+``ahb_register_block``, which keeps ``BAND_COUNT`` over a core reset since
+release 1.1 and holds no clock gate, so that the top's proof still compares
+the gates alone; the fix itself is checked by ``band_count_reset_tb``. ``make gating-equivalence-broken`` runs the
 proofs' own test, a broken copy whose descriptor slot gates compare against
 the wrong slot and which must end with a difference.
 It took about 14 minutes on four threads (run r38). ``make signoff`` runs it
@@ -592,11 +595,12 @@ names, which stays ``grs_tb`` through the top. An extra bench does not count
 at a release (``--release``), so there the mutant score of a partition is
 that of ``grs_tb`` alone, which the notes of every run give as well.
 
-``tests/run_partition_bench.sh`` runs both benches in Verilator from a start
-of zeros, of all ones and a random one, and in the four-state simulator
-from its own start and a random one. It takes the RTL from
-``designs/LEVEL.json`` and the bench and runs from the level's
-configuration, and takes level names as arguments.
+``tests/run_partition_bench.sh`` runs every extra bench of each level named
+as an argument (the lane and the tile fetch when none is) in Verilator from
+a start of zeros, of all ones and a random one, and in the four-state
+simulator from its own start and a random one. It takes the RTL from
+``designs/LEVEL.json`` and the benches and runs from the level's
+configuration.
 
 Copy table writes under a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -688,7 +692,64 @@ misses, so the top stays at 27 of 30 and 17 of 20 mutants, 99.56% of lines
 and 98.65% of branches.
 
 ``tests/run_partition_bench.sh grs_top`` runs it in both simulators from the
-same start states as the partition benches.
+same start states as the partition benches, as it does every extra bench of
+a level.
+
+``BAND_COUNT`` over a reset of one domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``band_count_reset_tb`` drives ``grs_top`` at its ports and checks what the
+interface description gives for ``BAND_COUNT`` and ``STATUS`` over a reset of
+one domain alone ("Reset of one domain alone" and "Frame parity"). Each run
+programs one copy over the whole frame (x_start 0, width 4096, y_start 0,
+height 65535), ``COPY_COUNT`` = 1 and ``FRAME_BANDS`` = 2, and starts a frame.
+The hub offers the source beats at full rate, with ``src_tuser`` on the
+frame's first beat and ``src_tlast`` on the last beat of each tile row, and
+takes every exposure beat. ``rst_n`` is held low for the minimum that the
+interface gives (15 ``clk`` periods at 0.68 ns), ``hresetn`` for 5 ``hclk``
+periods.
+
+.. list-table:: BAND_COUNT reset bench runs
+   :header-rows: 1
+
+   * - run
+     - reset
+     - checks after it
+   * - ``frame_cut``
+     - ``rst_n`` a third of the way into band 1, once ``BAND_COUNT`` reads 1
+       and ``BUSY`` 1
+     - 40 reads each of ``BAND_COUNT`` (1) and ``STATUS`` (0) over about
+       340 ns from the time core ready has risen, which covers the reset
+       core's first status words; the frame does not end
+   * - ``frame_ended``
+     - ``rst_n`` 200 ``hclk`` cycles after the frame's end
+     - 40 reads each of ``BAND_COUNT`` (2) and ``STATUS`` (``DONE``)
+   * - ``bus_reset``
+     - ``hresetn`` halfway through band 0
+     - ``BAND_COUNT`` reads 1 and then 2 within 16 ``hclk`` cycles of each
+       band's last beat, and ``DONE`` is set at the frame's end
+
+Every run then writes ``START`` again, reads ``BAND_COUNT`` = 0 right after
+it, and follows the new frame to its end: ``BAND_COUNT`` 1 and 2 within 16
+``hclk`` cycles of each band's last beat, then ``STATUS`` = ``DONE``. Beside
+these, ``exp_last`` must mark the last beat of each band, ``src_tready`` and
+``exp_valid`` must stay low from the 7th ``clk`` edge of a core reset until
+the next ``START``, and the testbench's AHB checker runs throughout. A
+watchdog ends a run at 60 us.
+
+With the register block of commit ea3b45c, which loaded the reset core's
+count of 0, ``frame_cut`` and ``frame_ended`` fail at their first read after
+core ready has risen (``BAND_COUNT`` reads 0), and ``bus_reset`` passes.
+With the current RTL all three pass in both simulators from every start
+state (``tests/run_partition_bench.sh grs_top``, run r53).
+
+The bench stands under ``[[extra_bench]]`` in ``signoff/grs_top.toml``
+beside ``copy_reset_tb``, so it counts in the top's coverage and mutants
+checks and not at a release. The top's function groups with both benches
+(``signoff run signoff/grs_top.toml --only
+lock,design,bench,coverage,mutants``, run r53) passed with the same
+survivors as run r50 (27 of 30 and 17 of 20 mutants) and 99.6% of lines and
+98.7% of branches by ``grs_tb`` alone.
 
 Mutants
 ~~~~~~~
@@ -1040,6 +1101,8 @@ the two Verilator builds take 70 s and 28 s (run r20).
 Each run of ``copy_reset_tb`` simulates 8 us and takes under 1.2 s in
 Verilator and about 2 s in the four-state simulator once built. Its
 Verilator build takes about 110 s on three threads (run r47).
+``band_count_reset_tb`` simulates 10 to 12 us a run, under 1.1 s each in
+Verilator; its Verilator build took 53 s on three threads (run r53).
 
 Not checked
 ~~~~~~~~~~~
