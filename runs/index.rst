@@ -842,3 +842,35 @@ excerpts.
      - as r50
      - 0
      - as r50
+   * - r53
+     - 504317d (layouts), 9265b35 (sign-off)
+     - grs_lane
+     - make layouts, then make signoff --record, in one fresh clone:
+       SIGNOFF PASS, 22.10 mW; the GDS of run r50
+     - +16.7
+     - 0
+     - +9.9
+     - 0 tracks
+     - 0
+     - 3,065.1
+   * - r53
+     - as above
+     - grs_tile_fetch
+     - SIGNOFF PASS, 68.93 mW; the GDS of run r50
+     - +12.3
+     - 0
+     - +8.2
+     - 2 tracks
+     - 0
+     - 3,395.5
+   * - r53
+     - as above
+     - grs_top
+     - BAND_COUNT kept over a core reset; the top laid out again: SIGNOFF
+       PASS, 194.98 mW; own checks, equivalence and the gating proof pass
+     - +14.4
+     - 0
+     - +9.3
+     - 15 tracks
+     - 0
+     - 4,907.6
