@@ -232,13 +232,13 @@ Measured arrivals
 
 The flow's clock report step measures every arrival on the extracted layouts
 at each corner, and ``flow/htree.py`` tabulates them in
-``reports/clock_arrivals.rpt`` of the top. The figures below are from run r50
-(release 1.1's build with the north-edge row links), in ps from the ``clk``
-pin, with run r41's (release 1.1's first build) in parentheses. Register
-arrivals cover both levels, each partition's own arrivals being added to its
-tap. The partitions are loaded by their abstract views in the top's report.
+``reports/clock_arrivals.rpt`` of the top. The figures below are from run r53
+(release 1.1.1's build, whose partitions are run r50's), in ps from the
+``clk`` pin, with run r50's (release 1.1) in parentheses. Register arrivals
+cover both levels, each partition's own arrivals being added to its tap. The
+partitions are loaded by their abstract views in the top's report.
 
-.. list-table:: Tap arrivals, run r50 (run r41)
+.. list-table:: Tap arrivals, run r53 (run r50)
    :header-rows: 1
 
    * - corner
@@ -249,33 +249,33 @@ tap. The partitions are loaded by their abstract views in the top's report.
      - tile fetch
      - tap spread
    * - SS
-     - 150.3 (149.3)
-     - 150.4 (149.2)
-     - 150.7 (149.0)
-     - 150.5 (149.2)
-     - 153.9 (150.1)
-     - 3.6 (1.1)
+     - 154.5 (150.3)
+     - 154.3 (150.4)
+     - 153.1 (150.7)
+     - 152.7 (150.5)
+     - 157.9 (153.9)
+     - 5.2 (3.6)
    * - TT
-     - 113.9 (112.9)
-     - 114.0 (112.8)
-     - 114.2 (112.6)
-     - 113.9 (112.7)
-     - 116.8 (113.8)
-     - 2.9 (1.2)
+     - 117.3 (113.9)
+     - 117.1 (114.0)
+     - 116.2 (114.2)
+     - 115.8 (113.9)
+     - 120.1 (116.8)
+     - 4.3 (2.9)
    * - FF
-     - 93.5 (92.5)
-     - 93.6 (92.4)
-     - 93.7 (92.1)
-     - 93.5 (92.2)
-     - 96.1 (93.4)
-     - 2.6 (1.3)
+     - 96.5 (93.5)
+     - 96.3 (93.6)
+     - 95.4 (93.7)
+     - 95.0 (93.5)
+     - 99.2 (96.1)
+     - 4.2 (2.6)
 
 In run r29 the top branch left ``htree_drive_top`` at 105.5 ps (SS), 79.5 ps
 (TT) and 65.2 ps (FF), midway between early and late in a timing session of
 the top with its partitions' views. Its padding buffers and register tree
 bring the top's registers to the arrivals below.
 
-.. list-table:: Register arrivals, run r50 (run r41)
+.. list-table:: Register arrivals, run r53 (run r50)
    :header-rows: 1
 
    * - corner
@@ -285,31 +285,32 @@ bring the top's registers to the arrivals below.
      - insertion
      - hub window
    * - SS
-     - 350.8, 357.3, 379.1 (357.7, 365.6, 381.6)
-     - 341.1 to 406.7 (339.0 to 394.5)
-     - 65.6 (55.5)
-     - 406.7 (394.5)
-     - 355.4 to 367.5 (362.0 to 371.6)
+     - 340.9, 347.2, 368.1 (350.8, 357.3, 379.1)
+     - 340.9 to 410.7 (341.1 to 406.7)
+     - 69.8 (65.6)
+     - 410.7 (406.7)
+     - 345.8 to 357.1 (355.4 to 367.5)
    * - TT
-     - 266.1, 270.8, 284.8 (266.3, 273.4, 283.4)
-     - 252.0 to 300.3 (250.2 to 291.0)
-     - 48.3 (40.8)
-     - 300.3 (291.0)
-     - 268.3 to 278.9 (269.4 to 280.2)
+     - 255.8, 261.3, 275.6 (266.1, 270.8, 284.8)
+     - 253.9 to 303.6 (252.0 to 300.3)
+     - 49.7 (48.3)
+     - 303.6 (300.3)
+     - 260.3 to 271.9 (268.3 to 278.9)
    * - FF
-     - 217.0, 221.9, 231.2 (215.2, 221.5, 228.9)
-     - 202.4 to 239.9 (200.7 to 233.1)
-     - 37.5 (32.4)
-     - 239.9 (233.1)
-     - 218.7 to 229.0 (217.4 to 228.9)
+     - 207.0, 212.8, 223.2 (217.0, 221.9, 231.2)
+     - 203.9 to 243.0 (202.4 to 239.9)
+     - 39.1 (37.5)
+     - 243.0 (239.9)
+     - 211.5 to 223.2 (218.7 to 229.0)
 
 Against the targets of 15 ps tap spread, 120 ps skew and 650 ps insertion,
-the largest figures of run r50 are 3.6 ps, 65.6 ps and 406.7 ps, all at SS.
-The tile fetch's tap lies 2.4 to 3.6 ps later than the lanes', where it lay
-0.8 to 1.3 ps later in run r41. The own clock tree check, which times both
-levels flat with the partitions' own netlists and parasitics and reads late
-arrivals, gave 7.0 ps, 58.3 ps and 413.7 ps at SS on the same layouts (3.6
-ps, 55.8 ps and 409.8 ps in run r41). It takes
+the largest figures of run r53 are 5.2 ps, 69.8 ps and 410.7 ps, all at SS.
+The tile fetch's tap lies 2.7 to 5.2 ps later than the lanes', where it lay
+2.4 to 3.6 ps later in run r50. The partitions are the same, so the taps
+move with the top's own tree and wiring. The own clock tree check, which
+times both levels flat with the partitions' own netlists and parasitics and
+reads late arrivals, gave 8.7 ps, 61.1 ps and 419.1 ps at SS on the same
+layouts (7.0 ps, 58.3 ps and 413.7 ps in run r50). It takes
 each tap at the first cell inside the partition. The hub window is the
 arrival at the top's registers behind the source and exposure stream ports,
 which the hub's own boundary registers must match (see the integration

@@ -416,7 +416,8 @@ run r49's layouts.
        channel over the north edge, above the M5 pins, and the top's M6
        straps keep clear of that edge.
      - Run r49: the top routed with 0 faults. Sign-off of the same layouts
-       (run r50): the top's routing and DRC checks pass.
+       (run r50): the top's routing and DRC checks pass. The top laid out
+       again in run r53: 0 faults, and its routing and DRC checks pass.
    * - G8
      - The hold limit between levels counts the 8 ps hold uncertainty once
        more than needed: it is near 48 ps, not 32 ps.

@@ -86,10 +86,10 @@ there, and the flat timing check uses the same one (the top register nearest
 that mean). The hub must therefore clock its own boundary registers at that
 mean, within the arrival window of the top's registers behind the stream
 ports, which the block reports for each corner, measured on the final
-layout. The figures below are from run r32, release 1.0.1's build, in ps
+layout. The figures below are from run r53, release 1.1.1's build, in ps
 from the block's ``clk`` pin.
 
-.. list-table:: Hub clock reference and window, run r32
+.. list-table:: Hub clock reference and window, run r53
    :header-rows: 1
 
    * - corner
@@ -97,17 +97,17 @@ from the block's ``clk`` pin.
      - stream registers, earliest
      - stream registers, latest
    * - SS
-     - 330.6 ps
-     - 320.7 ps
-     - 331.8 ps
+     - 347.2 ps
+     - 345.8 ps
+     - 357.1 ps
    * - TT
-     - 249.9 ps
-     - 244.7 ps
-     - 251.5 ps
+     - 261.3 ps
+     - 260.3 ps
+     - 271.9 ps
    * - FF
-     - 204.9 ps
-     - 201.5 ps
-     - 206.8 ps
+     - 212.8 ps
+     - 211.5 ps
+     - 223.2 ps
 
 The window moves with every new layout of the top, so the hub must take it
 from the block's clock report of the delivered layout.
@@ -123,8 +123,8 @@ every port of the four lane instances and of the tile fetch, and the sign-off
 configurations of ``grs_lane`` and ``grs_tile_fetch`` hold it. "Mattole-GRS
 timing", "Partition ports" derives the set from the built tree and the top's
 wiring, and the own port budget check found every partition instance within it on the layouts of
-run r21 (run r23), of release 1.0 (run r29), of release 1.0.1 (run r32) and
-of run r49. Releases 1.0.1 and 1.1 gave the tile fetch's link outputs a
+run r21 (run r23), of release 1.0 (run r29), of release 1.0.1 (run r32),
+of run r49 and of release 1.1.1 (run r53). Releases 1.0.1 and 1.1 gave the tile fetch's link outputs a
 maximum of 490 ps. The block's timing views already contain the partitions,
 so the parent times the block through them alone.
 
@@ -209,7 +209,7 @@ The sign-off command computes each level's power on the testbench's
 sustained workload at TT (0.70 V). VDD carries the whole current and VSS
 returns it, so both rails carry the same current. The memories are the kit's
 stand-in macros, so these figures are estimates. Every figure is from run
-r50, release 1.1's build, with release 1.0.1's run r32 in parentheses for
+r53, release 1.1.1's build, with release 1.0.1's run r32 in parentheses for
 the power.
 
 .. list-table:: Power and static drop of each rail
@@ -231,13 +231,13 @@ the power.
      - 0.31%, 0.20%
      - 1.0%
    * - ``grs_top``, whole block
-     - 195.18 mW (282.89)
-     - 278.8 mA
-     - 0.66%, 0.81%
+     - 194.98 mW (282.89)
+     - 278.5 mA
+     - 0.66%, 0.68%
      - 1.5%
 
 The top's figure includes the four lanes and the tile fetch at their own
-runs' power, so the top's own cells and error row SRAMs take 37.85 mW. The
+runs' power, so the top's own cells and error row SRAMs take 37.66 mW. The
 memories' clocks are gated, so their power follows the workload's enables:
 a source that keeps the staging banks or the register files busier than the
 testbench's workload draws more.

@@ -505,37 +505,38 @@ H-tree's branches that the two levels do not share, about 6 ps at SS for
 5% of the roughly 60 ps from the root to each tap. That share is left to
 the flat timing over both levels, which times every port path with both
 branches derated, and passes only where the wiring leaves room for it. The port
-budget check's flat timing of run r49's layouts gives these mean arrivals at
-SS, each midway between the early and the late arrival with 5% OCV. Run r32
-measured release 1.0.1's layouts the same way, at SS and FF. The FF means of
-run r49 are not given here.
+budget check's flat timing of run r53's layouts gives these mean arrivals at
+SS and FF, each midway between the early and the late arrival with 5% OCV,
+with run r49's (release 1.1's layouts) at SS in parentheses. Run r32
+measured release 1.0.1's layouts the same way.
 
-.. list-table:: Mean ``clk`` arrival at the registers in the flat timing, run r49 (run r32)
+.. list-table:: Mean ``clk`` arrival at the registers in the flat timing, run r53 (run r49; run r32)
    :header-rows: 1
 
    * - registers
      - SS
-     - FF, run r32
+     - FF
    * - top
-     - 357.3 ps (330.6)
-     - 204.9 ps
+     - 347.2 ps (357.3; 330.6)
+     - 212.8 ps (r32: 204.9)
    * - ``u_lane_0``, ``u_lane_1``
-     - 339.3, 339.5 ps (342.4, 342.3)
-     - 206.7, 206.6 ps
+     - 343.8, 343.6 ps (339.3, 339.5; 342.4, 342.3)
+     - 208.1, 207.9 ps (206.7, 206.6)
    * - ``u_lane_2``, ``u_lane_3``
-     - 340.1, 339.8 ps (342.8, 342.6)
-     - 206.8, 206.7 ps
+     - 342.5, 341.9 ps (340.1, 339.8; 342.8, 342.6)
+     - 207.1, 206.5 ps (206.8, 206.7)
    * - ``u_tile_fetch``
-     - 357.6 ps (336.9)
-     - 206.5 ps
+     - 362.8 ps (357.6; 336.9)
+     - 221.5 ps (206.5)
 
 The top's wiring below is taken from the output port buffer of the sending
 partition to the input port buffer of the receiving one. It includes the
-top's repeaters and the few microns of partition wire at each pin. In run
-r32 the tile fetch's link outputs had a maximum delay of 490 ps, as in
-releases 1.0.1 and 1.1, and the row links were allowed 30 ps more.
+top's repeaters and the few microns of partition wire at each pin. *s* is
+the sender's mean arrival less the receiver's. In run r32 the tile fetch's
+link outputs had a maximum delay of 490 ps, as in releases 1.0.1 and 1.1's
+first build, and the row links were allowed 30 ps more.
 
-.. list-table:: Top's wiring between partitions at SS, run r49 (run r32)
+.. list-table:: Top's wiring between partitions at SS, run r53 (run r49; run r32)
    :header-rows: 1
 
    * - path
@@ -543,50 +544,50 @@ releases 1.0.1 and 1.1, and the row links were allowed 30 ps more.
      - allowed
      - measured
    * - tile fetch to lane 0, link
-     - 18.3 ps (-5.5)
-     - 211.7 ps (265.5)
-     - 204.7 ps (265.1)
+     - 19.0 ps (18.3; -5.5)
+     - 211.0 ps (211.7; 265.5)
+     - 195.7 ps (204.7; 265.1)
    * - tile fetch to lane 1, link
-     - 18.1 ps (-5.4)
-     - 211.9 ps (265.4)
-     - 140.0 ps (238.6)
+     - 19.2 ps (18.1; -5.4)
+     - 210.8 ps (211.9; 265.4)
+     - 141.2 ps (140.0; 238.6)
    * - tile fetch to lane 2, link
-     - 17.6 ps (-5.9)
-     - 212.4 ps (265.9)
-     - 10.0 ps (235.6)
+     - 20.3 ps (17.6; -5.9)
+     - 209.7 ps (212.4; 265.9)
+     - 10.8 ps (10.0; 235.6)
    * - tile fetch to lane 3, link
-     - 17.9 ps (-5.7)
-     - 212.1 ps (265.7)
-     - 180.0 ps (97.5)
+     - 20.9 ps (17.9; -5.7)
+     - 209.1 ps (212.1; 265.7)
+     - 175.0 ps (180.0; 97.5)
    * - lane 0 to tile fetch, credit
-     - -18.3 ps (5.5)
-     - 248.3 ps (224.5)
-     - 223.7 ps (215.1)
+     - -19.0 ps (-18.3; 5.5)
+     - 249.0 ps (248.3; 224.5)
+     - 165.5 ps (223.7; 215.1)
    * - lane 1 to tile fetch, credit
-     - -18.1 ps (5.4)
-     - 248.1 ps (224.6)
-     - 89.5 ps (172.5)
+     - -19.2 ps (-18.1; 5.4)
+     - 249.2 ps (248.1; 224.6)
+     - 91.9 ps (89.5; 172.5)
    * - lane 2 to tile fetch, credit
-     - -17.6 ps (5.9)
-     - 247.6 ps (224.1)
-     - 5.1 ps (111.1)
+     - -20.3 ps (-17.6; 5.9)
+     - 250.3 ps (247.6; 224.1)
+     - 4.8 ps (5.1; 111.1)
    * - lane 3 to tile fetch, credit
-     - -17.9 ps (5.7)
-     - 247.9 ps (224.3)
-     - 105.0 ps (118.2)
-   * - lane k to lane k + 1, residuals, run r32 only
-     - -0.5 to 0.2 ps
-     - 229.8 to 230.5 ps
-     - 1.0 ps
+     - -20.9 ps (-17.9; 5.7)
+     - 250.9 ps (247.9; 224.3)
+     - 145.2 ps (105.0; 118.2)
+   * - lane k to lane k + 1, residuals
+     - 0.2 to 1.1 ps (r32: -0.5 to 0.2)
+     - 229.0 to 229.8 ps (r32: 229.8 to 230.5)
+     - 1.1 ps (r32: 1.0)
 
 The links rise from the tile fetch's north edge, lane 2's under its lane and
 lane 0's farthest from it, so their top routes differ from lane to lane (see
 "Mattole-GRS floorplan", "Top"). Every link and credit fits its share in run
-r49. Lane 0's link wiring is the closest, 7.0 ps inside. In run r32, with
-the link pins on the east edge, it was 0.4 ps inside the 30 ps larger share
-of the 490 ps budget. The tile fetch puts its link words on its ports 139.4
-to 151.3 ps after its mean clock, the latest on lane 0's link, 48.7 ps
-inside its 200 ps at the least.
+r53. Lane 0's link wiring is the closest, 15.3 ps inside (7.0 ps in run
+r49). In run r32, with the link pins on the east edge, it was 0.4 ps inside
+the 30 ps larger share of the 490 ps budget. The tile fetch puts its link
+words on its ports 139.5 to 151.3 ps after its mean clock, the latest on
+lane 0's link, 48.7 ps inside its 200 ps at the least.
 
 The top's own registers on paths to and from the partitions are timed
 directly against the partitions' views, so they need no budget of their
@@ -671,7 +672,10 @@ build (run r29) the least spare is 49.1 ps for setup and 47.7 ps for hold at
 SS, and 9.4 ps for hold at FF, in both modes. On run r49's layouts, with one
 output budget for every port, the partitions' sides keep at least 39.6 ps for
 setup at SS and 12.3 ps for hold at FF, and the far registers 3.4 ps at SS
-(``src_ready``) and 25.7 ps at FF.
+(``src_ready``) and 25.7 ps at FF. On run r53's layouts (release 1.1.1, the
+same partitions with the top laid out again) the sides keep 38.7 ps at SS and
+13.0 ps at FF, and the far registers 10.3 ps at SS (``src_ready``) and
+33.5 ps at FF.
 
 Exceptions
 ----------

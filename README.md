@@ -10,35 +10,36 @@ exposure stream. It is built in ASAP7 at a 1.47 GHz core clock as a top level
 (`grs_top`) with four hardened lanes (`grs_lane`) and one hardened tile fetch
 (`grs_tile_fetch`), 19 SRAM macros in all.
 
-**Release 1.1.** Release 1.1 lowers the block's power at TT on the
-testbench's workload from 282.89 mW to 195.18 mW with the same function,
-ports, outline, clocks and sign-off limits. Clock gates stop the memories'
-clocks in the cycles in which they are not enabled and the clocks of two
-register groups that hardly ever load, as the power analysis of release
-1.0.1 (run r35) showed where the power went. The ECO stage reroutes only
-the nets that it changed and swaps SLVT cells to LVT where slack allows.
-The tile fetch's row links leave its north edge toward the lanes instead of
-its east edge (run r49), so every partition output has the same 460 ps
-budget again and the links at the top take 464 repeaters instead of 887.
-The figures below come from run r50, one `make signoff SIGNOFF_FLAGS=--record`
-on a fresh clone of commit 51b3aa3 with an empty build folder, which wrote
-`runs/signoff.csv`. A second clean build of that commit (run r51) gave the
-same layouts, netlists, parasitics and views, and the same GDS apart from
-its dates (`make layout-digests`, 20 of 20). Later commits change documents,
-records, pictures and comments, none of them an input of a layout stage.
-Release 1.1 was first signed off on run r41 (commit a42c6d8) with the links
-on the east edge; that build's records stay in `runs/`. The release note is
-`runs/release_1.1.rst`, the records are those of runs r35 to r52 (see
-`runs/index.rst`), and the sign-off command's output is in
-`runs/signoff/r50/`. Releases 1.0.1 (runs r32 and r33) and 1.0 (run r29)
-are described in `runs/release_1.0.1.rst` and `runs/release_1.0.rst`.
+**Release 1.1.1.** Release 1.1.1 is release 1.1 with one fix: `BAND_COUNT`
+now keeps its value from a core reset until the next `START`, as the
+interface description's "Reset of one domain alone" requires, where the
+reset core's first status word used to clear it. The interface description
+also states the cases that it left open (reset edges at the ports, events
+in flight at a reset, addressing during a bus reset, clock ratios and stops,
+wait states before an ERROR). Ports, outline, clocks, modes, sign-off limits
+and the partitions' layouts are release 1.1's; only the top was synthesized
+and laid out again, by the flow, with no ECO or metal patch. The figures
+below come from run r53: `make layouts` at commit 504317d and
+`make signoff SIGNOFF_FLAGS=--record` at commit 9265b35 in one fresh clone
+with an empty build folder, which found every layout stage up to date and
+wrote `runs/signoff.csv`. The partitions' GDS digests are those of release
+1.1's run r50. Later commits change documents, records and pictures, none of
+them an input of a layout stage. The release note is `runs/release_1.1.1.rst`
+and the record `runs/r53_band_count_reset.rst`; the sign-off command's
+output is in `runs/signoff/r53/`. Release 1.1 (run r50, commit 51b3aa3),
+which lowered the power from 282.89 mW to 195.18 mW with clock gates, SLVT
+recovery and the tile fetch's row links on its north edge, is described in
+`runs/release_1.1.rst`, and releases 1.0.1 and 1.0 in
+`runs/release_1.0.1.rst` and `runs/release_1.0.rst`. The run table is
+`runs/index.rst`.
 
-Signed off (SIGNOFF PASS in run r50): `grs_lane`, `grs_tile_fetch` and
+Signed off (SIGNOFF PASS in run r53): `grs_lane`, `grs_tile_fetch` and
 `grs_top`, with `signoff/pending` empty; the own checks (121 items), the
 equivalence of every routed netlist with its RTL and the proof of the gated
-RTL against release 1.0.1's RTL at every level pass.
-The release bars (`make release`, run r52) on run r50's layouts gave
-SIGNOFF PASS at every level, with 29, 29 and 30 checks, and the record check compared 16, 16 and 18 figures with `runs/signoff.csv`, from 04:12 to 05:24. The output is in `runs/signoff/r50_release/`.
+RTL against release 1.0.1's RTL at every level pass. The hand-off views of
+run r53's build read back 21 of 21 steps. CI from a fresh clone of 9265b35
+passed 19 of 19 steps in 21.6 minutes (run r53).
+Release bars (`make release`) on run r53's layouts: see the run record.
 Not done: global routes that end with no overflow at the tile fetch and the
 top, and flow timing of the tile fetch within the flow's own setup margin.
 Not run: the flow at any size other than U = 8 and test pattern generation
@@ -46,39 +47,39 @@ for the scan chains. The memories are the kit's stand-in macros, so their
 timing, power and drop are estimates. The known limits are listed under
 "What is closed and what is open".
 
-[![Top-level layout of run r49](doc/layout_small.png)](doc/layout.png)
+[![Top-level layout of run r53](doc/layout_small.png)](doc/layout.png)
 
-The top level of run r49, whose layouts are those of run r50, drawn by the
-flow's picture step: the lanes and the tile fetch in dark green, the error
-row SRAMs in purple, the H-tree in yellow and the top's register clock tree
-in light green over its placed cells. The floorplan description shows it
-larger, with the partitions, under "Layout pictures".
+The top level of run r53, drawn by the flow's picture step: the lanes and
+the tile fetch in dark green, the error row SRAMs in purple, the H-tree in
+yellow and the top's register clock tree in light green over its placed
+cells. The floorplan description shows it larger, with the partitions, under
+"Layout pictures".
 
 ## Targets and results
 
-| target | requirement | release 1.1, run r50 | release 1.0.1, run r32 |
+| target | requirement | release 1.1.1, run r53 | release 1.1, run r50 |
 |---|---|---|---|
-| core clock | 680 ps (1.47 GHz), SS with 5% OCV, hold also at FF | sign-off over both modes and three corners: lane setup +16.7 ps, hold +9.9 ps; tile fetch +12.3 ps and +8.2 ps; top +12.1 ps and +9.1 ps | lane +24.1/+9.7 ps, tile fetch +6.1/+9.6 ps, top +26.6/+10.5 ps |
+| core clock | 680 ps (1.47 GHz), SS with 5% OCV, hold also at FF | sign-off over both modes and three corners: lane setup +16.7 ps, hold +9.9 ps; tile fetch +12.3 ps and +8.2 ps; top +14.4 ps and +9.3 ps | lane +16.7/+9.9 ps, tile fetch +12.3/+8.2 ps, top +12.1/+9.1 ps |
 | throughput | at least 0.998 of 4U x 4096 / (4096 + 8U + 4) pixels a cycle | 31.477 pixels a cycle at U = 8, ratio 1.000 (testbench workload) | the same |
-| power | reported; the project's goal 255 mW, no level higher than in release 1.0.1 | 195.18 mW at TT on the workload: lane 22.10 mW each, tile fetch 68.93 mW, the top's own cells and error row 37.85 mW | 282.89 mW: lane 36.24 mW, tile fetch 92.89 mW, top's own 45.05 mW |
-| partition tap spread | 15 ps | 3.6 ps (SS), 2.9 ps (TT), 2.6 ps (FF) from the flow's clock report; 7.0 ps from the flat clock check | 4.7, 3.7, 3.4 ps; 8.4 ps flat |
-| skew over both levels | 120 ps | 58.3 ps (SS, flat clock check) | 42.0 ps |
-| insertion delay | 650 ps | 413.7 ps (SS, flat clock check) | 381.3 ps |
-| clock-path slew | 80 ps, derived in the clocking document | worst 65.4 ps over every tree pin, gates included, in both modes at SS, TT and FF | 64.2 ps |
-| hold buffers | under 7% of cell area | 1.29% lane, 5.24% tile fetch, 3.21% top | 0.97%, 3.98%, 2.92% |
-| SLVT share | at most 25% of cells at each level | 3.0% lane, 6.4% tile fetch, 1.6% top, after the recovery step | 11.8%, 15.6%, 8.4% |
-| static IR drop | 2.5% per rail, shared 1.0% partitions and 1.5% top | lane 0.34%, tile fetch 0.31%, top 0.81% (worse rail) | 0.78%, 0.29%, 0.92% |
+| power | reported; the project's goal 255 mW, no level higher than in release 1.0.1 | 194.98 mW at TT on the workload: lane 22.10 mW each, tile fetch 68.93 mW, the top's own cells and error row 37.66 mW | 195.18 mW: lane 22.10, tile fetch 68.93, top's own 37.85 mW |
+| partition tap spread | 15 ps | 5.2 ps (SS), 4.3 ps (TT), 4.2 ps (FF) from the flow's clock report; 8.7 ps from the flat clock check | 3.6, 2.9, 2.6 ps; 7.0 ps flat |
+| skew over both levels | 120 ps | 61.1 ps (SS, flat clock check) | 58.3 ps |
+| insertion delay | 650 ps | 419.1 ps (SS, flat clock check) | 413.7 ps |
+| clock-path slew | 80 ps, derived in the clocking document | worst 70.1 ps over every tree pin, gates included, in both modes at SS, TT and FF | 65.4 ps |
+| hold buffers | under 7% of cell area | 1.29% lane, 5.24% tile fetch, 3.47% top | 1.29%, 5.24%, 3.21% |
+| SLVT share | at most 25% of cells at each level | 3.0% lane, 6.4% tile fetch, 1.6% top | the same |
+| static IR drop | 2.5% per rail, shared 1.0% partitions and 1.5% top | lane 0.34%, tile fetch 0.31%, top 0.68% (worse rail) | 0.34%, 0.31%, 0.81% |
 | slew, capacitance | Liberty and SDC limits | met at every level | met |
 | outline | rectangle 1.3:1, channels at most 12 um, the die areas fixed at RTL freeze | unchanged: 308.45 x 237.06 um (1.301:1), die areas 6,219.2, 16,045.2 and 73,120.7 um2 within their goals | the same |
-| starting utilization | 62% lanes, 61% tile fetch | 59.3% and 59.9% at the floorplan, scan flops and taps counted, on the outline of the freeze | 61.8%, 61.0% |
+| starting utilization | 62% lanes, 61% tile fetch | 59.3% and 59.9% at the floorplan, scan flops and taps counted, on the outline of the freeze | the same |
 | layers | partitions M1 to M5, top signals to M7 | met (floorplan rules) | met |
 | router DRC, DRC, LVS | clean | every level: 0 router faults, DRC and LVS clean at sign-off | the same |
-| hold across partitions | met in both modes at SS and FF, flat | flat check over both levels: hold +23.7 ps (SS) and +10.2 ps (FF), setup +10.3 ps (SS), in both modes, I/O paths included | hold +23.0 (SS), +9.0 ps (FF), setup +19.0 ps |
-| port budgets | one set a partition, one for all four lanes | one set for every partition port, the tile fetch's link outputs included (460 ps); met by every lane instance and the tile fetch; least spare 39.6 ps at SS, 12.3 ps for hold at FF; every path between partitions fits its share of the top's wiring, the closest by 3.4 ps (`src_ready`), lane 0's links by 7.0 ps | the tile fetch's link outputs 490 ps; least spare 22.9 ps at SS, 11.9 ps for hold at FF |
-| hub clock window | given to the hub | stream registers 355.4 to 367.5 ps (SS), 268.3 to 278.9 ps (TT), 218.7 to 229.0 ps (FF) from the `clk` pin; the top's mean 357.3 ps at SS | mean 330.6, 249.9, 204.9 ps |
-| cells | about 260,000 planned | about 111,000 (lane 17,895 each, tile fetch 18,418, top 21,458) synthesized at U = 8, the plan corrected (run r01) | about 122,000 |
+| hold across partitions | met in both modes at SS and FF, flat | flat check over both levels: hold +23.7 ps (SS) and +10.2 ps (FF), setup +10.3 ps (SS), in both modes, I/O paths included | the same |
+| port budgets | one set a partition, one for all four lanes | one set for every partition port (link outputs 460 ps); met by every lane instance and the tile fetch; least spare 38.7 ps at SS, 13.0 ps for hold at FF; every path between partitions fits its share of the top's wiring, the closest by 10.3 ps (`src_ready`), lane 0's links by 15.3 ps | least spare 39.6 ps at SS, 12.3 ps at FF; closest 3.4 ps, lane 0's links 7.0 ps |
+| hub clock window | given to the hub | stream registers 345.8 to 357.1 ps (SS), 260.3 to 271.9 ps (TT), 211.5 to 223.2 ps (FF) from the `clk` pin; the top's mean 347.2 ps at SS | 355.4 to 367.5 ps (SS), mean 357.3 ps |
+| cells | about 260,000 planned | about 111,000 (lane 17,895 each, tile fetch 18,418, top 21,387) synthesized at U = 8, the plan corrected (run r01) | top 21,458 |
 | mutants, coverage | sign-off bars, 90% lines and branches | met at every level | met |
-| global route overflow | none before detailed routing (this release's aim) | after repair: lane 0, tile fetch 2, top 31 tracks (run r41: 0, 85, 4) | lane 0, tile fetch 166, top 6 gcell edges (runs r36 and r32) |
+| global route overflow | none before detailed routing (release 1.1's aim, not met) | after repair: lane 0, tile fetch 2, top 15 tracks | lane 0, tile fetch 2, top 31 tracks |
 
 ## What is closed and what is open
 
@@ -90,20 +91,25 @@ Closed:
   and of the tile fetch's two floorplan changes made during layout;
 - the bit-exact reference model and its cases;
 - the RTL of every level at full size, U = 8, frozen at commit e4b8362 with
-  three later changes, each with its reason in the plan's "RTL freeze": a
-  size check at the top (run r25), and release 1.1's clock gates in front
-  of every memory and of the line units' descriptor slots and the walker's
-  active list (run r35), with the descriptor slots as a packed array (run
-  r39); the outline stays the one derived from the frozen RTL;
+  later changes, each with its reason in the plan's "RTL freeze": a size
+  check at the top (run r25), release 1.1's clock gates in front of every
+  memory and of the line units' descriptor slots and the walker's active
+  list (run r35), with the descriptor slots as a packed array (run r39), and
+  release 1.1.1's register block, which keeps `BAND_COUNT` over a core
+  reset (run r53); the outline stays the one derived from the frozen RTL;
 - the self-checking testbench, ten runs that pass at every level in
   Verilator and in the four-state simulator, benches of the lane and the
-  tile fetch alone and a bench of core resets during copy table writes
-  (`copy_reset_tb`, review finding G12, run r47) counted for coverage and
-  mutants, and bench runs at U = 3 and U = 12 (`make bench-range`);
+  tile fetch alone, a bench of core resets during copy table writes
+  (`copy_reset_tb`, review finding G12, run r47) and a bench of
+  `BAND_COUNT` over a reset of one domain (`band_count_reset_tb`, run r53),
+  both counted for coverage and mutants, and bench runs at U = 3 and U = 12
+  (`make bench-range`); `tests/run_partition_bench.sh grs_top` runs the
+  top's extra benches in both simulators;
 - k-induction proofs of the residual range and of the credit counters, and
   the proof that the gated RTL gives the same outputs as release 1.0.1's RTL
   at every level (`make gating-equivalence`, run r38, and inside
-  `make signoff`);
+  `make signoff`), with the current register block carried into the
+  release's copy since it changed outside the gates (run r53);
 - constraints by mode with a clock-path slew limit, sign-off
   configurations with the power goals, and the flow to GDS at every level
   with scan, the H-tree script, clock trees through the clock gates,
@@ -115,31 +121,32 @@ Closed:
 - the tile fetch's row links on its north edge, each lane's group over one
   north staging bank, with the link registers held beside their pins
   through placement and channel B's south pocket kept free of logic (run
-  r49): the links at the top take 18,214 um and 464 repeaters instead of
-  48,799 um and 887, and lane 0's link wiring 204.7 ps instead of 265.1 ps;
+  r49): the links at the top take 18,114 um and 459 repeaters in run r53
+  (48,799 um and 887 with east edge pins), and lane 0's link wiring
+  195.7 ps (265.1 ps);
 - the power analysis by function and the ranked gating candidates
   (`make power-report`, run r35 for release 1.0.1, runs r41 and r50 for
-  release 1.1);
-- sign-off at every level in a clean build (run r50) with the own checks,
-  the equivalence of the routed netlists and the gating proof, and a second
-  clean build with the same layouts (run r51);
-- CI within its aim, 21.4 minutes from a fresh clone (run r44, before the
-  link pins and the copy reset bench were added);
+  release 1.1, run r53 for release 1.1.1);
+- sign-off at every level in a clean build (run r53) with the own checks,
+  the equivalence of the routed netlists and the gating proof; release
+  1.1's second clean build gave the same layouts (run r51), and run r53's
+  partitions have the same GDS digests again;
+- CI within its aim, 21.6 minutes from a fresh clone of 9265b35 with an
+  empty `HOME`, 19 of 19 steps (run r53);
 - one set of port budgets for every partition port, and the flat timing of
   every path class between partitions;
 - hold on every I/O path at FF in both modes, flat and at the top;
 - the hand-off views (`make handoff`, read back by `make handoff-check`),
-  built from the layouts and not committed, read back on run r49's build,
-  whose layouts are those of run r50 (21 of 21 steps).
+  built from the layouts and not committed, read back on run r53's build
+  (21 of 21 steps).
 
 Open and known limits:
 
 - Global routes still overflow after the route stage's repair: 2 tracks in
   the tile fetch, at a corner of staging bank 1 where bank 0's read data
-  turn into channel B's north pocket, and 31 at the top, mostly along the
-  tile fetch's east edge and north-east corner, where lane 3's links turn
-  east (run r49). That is less than release 1.1's first build in the tile
-  fetch (85) and more at the top (4). The tile fetch's and the top's
+  turn into channel B's north pocket (run r49), and 15 at the top, all
+  along the tile fetch's east edge and north-east corner, where lane 3's
+  links turn east (run r53; run r49: 31). The tile fetch's and the top's
   settings let detailed routing start on it, which leaves no fault.
 - The tile fetch meets its sign-off margins (+12.3 ps setup, +8.2 ps hold),
   but the flow reads its setup at +7.4 ps, short of the flow's 15 ps. The
@@ -149,8 +156,12 @@ Open and known limits:
 - The floorplan rules check holds each link pin over a north macro and the
   groups in lane order, but does not count a group's pins or hold a group
   to its own bank (review finding G1).
-- CI was not timed again after the link pins and the copy reset bench
-  before this landing.
+- An event or band that the core completes less than one status word
+  before a reset may be lost. The interface description states it as the
+  design's behaviour; it is not repaired.
+- The gating proof of the top against release 1.0.1's RTL as released,
+  without the carried register block, did not decide within 1,800 s
+  (run r53).
 - The layouts repeat at four threads, the only count run.
 - The size is set in `grs_pkg` alone: the hardened partitions take no
   parameter override, and `grs_top` stops elaboration when its own
@@ -159,8 +170,8 @@ Open and known limits:
   exposure port, as the plan states. The flow ran at U = 8 alone.
 - Lane mutant 17 and tile fetch mutant 28 survive, because the
   specification allows what they do; the other survivors are argued
-  equivalent in the verification plan. The partition benches do not count
-  at a release.
+  equivalent in the verification plan. The partition benches and the top's
+  extra benches do not count at a release.
 - The integration notes' chain table and the timing document's figures of
   the top's own port paths are release 1.0's (run r29).
 
