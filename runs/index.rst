@@ -874,3 +874,14 @@ excerpts.
      - 15 tracks
      - 0
      - 4,907.6
+   * - r53
+     - 9265b35
+     - all three
+     - make release on run r53's layouts: SIGNOFF PASS at every level, 29,
+       29 and 30 checks, record 16, 16 and 18 of as many
+     - as above
+     - 0
+     - as above
+     - as above
+     - 0
+     - as above

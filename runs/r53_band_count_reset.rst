@@ -162,7 +162,9 @@ cannot be carried", exit 2) and one that the release lacks
 Without the carried file (``GATING_CARRIED=``), on the same partition
 views, the top's proof against the release did not pass: it ran out of its
 1,800 s budget (INCONCLUSIVE, exit 2) where the carried copy passes. A second
-try with a 5,400 s budget is described under "What failed or was not done".
+try with a 5,400 s budget (``GATING_BUDGET=5400``) ended INCONCLUSIVE too,
+after 5,022 s: no relation between the registers was found, and no trace
+showed a difference at an output.
 
 CI
 --
@@ -173,8 +175,15 @@ the sign-off run: 19 passed, 0 failed, in 1,296 s (21.6 minutes).
 Release bars
 ------------
 
-``make release`` on run r53's layouts, one level at a time, from 13:53.
-The results are added below when the run ends.
+``make release`` on run r53's layouts, one level at a time, from 13:53 to
+14:37::
+
+    SIGNOFF PASS grs_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS grs_tile_fetch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS grs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compared 16, 16 and 18 figures with ``runs/signoff.csv``
+and found them equal. The output is in ``runs/signoff/r53_release/``.
 
 What failed or was not done
 ---------------------------
@@ -185,5 +194,9 @@ What failed or was not done
 * The tile fetch is run r50's: its flow setup (+7.4 ps) still misses the
   flow's own 15 ps margin, and its global route overflows by 2 tracks after
   repair.
-* The top's proof without the carried file was not run to a decided
-  difference within 1,800 s.
+* The top's proof without the carried file was not decided within 1,800 s
+  nor within 5,400 s, so the difference that the fix makes is shown by the
+  bench alone, not by the proof.
+* ``tests/run_partition_bench.sh`` now loops over every extra bench. It was
+  seen to fail on a level without a configuration (``no_such_level``: "no
+  extra bench", 0 passed, 1 failed).

@@ -88,7 +88,9 @@ Known limits
 Release bars
 ------------
 
-``make release`` on run r53's layouts: results in the run record.
+``make release`` on run r53's layouts gave SIGNOFF PASS at every level, with
+29, 29 and 30 checks, the record check comparing 16, 16 and 18 figures with
+``runs/signoff.csv``. Its output is in ``runs/signoff/r53_release/``.
 
 Not run
 -------

@@ -39,7 +39,10 @@ equivalence of every routed netlist with its RTL and the proof of the gated
 RTL against release 1.0.1's RTL at every level pass. The hand-off views of
 run r53's build read back 21 of 21 steps. CI from a fresh clone of 9265b35
 passed 19 of 19 steps in 21.6 minutes (run r53).
-Release bars (`make release`) on run r53's layouts: see the run record.
+The release bars (`make release`) on run r53's layouts gave SIGNOFF PASS at
+every level, with 29, 29 and 30 checks, and the record check compared 16, 16
+and 18 figures with `runs/signoff.csv`. The output is in
+`runs/signoff/r53_release/`.
 Not done: global routes that end with no overflow at the tile fetch and the
 top, and flow timing of the tile fetch within the flow's own setup margin.
 Not run: the flow at any size other than U = 8 and test pattern generation
@@ -160,8 +163,8 @@ Open and known limits:
   before a reset may be lost. The interface description states it as the
   design's behaviour; it is not repaired.
 - The gating proof of the top against release 1.0.1's RTL as released,
-  without the carried register block, did not decide within 1,800 s
-  (run r53).
+  without the carried register block, did not decide within 1,800 s nor
+  5,400 s (run r53), so the fix's difference is shown by the bench alone.
 - The layouts repeat at four threads, the only count run.
 - The size is set in `grs_pkg` alone: the hardened partitions take no
   parameter override, and `grs_top` stops elaboration when its own
