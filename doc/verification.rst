@@ -737,11 +737,9 @@ these, ``exp_last`` must mark the last beat of each band, ``src_tready`` and
 the next ``START``, and the testbench's AHB checker runs throughout. A
 watchdog ends a run at 60 us.
 
-With the register block of commit ea3b45c, which loaded the reset core's
-count of 0, ``frame_cut`` and ``frame_ended`` fail at their first read after
-core ready has risen (``BAND_COUNT`` reads 0), and ``bus_reset`` passes.
-With the current RTL all three pass in both simulators from every start
-state (``tests/run_partition_bench.sh grs_top``, run r53).
+All three runs pass in both simulators from every start state
+(``tests/run_partition_bench.sh grs_top``, run r53). The record of run r53
+gives the runs against the register block before the fix.
 
 The bench stands under ``[[extra_bench]]`` in ``signoff/grs_top.toml``
 beside ``copy_reset_tb``, so it counts in the top's coverage and mutants

@@ -170,7 +170,10 @@ CI
 --
 
 ``.ci/run`` on a fresh clone of commit 9265b35 with an empty ``HOME``, beside
-the sign-off run: 19 passed, 0 failed, in 1,296 s (21.6 minutes).
+the sign-off run: 19 passed, 0 failed, in 1,296 s (21.6 minutes). Again on
+a fresh clone of commit f7d9d71, which adds only records, documents and the
+sign-off record, with the machine otherwise idle: 19 passed, 0 failed, in
+926 s (15.4 minutes).
 
 Release bars
 ------------

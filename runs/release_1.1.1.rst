@@ -67,7 +67,8 @@ path slew at most 70.1 ps. Port budgets: 38.7 ps to spare at SS and
 its share (``src_ready``), lane 0's link wiring 195.7 ps of 211.0 ps. The
 hub clock window moves with the top's new layout: stream registers 345.8 to
 357.1 ps at SS from the ``clk`` pin, the top's mean 347.2 ps (integration
-notes, "Clocks"). CI from a fresh clone: 19 of 19 steps in 21.6 minutes.
+notes, "Clocks"). CI from a fresh clone: 19 of 19 steps in 21.6 minutes
+beside the sign-off run and in 15.4 minutes alone.
 
 Known limits
 ------------

@@ -11,20 +11,20 @@ exposure stream. It is built in ASAP7 at a 1.47 GHz core clock as a top level
 (`grs_tile_fetch`), 19 SRAM macros in all.
 
 **Release 1.1.1.** Release 1.1.1 is release 1.1 with one fix: `BAND_COUNT`
-now keeps its value from a core reset until the next `START`, as the
-interface description's "Reset of one domain alone" requires, where the
-reset core's first status word used to clear it. The interface description
-also states the cases that it left open (reset edges at the ports, events
-in flight at a reset, addressing during a bus reset, clock ratios and stops,
-wait states before an ERROR). Ports, outline, clocks, modes, sign-off limits
+keeps its value from a core reset until the next `START`, as the interface
+description's "Reset of one domain alone" requires (the release note gives
+the fault). The interface description also states the cases that it left
+open (reset edges at the ports, events in flight at a reset, addressing
+during a bus reset, clock ratios and stops, wait states before an ERROR). Ports, outline, clocks, modes, sign-off limits
 and the partitions' layouts are release 1.1's; only the top was synthesized
 and laid out again, by the flow, with no ECO or metal patch. The figures
 below come from run r53: `make layouts` at commit 504317d and
 `make signoff SIGNOFF_FLAGS=--record` at commit 9265b35 in one fresh clone
-with an empty build folder, which found every layout stage up to date and
-wrote `runs/signoff.csv`. The partitions' GDS digests are those of release
-1.1's run r50. Later commits change documents, records and pictures, none of
-them an input of a layout stage. The release note is `runs/release_1.1.1.rst`
+with an empty build folder; the sign-off found every layout stage that
+`make layouts` had built up to date by content, and wrote
+`runs/signoff.csv`. The partitions' GDS digests are those of release
+1.1's run r50. Later commits change documents, records, pictures
+and the sign-off record, none of them an input of a layout stage. The release note is `runs/release_1.1.1.rst`
 and the record `runs/r53_band_count_reset.rst`; the sign-off command's
 output is in `runs/signoff/r53/`. Release 1.1 (run r50, commit 51b3aa3),
 which lowered the power from 282.89 mW to 195.18 mW with clock gates, SLVT
@@ -36,9 +36,11 @@ recovery and the tile fetch's row links on its north edge, is described in
 Signed off (SIGNOFF PASS in run r53): `grs_lane`, `grs_tile_fetch` and
 `grs_top`, with `signoff/pending` empty; the own checks (121 items), the
 equivalence of every routed netlist with its RTL and the proof of the gated
-RTL against release 1.0.1's RTL at every level pass. The hand-off views of
-run r53's build read back 21 of 21 steps. CI from a fresh clone of 9265b35
-passed 19 of 19 steps in 21.6 minutes (run r53).
+RTL against release 1.0.1's RTL, with the current register block carried
+into the release's copy, at every level pass. The hand-off views of
+run r53's build read back 21 of 21 steps. CI from a fresh clone with an
+empty `HOME` passed 19 of 19 steps in 21.6 minutes at 9265b35, beside the
+sign-off run, and in 15.4 minutes at f7d9d71 on a quiet machine (run r53).
 The release bars (`make release`) on run r53's layouts gave SIGNOFF PASS at
 every level, with 29, 29 and 30 checks, and the record check compared 16, 16
 and 18 figures with `runs/signoff.csv`. The output is in
@@ -134,8 +136,9 @@ Closed:
   the equivalence of the routed netlists and the gating proof; release
   1.1's second clean build gave the same layouts (run r51), and run r53's
   partitions have the same GDS digests again;
-- CI within its aim, 21.6 minutes from a fresh clone of 9265b35 with an
-  empty `HOME`, 19 of 19 steps (run r53);
+- CI within its aim: 19 of 19 steps from a fresh clone with an empty
+  `HOME`, 21.6 minutes at 9265b35 beside the sign-off run and 15.4 minutes
+  at f7d9d71 (run r53);
 - one set of port budgets for every partition port, and the flat timing of
   every path class between partitions;
 - hold on every I/O path at FF in both modes, flat and at the top;
