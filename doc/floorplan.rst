@@ -619,7 +619,7 @@ last flop drives ``scan_out`` through a buffer. The stages of each synchronizer
 never ends a chain and drives only its own second stage. ``scan_en`` gets its
 buffer tree in the electrical repair after the stitch.
 
-.. list-table:: Chains at U = 8
+.. list-table:: Chains at U = 8, run r53 (the longest of each group)
    :header-rows: 1
 
    * - level
@@ -633,7 +633,7 @@ buffer tree in the electrical repair after the stitch.
    * - ``grs_tile_fetch``
      - ``clk``
      - ``scan_in[3:0]``
-     - 884
+     - 865
    * - ``grs_top``
      - ``clk``
      - ``scan_in[23:20]``
@@ -641,7 +641,7 @@ buffer tree in the electrical repair after the stitch.
    * - ``grs_top``
      - ``hclk``
      - ``scan_in[24]``
-     - 251
+     - 252
 
 No chain may hold more than 2,500 flops. The top's ports ``scan_in[19:0]`` and
 ``scan_out[19:0]`` carry the partitions' chains and are joined to them in the

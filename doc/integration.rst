@@ -159,7 +159,7 @@ edge. The parent holds ``test_mode`` and ``scan_en`` high to shift, and shifts
 at 200 MHz (5 ns). The chains' ports carry 2.0 ns input and output delays in
 the shift mode and are cut in the functional mode.
 
-.. list-table:: Scan chains, runs r21 and r29
+.. list-table:: Scan chains, run r53
    :header-rows: 1
 
    * - chains
@@ -186,11 +186,10 @@ the shift mode and are cut in the functional mode.
      - ``scan_in[24]``, ``scan_out[24]``
      - ``hclk``
      - top
-     - 251
+     - 252
 
 The chain lengths are from the own floorplan rules check on the layouts of
-runs r21 and r29, which give the same lengths. A full load takes 1,786
-shifts, 8.93 us at 200 MHz.
+run r53. A full load takes 1,786 shifts, 8.93 us at 200 MHz.
 
 Power
 -----

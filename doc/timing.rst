@@ -593,7 +593,7 @@ The top's own registers on paths to and from the partitions are timed
 directly against the partitions' views, so they need no budget of their
 own. Their part is held to the partitions' budgets at the partition pins.
 
-.. list-table:: Top's part on paths to and from its registers at SS, run r29
+.. list-table:: Top's part on paths to and from its registers at SS, functional mode, run r53 (run r29)
    :header-rows: 1
 
    * - port group
@@ -601,19 +601,23 @@ own. Their part is held to the partitions' budgets at the partition pins.
      - limit
    * - lane inputs (``flow_advance``, ``flow_start``, ``rst_n``, lane 0's
        ``err_in_*``)
-     - data at the pin 363.9 ps after the lane's mean (lane 2,
-       ``flow_start``)
+     - data at the pin 356.8 ps after the lane's mean (lane 2,
+       ``flow_start``; 363.9 ps, the same pin)
      - 430 ps
    * - tile fetch inputs (``src_*``, ``cfg_*``, ``rst_n``)
-     - 249.7 ps after the tile fetch's mean (``src_*``)
+     - 254.9 ps after the tile fetch's mean (``src_*``; 249.7 ps)
      - 430 ps
    * - lane outputs (``flow_ready``, ``pix_data``, lane 3's ``err_out_*``)
-     - data needed at the pin 315.7 ps after the lane's mean (lane 0,
-       ``pix_data``)
+     - data needed at the pin 286.4 ps after the lane's mean (lane 0,
+       ``pix_data``; 315.7 ps)
      - at least 200 ps
    * - tile fetch outputs (``src_ready``, ``sts_*``)
-     - 261.5 ps after the tile fetch's mean (``src_ready``)
+     - 210.3 ps after the tile fetch's mean (``src_ready``; 261.5 ps)
      - at least 200 ps
+
+The figures are the port budget check's arrival at an input pin and the
+time that the far register needs an output at its pin, each from the
+partition instance's mean clock.
 
 Hold. The sending level keeps the old value on its port until 30 ps after its
 mean clock, and the 8 ps hold uncertainty comes off that. The receiving level

@@ -178,8 +178,6 @@ Open and known limits:
   specification allows what they do; the other survivors are argued
   equivalent in the verification plan. The partition benches and the top's
   extra benches do not count at a release.
-- The integration notes' chain table and the timing document's figures of
-  the top's own port paths are release 1.0's (run r29).
 
 ## Building and testing
 
