@@ -50,6 +50,26 @@ commit ea3b45c and once with the current one:
      - BENCH PASS
      - BENCH PASS
 
+The sign-off command's mutant draw put no mutant in the new flag, so two
+were made by hand, each one line of the register block, and run in
+Verilator from a start of zeros:
+
+.. list-table:: Hand mutants of the flag
+   :header-rows: 1
+
+   * - mutant
+     - ``frame_cut``
+     - ``frame_ended``
+     - ``bus_reset``
+   * - a completed ``START`` does not clear the flag
+     - FAIL: second frame, band 0, ``BAND_COUNT`` reads 0, expected 1
+     - FAIL: the same
+     - PASS
+   * - the flag's reset value is 1
+     - PASS
+     - PASS
+     - FAIL: after the bus reset, band 0, ``BAND_COUNT`` reads 0, expected 1
+
 ``tests/run_partition_bench.sh grs_top`` then ran both extra benches of the
 top on the current RTL: 25 passed, 0 failed (``copy_reset_tb`` 10,
 ``band_count_reset_tb`` 15, in Verilator from zeros, ones and a random start
