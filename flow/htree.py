@@ -2,6 +2,7 @@
 
 import argparse
 import json
+import math
 import re
 import sys
 
@@ -10,6 +11,12 @@ SITE_WIDTH = 0.054
 PARTITION_CLOCK = "clk"
 NDR_WIDTH = 0.16
 NDR_SPACING = 0.144
+# Longest wire of the feed from the clk pin's buffer to the root. The sign-off
+# extraction reads the feed at M6's and M7's least width, about 12 ohm/um: an
+# unbroken feed of 215 um put 119 ps on the root's input at SS, of which the
+# wire gave about 109 ps. That part grows with the square of the length, so
+# wires of 80 um or less leave it under 16 ps.
+FEED_SEGMENT = 80.0
 
 LANES = ["u_lane_0", "u_lane_1", "u_lane_2", "u_lane_3"]
 FETCH = "u_tile_fetch"
@@ -56,6 +63,25 @@ def def_pin_location(path, pin):
     return int(match.group(1)) / units, int(match.group(2)) / units
 
 
+def feed_repeaters(start, root, core_y):
+    """Repeaters at equal steps along the feed's path: north from the clk pin's
+    buffer to the branch row, then along that row to the root. Each stands on
+    a row; one that falls on the northward leg is snapped to the row grid."""
+    rise = root[1] - start[1]
+    run = root[0] - start[0]
+    length = abs(rise) + abs(run)
+    count = math.ceil(length / FEED_SEGMENT) - 1
+    repeaters = {}
+    for index in range(count):
+        distance = length * (index + 1) / (count + 1)
+        if distance <= abs(rise):
+            place = (start[0], snap(start[1] + math.copysign(distance, rise), ROW_HEIGHT, core_y))
+        else:
+            place = (round(start[0] + math.copysign(distance - abs(rise), run), 4), root[1])
+        repeaters[f"htree_repeat_{index}"] = place
+    return repeaters
+
+
 def plan(args):
     with open(args.outline) as source:
         outline = json.load(source)
@@ -91,8 +117,11 @@ def plan(args):
 
     clock_pin = def_pin_location(args.def_file, "clk")
     spacing = 2.16
-    buffers = {
-        "htree_input": (clock_pin[0], core_y + 2 * ROW_HEIGHT),
+    feed_start = (clock_pin[0], core_y + 2 * ROW_HEIGHT)
+    repeaters = feed_repeaters(feed_start, (root_x, branch_y), core_y)
+    buffers = {"htree_input": feed_start}
+    buffers.update(repeaters)
+    buffers.update({
         "htree_root": (root_x, branch_y),
         "htree_drive_west": (root_x - spacing, branch_y),
         "htree_drive_east": (root_x + spacing, branch_y),
@@ -101,9 +130,12 @@ def plan(args):
         "htree_west": (west_x, branch_y),
         "htree_east": (east_x, branch_y),
         "htree_fetch": (west_x, lower_y),
-    }
-    nets = [
-        ("htree_feed", "htree_input", ["htree_root"], []),
+    })
+    feed_chain = ["htree_input"] + list(repeaters) + ["htree_root"]
+    nets = []
+    for index, (driver, load) in enumerate(zip(feed_chain, feed_chain[1:])):
+        nets.append(("htree_feed" if index == 0 else f"htree_feed_{index}", driver, [load], []))
+    nets += [
         ("htree_trunk", "htree_root", ["htree_drive_west", "htree_drive_east", "htree_drive_fetch", "htree_drive_top"], []),
         ("htree_west_feed", "htree_drive_west", ["htree_west"], []),
         ("htree_east_feed", "htree_drive_east", ["htree_east"], []),
@@ -127,12 +159,17 @@ def write_tcl(args, tree):
         "  set site [expr { round(%g * $dbu) }]" % SITE_WIDTH,
         "  set x [expr { (round($x * $dbu) - $width / 2) / $site * $site }]",
         "  set y [expr { round($y * $dbu) }]",
+        "  set on_row 0",
         "  foreach row [$block getRows] {",
         "    set box [$row getBBox]",
         "    if { [$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width } {",
         "      $inst setOrient [$row getOrient]",
         "      set x [expr { [$box xMin] + ($x - [$box xMin]) / $site * $site }]",
+        "      set on_row 1",
         "    }",
+        "  }",
+        "  if { !$on_row } {",
+        "    error \"htree: no row holds $name at $x $y\"",
         "  }",
         "  # step clear of the taps and the buffers placed before, which legalization does not move",
         "  set stepped 1",
