@@ -4,13 +4,13 @@ CHECK_PARTITION_LEFS = $(BUILD)/grs_lane/abstract/grs_lane.lef $(BUILD)/grs_tile
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 
 .PHONY: checks check-selftest check-floorplan check-utilization check-vt check-hold check-scan check-reset \
-  check-flat check-budgets check-clock-tree check-clock-slew
+  check-flat check-budgets check-clock-tree check-clock-slew check-extraction
 
 checks: check-utilization check-floorplan check-vt check-hold check-scan check-reset check-flat check-budgets check-clock-tree \
   check-clock-slew
 
 check-selftest:
-	PNR_EXE="$(PNR_EXE)" SIM_RUN="$(SIM_RUN)" bash checks/selftest.sh
+	PNR_EXE="$(PNR_EXE)" SIM_RUN="$(SIM_RUN)" OPENROAD="$(OPENROAD)" bash checks/selftest.sh
 
 check-floorplan:
 	CHECK_PENDING=signoff/pending python3 checks/floorplan_rules.py --build $(BUILD) --lef $(CHECK_LEFS)
@@ -40,5 +40,12 @@ check-budgets:
 check-clock-tree:
 	MODE=func CORNER=ss CHECK_BUILD=$(BUILD) $(call run_check,checks/clock_tree.tcl,3600)
 
-check-clock-slew:
-	status=0; for l in $(LEVELS); do for m in func shift; do for c in ss tt ff; do LEVEL=$$l MODE=$$m CORNER=$$c CHECK_BUILD=$(BUILD) $(call run_check,checks/clock_slew.tcl,1800) || status=1; done; done; done; exit $$status
+# each level's final layout through the open extractor, for the clock slew check
+check-extraction:
+	status=0; for l in $(LEVELS); do LEVEL=$$l CHECK_BUILD=$(BUILD) CHECK_LEFS="$(CHECK_LEFS) $(CHECK_PARTITION_LEFS)" \
+	  timeout 1800 $(OPENROAD) -no_splash -exit checks/extract_wires.tcl || status=1; done; exit $$status
+
+check-clock-slew: check-extraction
+	status=0; for l in $(LEVELS); do for m in func shift; do for c in ss tt ff; do for e in flow open; do \
+	  LEVEL=$$l MODE=$$m CORNER=$$c CHECK_EXTRACTION=$$e CHECK_BUILD=$(BUILD) $(call run_check,checks/clock_slew.tcl,1800) || status=1; \
+	done; done; done; done; exit $$status

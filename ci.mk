@@ -30,7 +30,7 @@ ci-model: $(CI_PYTHON)
 	@$(call ci_step,model,$(CI_PYTHON) -m pytest -q -p no:cacheprovider tests/model)
 
 ci-check-selftest:
-	@$(call ci_step,check_selftest,PNR_EXE="$(PNR_EXE)" SIM_RUN="$(SIM_RUN)" bash checks/selftest.sh)
+	@$(call ci_step,check_selftest,PNR_EXE="$(PNR_EXE)" SIM_RUN="$(SIM_RUN)" OPENROAD="$(OPENROAD)" bash checks/selftest.sh)
 
 # bench, mutants and the lock at every level, the three side by side
 ci-function:

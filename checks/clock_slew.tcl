@@ -46,7 +46,11 @@ set constraints [setting CHECK_CONSTRAINTS constraints]
 set level [setting LEVEL grs_top]
 set mode [setting MODE func]
 set corner [string tolower [setting CORNER tt]]
-set item $check_name.$level.$mode.$corner
+# the parasitics: the flow's own extraction, or the open extractor's
+# (checks/extract_wires.tcl), which reads wires under a non-default rule at
+# the layer's least width
+set extraction [setting CHECK_EXTRACTION flow]
+set item $check_name.$level.$mode.$corner.$extraction
 
 set sdc $constraints/$level.$mode.sdc
 if { ![file readable $sdc] } {
@@ -58,9 +62,14 @@ if { $limit eq "" } {
 }
 
 # inputs
+switch -- $extraction {
+  flow { set spef $build/$level/$stage.spef }
+  open { set spef $build/checks/extraction/$level.$stage.spef }
+  default { give_up "unknown extraction $extraction, not flow or open" }
+}
 set corner_libs [string toupper $corner]_LIB_FILES
 set missing {}
-foreach path [list $build/$level/$stage.v $build/$level/$stage.spef] {
+foreach path [list $build/$level/$stage.v $spef] {
   if { ![file readable $path] } { lappend missing $path }
 }
 if { ![info exists ::env($corner_libs)] } {
@@ -94,7 +103,7 @@ if { [catch {
   read_verilog $build/$level/$stage.v
   link_design $level
   read_sdc $sdc
-  read_spef $build/$level/$stage.spef
+  read_spef $spef
   set_propagated_clock [all_clocks]
 } message] } {
   give_up "could not load $level: $message"
@@ -141,6 +150,7 @@ dict for { pin_name pin } $tree {
   set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
   if { $slew > $limit } {
     incr over
+    puts [format "%s: over the limit: %s %.1f ps" $check_name $pin_name $slew]
   }
   if { $slew > $worst } {
     set worst $slew
@@ -150,7 +160,7 @@ dict for { pin_name pin } $tree {
 if { $clock_pins == 0 } {
   give_up "no pin of $level is on a clock network"
 }
-puts [format "%s: %s in %s mode at %s, %d clock pins, %d over %s ps, worst %.1f ps at %s" \
-  $check_name $level $mode $corner $clock_pins $over $limit $worst $worst_pin]
+puts [format "%s: %s in %s mode at %s, %s extraction, %d clock pins, %d over %s ps, worst %.1f ps at %s" \
+  $check_name $level $mode $corner $extraction $clock_pins $over $limit $worst $worst_pin]
 puts [format "CHECK %s %s %.1fps %sps" $item [expr { $over ? "FAIL" : "PASS" }] $worst $limit]
 exit [expr { $over > 0 }]

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# PNR_EXE, SIM_RUN and the corner library lists come from the make include and
-# flow/config.mk, so a bare run fails the timing and simulation cases.
+# PNR_EXE, SIM_RUN, OPENROAD, the corner library lists and the kit's files for
+# the open extraction come from the make include and flow/config.mk, so a bare
+# run fails the timing, extraction and simulation cases.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -392,16 +393,61 @@ data_out[1] O
 1 flop_1:QN data_out[1] 5
 *END
 """
-for case, limit in (("good", "500"), ("bad", "1"), ("none", None)):
+# The open extraction is the flow's in each case but "wire", where it gives
+# the clock buffer's net 100 kohm, and "unextracted", where it is missing.
+slew_resistive = slew_parasitics.replace("clock_buffer:Y flop_0:CLK 5", "clock_buffer:Y flop_0:CLK 100000")
+for case, limit in (("good", "500"), ("bad", "1"), ("none", None), ("wire", "80"), ("unextracted", "500")):
     folder = work / f"slew_{case}"
     (folder / "constraints").mkdir(parents=True, exist_ok=True)
     (folder / "grs_lane").mkdir(parents=True, exist_ok=True)
+    (folder / "checks/extraction").mkdir(parents=True, exist_ok=True)
     sdc = "create_clock -name clk -period 680 [get_ports clk]\n"
     if limit:
         sdc += f"set_max_transition {limit} -clock_path [all_clocks]\n"
     (folder / "constraints/grs_lane.func.sdc").write_text(sdc)
     (folder / "grs_lane/final.v").write_text(slew_netlist)
     (folder / "grs_lane/final.spef").write_text(slew_parasitics)
+    if case != "unextracted":
+        open_parasitics = slew_resistive if case == "wire" else slew_parasitics
+        (folder / "checks/extraction/grs_lane.final.spef").write_text(open_parasitics)
+
+# the same design placed, with two wires, for the open extractor, and a DEF cut short
+extract_def = """VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN grs_lane ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10800 5400 ) ;
+COMPONENTS 3 ;
+    - clock_buffer BUFx2_ASAP7_75t_R + PLACED ( 1080 1080 ) N ;
+    - flop_0 DFFHQNx1_ASAP7_75t_R + PLACED ( 3240 1080 ) N ;
+    - flop_1 DFFHQNx1_ASAP7_75t_R + PLACED ( 3240 2160 ) N ;
+END COMPONENTS
+PINS 4 ;
+"""
+for index, (name, direction, x, y) in enumerate((("clk", "INPUT", 0, 1296), ("data_in", "INPUT", 0, 3024),
+                                                ("data_out[0]", "OUTPUT", 10800, 1296),
+                                                ("data_out[1]", "OUTPUT", 10800, 3024))):
+    extract_def += (f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL\n"
+                    f"      + PORT\n        + LAYER M4 ( -12 -12 ) ( 12 12 )\n        + PLACED ( {x} {y} ) N ;\n")
+extract_def += """END PINS
+NETS 5 ;
+    - clk ( PIN clk ) ( clock_buffer A ) + USE CLOCK
+      + ROUTED M4 ( 0 1296 ) ( 1200 * ) ;
+    - clock_buffered ( clock_buffer Y ) ( flop_0 CLK ) ( flop_1 CLK ) + USE CLOCK
+      + ROUTED M4 ( 1300 1296 ) ( 3300 * ) ;
+    - data_in ( PIN data_in ) ( flop_0 D ) ( flop_1 D ) ;
+    - data_out[0] ( PIN data_out[0] ) ( flop_0 QN ) ;
+    - data_out[1] ( PIN data_out[1] ) ( flop_1 QN ) ;
+END NETS
+END DESIGN
+"""
+for case, text in (("good", extract_def), ("garbage", extract_def[:extract_def.index("NETS 5")])):
+    folder = work / f"extract_{case}/grs_lane"
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "final.def").write_text(text)
+(work / "extract_rc").mkdir(parents=True, exist_ok=True)
+(work / "extract_rc/setRC.tcl").write_text("set_layer_rc -via V1 -resistance $r\n")
 
 # flat layouts that are missing or unreadable
 for level in ("grs_top", "grs_lane", "grs_tile_fetch"):
@@ -517,11 +563,28 @@ must_fail reset_x_bad reset_x.rtl python3 checks/reset_x.py --rtl "$work/reset_b
 # timing sessions
 slew() (
   export CHECK_BUILD=$work/slew_$1 CHECK_CONSTRAINTS=$work/slew_$1/constraints LEVEL=grs_lane MODE=func CORNER=tt
+  export CHECK_EXTRACTION=${2:-flow}
   pnr checks/clock_slew.tcl
 )
-must_pass clock_slew_good clock_slew.grs_lane.func.tt slew good
-must_fail clock_slew_bad clock_slew.grs_lane.func.tt slew bad
+must_pass clock_slew_good clock_slew.grs_lane.func.tt.flow slew good
+must_pass clock_slew_good_open clock_slew.grs_lane.func.tt.open slew good open
+must_fail clock_slew_bad clock_slew.grs_lane.func.tt.flow slew bad
 must_fail clock_slew_none clock_slew slew none
+must_pass clock_slew_wire_flow clock_slew.grs_lane.func.tt.flow slew wire flow
+must_fail clock_slew_wire_open clock_slew.grs_lane.func.tt.open slew wire open
+must_fail clock_slew_unextracted clock_slew slew unextracted open
+must_fail clock_slew_extraction_name clock_slew slew good neither
+
+# the open extractor, which needs TECH_LEF, EXTRACTION_RULES and SET_RC_TCL from flow/config.mk
+extract() (
+  export CHECK_BUILD=$work/extract_$1 CHECK_LEFS="$lefs" LEVEL=grs_lane
+  if [ -n "${2:-}" ]; then export SET_RC_TCL=$2; fi
+  "${OPENROAD:-openroad}" -threads 1 -no_splash -exit checks/extract_wires.tcl
+)
+must_pass extract_wires_good extract_wires.grs_lane extract good
+must_fail extract_wires_missing extract_wires extract none
+must_fail extract_wires_garbage extract_wires extract garbage
+must_fail extract_wires_rc extract_wires extract good "$work/extract_rc/setRC.tcl"
 
 flat() (
   export CHECK_BUILD=$work/$2

@@ -54,8 +54,14 @@ Own checks
      - see "Floorplan rules"
      - Mattole-GRS floorplan, "Partitions" and "Scan", and Mattole-GRS
        interface, "Partition ports"
+   * - ``extract_wires``
+     - final DEF of a level, the kit's technology LEF, extraction rules and
+       RC settings
+     - writes the open extractor's SPEF of the level; fails where it cannot
+     - (an input of ``clock_slew``)
    * - ``clock_slew``
-     - final netlist and SPEF of a level at each corner and mode
+     - final netlist of a level at each corner and mode, with the flow's
+       SPEF and, in a session of its own, the open extractor's
      - the value of ``set_max_transition -clock_path`` in the mode's SDC
      - the constraints
    * - ``flat_timing``
@@ -201,17 +207,34 @@ The clock tap of a partition is the first pin inside it on the clock
 path back from one of its registers. Skew and insertion are taken over the
 clock pins of every register and macro of both levels, for each clock.
 
-The clock slew check runs for one level, mode and corner at a time. It
-measures every pin on the clock paths from the register clock pins back to
-the clock ports. Every mode's SDC sets ``set_max_transition -clock_path``
-(80 ps, derived in the clock tree document). Where the mode's SDC, or a file
-that it sources, sets none, the check fails as not run.
+The clock slew check runs for one level, mode, corner and extraction at a
+time. It measures every pin on the clock paths from the register clock pins
+back to the clock ports. Every mode's SDC sets ``set_max_transition
+-clock_path`` (80 ps, derived in the clock tree document). Where the mode's
+SDC, or a file that it sources, sets none, the check fails as not run. Its
+items end in the extraction, ``flow`` or ``open``, and it lists each pin
+over the limit. The two extractions differ on the H-tree's wires, which run
+under a non-default rule five times the least width of M6 and M7: the
+flow's extraction, in the router, reads them at the rule's width, and the
+open extractor (OpenROAD's, run by ``checks/extract_wires.tcl`` into
+``build/checks/extraction/``) at the layer's least width, as the sign-off's
+parasitics do, with about four times the resistance and less capacitance.
+The open extraction takes the kit's extraction rules and the cut
+resistances from the ``-via`` lines of the kit's RC settings, which its
+technology LEF does not give; a ``-via`` line that it cannot read fails it
+as not run. On run r54's layout, whose feed from the ``clk`` pin to the H-tree's
+root was one wire of 215 um, the flow's extraction gave the root's
+input 69.8 ps at SS and the open one 119.4 ps, the figure that the
+sign-off's electrical group reported there, against the 80 ps limit.
 
 The timing scripts take their inputs from the environment: ``CHECK_BUILD``
 (default ``build``), ``CHECK_STAGE`` (default ``final``, the stem of the
 ``.v`` and ``.spef`` files), ``MODE`` (``func`` or ``shift``), ``CORNER``
 (``ss``, ``tt`` or ``ff``), ``CHECK_CONSTRAINTS`` (default
-``constraints``) and, for the clock slew, ``LEVEL``. The simulations take the simulator command from
+``constraints``) and, for the clock slew, ``LEVEL`` and ``CHECK_EXTRACTION``
+(``flow``, the default, or ``open``). The extraction takes ``LEVEL``,
+``CHECK_BUILD``, ``CHECK_LEFS`` and the kit's ``TECH_LEF``,
+``EXTRACTION_RULES`` and ``SET_RC_TCL`` from ``flow/config.mk``. The simulations take the simulator command from
 ``SIM_RUN``, which must accept ``-f FILE`` and ``--top NAME``. Both commands
 are set in the make include in ``tools/``.
 
@@ -222,7 +245,13 @@ Self-test
 runs every check on them. Each check must fail on a bad input with a FAIL line
 for the item concerned. Where a good input can be made from a few cells (SLVT
 share, hold buffers, utilization, scan shift, reset simulation and clock
-slew), the check must also pass on it. The flat timing, port budget and clock
+slew with either extraction, and the open extraction of a placed design
+of three cells), the check must also pass on it. The clock slew check is
+also fed an open extraction that gives the clock buffer's net 100 kohm, on
+which it must fail although the flow's extraction of the same design
+passes, a missing open extraction and an unknown extraction name. The open
+extraction is fed a missing DEF, a DEF cut short before its nets, and RC
+settings whose ``-via`` line it cannot read. The flat timing, port budget and clock
 tree checks are fed missing and unreadable layouts, and the flat timing check
 also a flat design of one flop a partition, whole, with the parasitics of
 one top-level gate's net left out, with those of a top-level net driven
