@@ -24,11 +24,20 @@ H-tree
 ------
 
 The ``clk`` pin lies on the south edge between the tile fetch and the band's
-east part. An input buffer beside the pin drives a wire north through the
+east part. An input buffer beside the pin drives the feed north through the
 channel east of the tile fetch and west along the channel between the band
 and the lanes to the root, which stands at the die's centre line over the
-tile fetch's clock pin. The root drives four buffers beside it, one for each
-branch:
+tile fetch's clock pin. The feed is cut into wires of at most 80 um by
+repeaters at equal steps along that path, each on a row: at U = 8 the path
+is about 207 um, so ``htree_repeat_0`` stands on the northward leg and
+``htree_repeat_1`` in the channel below the lanes. The length follows from
+the clock-path slew limit. The sign-off's extraction reads the tree's wires
+at the least width of M6 and M7 (see "Clock-path slew"), about 12 ohm/um,
+and so read, the feed of run r54, one wire of 215 um as routed, gives the
+root's input 119.4 ps at SS, of which the wire gives about 109 ps. That part grows with
+the square of the wire's length, so 80 um keeps it under 16 ps. The feed
+lies before the root, so every branch keeps its buffers and wires. The root
+drives four buffers beside it, one for each branch:
 
 .. list-table:: Branches
    :header-rows: 1
@@ -222,23 +231,33 @@ buffer is the strongest of the tree, because a register file's two clock pins he
 8x buffer at 89 ps (run r14). The own clock slew check reads the slew at
 every pin of each tree (buffers, gates, memory and register clock pins, and
 at the top the H-tree and the partitions' clock pins) in each mode at SS, TT
-and FF, and ``make signoff`` fails where one is over. Before the limit was
-set, run r14's layouts read worst slews at SS of 89.1 ps in the lane (the
-clock pins of a register file), 58.5 ps in the tile fetch and 66.5 ps at the
-top (the H-tree's root input).
+and FF, and ``make signoff`` fails where one is over. It reads each layout
+twice, with the flow's extraction and with the open extractor's ("Mattole-GRS
+checks", "Timing sessions"). The two differ on the H-tree's wires, which run
+under a non-default rule of 0.16 um, five times the least width of M6 and
+M7: the flow's extraction reads them at that width, and the open one, as
+the sign-off's parasitics do, at the least width, with about four times
+the resistance. On the feed of run r54, one wire of 215 um, they gave
+799 and 2,946 ohm and the root's input 69.8 and 119.4 ps at SS. The
+repeaters on the feed (see "H-tree") were sized by the open reading. Before
+the limit was set, run r14's layouts read worst slews at SS of 89.1 ps in
+the lane (the clock pins of a register file), 58.5 ps in the tile fetch and
+66.5 ps at the top (the H-tree's root input).
 
 Measured arrivals
 -----------------
 
 The flow's clock report step measures every arrival on the extracted layouts
 at each corner, and ``flow/htree.py`` tabulates them in
-``reports/clock_arrivals.rpt`` of the top. The figures below are from run r53
-(release 1.1.1's build, whose partitions are run r50's), in ps from the
-``clk`` pin, with run r50's (release 1.1) in parentheses. Register arrivals
+``reports/clock_arrivals.rpt`` of the top. The figures below are from run r56
+(release 1.1.2's build, whose partitions are run r50's), in ps from the
+``clk`` pin, with run r53's (release 1.1.1) in parentheses. Register arrivals
 cover both levels, each partition's own arrivals being added to its tap. The
-partitions are loaded by their abstract views in the top's report.
+partitions are loaded by their abstract views in the top's report. The
+feed's two repeaters (see "H-tree") make every arrival about 30 ps later at
+SS than in run r53, where the feed was one wire.
 
-.. list-table:: Tap arrivals, run r53 (run r50)
+.. list-table:: Tap arrivals, run r56 (run r53)
    :header-rows: 1
 
    * - corner
@@ -249,33 +268,33 @@ partitions are loaded by their abstract views in the top's report.
      - tile fetch
      - tap spread
    * - SS
-     - 154.5 (150.3)
-     - 154.3 (150.4)
-     - 153.1 (150.7)
-     - 152.7 (150.5)
-     - 157.9 (153.9)
-     - 5.2 (3.6)
+     - 185.0 (154.5)
+     - 184.9 (154.3)
+     - 184.5 (153.1)
+     - 184.4 (152.7)
+     - 187.5 (157.9)
+     - 3.1 (5.2)
    * - TT
-     - 117.3 (113.9)
-     - 117.1 (114.0)
-     - 116.2 (114.2)
-     - 115.8 (113.9)
-     - 120.1 (116.8)
-     - 4.3 (2.9)
+     - 139.0 (117.3)
+     - 138.9 (117.1)
+     - 138.6 (116.2)
+     - 138.4 (115.8)
+     - 141.1 (120.1)
+     - 2.7 (4.3)
    * - FF
-     - 96.5 (93.5)
-     - 96.3 (93.6)
-     - 95.4 (93.7)
-     - 95.0 (93.5)
-     - 99.2 (96.1)
-     - 4.2 (2.6)
+     - 112.8 (96.5)
+     - 112.7 (96.3)
+     - 112.4 (95.4)
+     - 112.3 (95.0)
+     - 114.7 (99.2)
+     - 2.4 (4.2)
 
 In run r29 the top branch left ``htree_drive_top`` at 105.5 ps (SS), 79.5 ps
 (TT) and 65.2 ps (FF), midway between early and late in a timing session of
 the top with its partitions' views. Its padding buffers and register tree
 bring the top's registers to the arrivals below.
 
-.. list-table:: Register arrivals, run r53 (run r50)
+.. list-table:: Register arrivals, run r56 (run r53)
    :header-rows: 1
 
    * - corner
@@ -285,32 +304,32 @@ bring the top's registers to the arrivals below.
      - insertion
      - hub window
    * - SS
-     - 340.9, 347.2, 368.1 (350.8, 357.3, 379.1)
-     - 340.9 to 410.7 (341.1 to 406.7)
-     - 69.8 (65.6)
-     - 410.7 (406.7)
-     - 345.8 to 357.1 (355.4 to 367.5)
+     - 373.4, 379.1, 401.7 (340.9, 347.2, 368.1)
+     - 373.4 to 440.3 (340.9 to 410.7)
+     - 66.9 (69.8)
+     - 440.3 (410.7)
+     - 378.1 to 386.7 (345.8 to 357.1)
    * - TT
-     - 255.8, 261.3, 275.6 (266.1, 270.8, 284.8)
-     - 253.9 to 303.6 (252.0 to 300.3)
-     - 49.7 (48.3)
-     - 303.6 (300.3)
-     - 260.3 to 271.9 (268.3 to 278.9)
+     - 279.0, 284.1, 299.5 (255.8, 261.3, 275.6)
+     - 276.5 to 324.6 (253.9 to 303.6)
+     - 48.1 (49.7)
+     - 324.6 (303.6)
+     - 283.3 to 292.4 (260.3 to 271.9)
    * - FF
-     - 207.0, 212.8, 223.2 (217.0, 221.9, 231.2)
-     - 203.9 to 243.0 (202.4 to 239.9)
-     - 39.1 (37.5)
-     - 243.0 (239.9)
-     - 211.5 to 223.2 (218.7 to 229.0)
+     - 224.7, 230.2, 241.0 (207.0, 212.8, 223.2)
+     - 221.2 to 258.5 (203.9 to 243.0)
+     - 37.3 (39.1)
+     - 258.5 (243.0)
+     - 229.8 to 238.4 (211.5 to 223.2)
 
 Against the targets of 15 ps tap spread, 120 ps skew and 650 ps insertion,
-the largest figures of run r53 are 5.2 ps, 69.8 ps and 410.7 ps, all at SS.
-The tile fetch's tap lies 2.7 to 5.2 ps later than the lanes', where it lay
-2.4 to 3.6 ps later in run r50. The partitions are the same, so the taps
+the largest figures of run r56 are 3.1 ps, 66.9 ps and 440.3 ps, all at SS.
+The tile fetch's tap lies 1.9 to 3.1 ps later than the lanes', where it lay
+2.7 to 5.2 ps later in run r53. The partitions are the same, so the taps
 move with the top's own tree and wiring. The own clock tree check, which
 times both levels flat with the partitions' own netlists and parasitics and
-reads late arrivals, gave 8.7 ps, 61.1 ps and 419.1 ps at SS on the same
-layouts (7.0 ps, 58.3 ps and 413.7 ps in run r50). It takes
+reads late arrivals, gave 6.4 ps, 57.8 ps and 449.3 ps at SS on the same
+layouts (8.7 ps, 61.1 ps and 419.1 ps in run r53). It takes
 each tap at the first cell inside the partition. The hub window is the
 arrival at the top's registers behind the source and exposure stream ports,
 which the hub's own boundary registers must match (see the integration

@@ -86,10 +86,12 @@ there, and the flat timing check uses the same one (the top register nearest
 that mean). The hub must therefore clock its own boundary registers at that
 mean, within the arrival window of the top's registers behind the stream
 ports, which the block reports for each corner, measured on the final
-layout. The figures below are from run r53, release 1.1.1's build, in ps
-from the block's ``clk`` pin.
+layout. The figures below are from run r56, release 1.1.2's build, in ps
+from the block's ``clk`` pin. They are about 32 ps later at SS than release
+1.1.1's (run r53: mean 347.2 ps, window 345.8 to 357.1 ps), because two
+repeaters now stand on the H-tree's feed from the ``clk`` pin.
 
-.. list-table:: Hub clock reference and window, run r53
+.. list-table:: Hub clock reference and window, run r56
    :header-rows: 1
 
    * - corner
@@ -97,17 +99,17 @@ from the block's ``clk`` pin.
      - stream registers, earliest
      - stream registers, latest
    * - SS
-     - 347.2 ps
-     - 345.8 ps
-     - 357.1 ps
+     - 379.1 ps
+     - 378.1 ps
+     - 386.7 ps
    * - TT
-     - 261.3 ps
-     - 260.3 ps
-     - 271.9 ps
+     - 284.1 ps
+     - 283.3 ps
+     - 292.4 ps
    * - FF
-     - 212.8 ps
-     - 211.5 ps
-     - 223.2 ps
+     - 230.2 ps
+     - 229.8 ps
+     - 238.4 ps
 
 The window moves with every new layout of the top, so the hub must take it
 from the block's clock report of the delivered layout.
@@ -208,7 +210,7 @@ The sign-off command computes each level's power on the testbench's
 sustained workload at TT (0.70 V). VDD carries the whole current and VSS
 returns it, so both rails carry the same current. The memories are the kit's
 stand-in macros, so these figures are estimates. Every figure is from run
-r53, release 1.1.1's build, with release 1.0.1's run r32 in parentheses for
+r56, release 1.1.2's build, with release 1.0.1's run r32 in parentheses for
 the power.
 
 .. list-table:: Power and static drop of each rail
@@ -230,13 +232,13 @@ the power.
      - 0.31%, 0.20%
      - 1.0%
    * - ``grs_top``, whole block
-     - 194.98 mW (282.89)
+     - 194.95 mW (282.89)
      - 278.5 mA
-     - 0.66%, 0.68%
+     - 0.66%, 0.67%
      - 1.5%
 
 The top's figure includes the four lanes and the tile fetch at their own
-runs' power, so the top's own cells and error row SRAMs take 37.66 mW. The
+runs' power, so the top's own cells and error row SRAMs take 37.63 mW. The
 memories' clocks are gated, so their power follows the workload's enables:
 a source that keeps the staging banks or the register files busier than the
 testbench's workload draws more.
