@@ -505,29 +505,32 @@ H-tree's branches that the two levels do not share, about 6 ps at SS for
 5% of the roughly 60 ps from the root to each tap. That share is left to
 the flat timing over both levels, which times every port path with both
 branches derated, and passes only where the wiring leaves room for it. The port
-budget check's flat timing of run r53's layouts gives these mean arrivals at
+budget check's flat timing of run r56's layouts gives these mean arrivals at
 SS and FF, each midway between the early and the late arrival with 5% OCV,
-with run r49's (release 1.1's layouts) at SS in parentheses. Run r32
-measured release 1.0.1's layouts the same way.
+with run r53's (release 1.1.1's layouts) in parentheses. The feed's
+repeaters at the top (release 1.1.2) make every arrival about 30 ps later
+at SS. Runs r49 and r32 measured releases 1.1 and 1.0.1 the same way (at
+SS: top 357.3 and 330.6 ps, lanes 339.3 to 342.8 ps, tile fetch 357.6 and
+336.9 ps).
 
-.. list-table:: Mean ``clk`` arrival at the registers in the flat timing, run r53 (run r49; run r32)
+.. list-table:: Mean ``clk`` arrival at the registers in the flat timing, run r56 (run r53)
    :header-rows: 1
 
    * - registers
      - SS
      - FF
    * - top
-     - 347.2 ps (357.3; 330.6)
-     - 212.8 ps (r32: 204.9)
+     - 379.1 ps (347.2)
+     - 230.2 ps (212.8)
    * - ``u_lane_0``, ``u_lane_1``
-     - 343.8, 343.6 ps (339.3, 339.5; 342.4, 342.3)
-     - 208.1, 207.9 ps (206.7, 206.6)
+     - 374.0, 373.9 ps (343.8, 343.6)
+     - 224.2, 224.1 ps (208.1, 207.9)
    * - ``u_lane_2``, ``u_lane_3``
-     - 342.5, 341.9 ps (340.1, 339.8; 342.8, 342.6)
-     - 207.1, 206.5 ps (206.8, 206.7)
+     - 373.5, 373.3 ps (342.5, 341.9)
+     - 223.8, 223.6 ps (207.1, 206.5)
    * - ``u_tile_fetch``
-     - 362.8 ps (357.6; 336.9)
-     - 221.5 ps (206.5)
+     - 391.0 ps (362.8)
+     - 236.1 ps (221.5)
 
 The top's wiring below is taken from the output port buffer of the sending
 partition to the input port buffer of the receiving one. It includes the
@@ -536,7 +539,7 @@ the sender's mean arrival less the receiver's. In run r32 the tile fetch's
 link outputs had a maximum delay of 490 ps, as in releases 1.0.1 and 1.1's
 first build, and the row links were allowed 30 ps more.
 
-.. list-table:: Top's wiring between partitions at SS, run r53 (run r49; run r32)
+.. list-table:: Top's wiring between partitions at SS, run r56 (run r53; run r32)
    :header-rows: 1
 
    * - path
@@ -544,56 +547,57 @@ first build, and the row links were allowed 30 ps more.
      - allowed
      - measured
    * - tile fetch to lane 0, link
-     - 19.0 ps (18.3; -5.5)
-     - 211.0 ps (211.7; 265.5)
-     - 195.7 ps (204.7; 265.1)
+     - 17.0 ps (19.0; -5.5)
+     - 213.0 ps (211.0; 265.5)
+     - 209.9 ps (195.7; 265.1)
    * - tile fetch to lane 1, link
-     - 19.2 ps (18.1; -5.4)
-     - 210.8 ps (211.9; 265.4)
-     - 141.2 ps (140.0; 238.6)
+     - 17.1 ps (19.2; -5.4)
+     - 212.9 ps (210.8; 265.4)
+     - 156.6 ps (141.2; 238.6)
    * - tile fetch to lane 2, link
-     - 20.3 ps (17.6; -5.9)
-     - 209.7 ps (212.4; 265.9)
-     - 10.8 ps (10.0; 235.6)
+     - 17.5 ps (20.3; -5.9)
+     - 212.5 ps (209.7; 265.9)
+     - 10.2 ps (10.8; 235.6)
    * - tile fetch to lane 3, link
-     - 20.9 ps (17.9; -5.7)
-     - 209.1 ps (212.1; 265.7)
-     - 175.0 ps (180.0; 97.5)
+     - 17.7 ps (20.9; -5.7)
+     - 212.3 ps (209.1; 265.7)
+     - 152.5 ps (175.0; 97.5)
    * - lane 0 to tile fetch, credit
-     - -19.0 ps (-18.3; 5.5)
-     - 249.0 ps (248.3; 224.5)
-     - 165.5 ps (223.7; 215.1)
+     - -17.0 ps (-19.0; 5.5)
+     - 247.0 ps (249.0; 224.5)
+     - 156.8 ps (165.5; 215.1)
    * - lane 1 to tile fetch, credit
-     - -19.2 ps (-18.1; 5.4)
-     - 249.2 ps (248.1; 224.6)
-     - 91.9 ps (89.5; 172.5)
+     - -17.1 ps (-19.2; 5.4)
+     - 247.1 ps (249.2; 224.6)
+     - 60.8 ps (91.9; 172.5)
    * - lane 2 to tile fetch, credit
-     - -20.3 ps (-17.6; 5.9)
-     - 250.3 ps (247.6; 224.1)
-     - 4.8 ps (5.1; 111.1)
+     - -17.5 ps (-20.3; 5.9)
+     - 247.5 ps (250.3; 224.1)
+     - 5.1 ps (4.8; 111.1)
    * - lane 3 to tile fetch, credit
-     - -20.9 ps (-17.9; 5.7)
-     - 250.9 ps (247.9; 224.3)
-     - 145.2 ps (105.0; 118.2)
+     - -17.7 ps (-20.9; 5.7)
+     - 247.7 ps (250.9; 224.3)
+     - 120.7 ps (145.2; 118.2)
    * - lane k to lane k + 1, residuals
-     - 0.2 to 1.1 ps (r32: -0.5 to 0.2)
-     - 229.0 to 229.8 ps (r32: 229.8 to 230.5)
-     - 1.1 ps (r32: 1.0)
+     - 0.1 to 0.4 ps (r53: 0.2 to 1.1; r32: -0.5 to 0.2)
+     - 229.6 to 229.9 ps (r53: 229.0 to 229.8; r32: 229.8 to 230.5)
+     - 1.1 ps (r53: 1.1; r32: 1.0)
 
 The links rise from the tile fetch's north edge, lane 2's under its lane and
 lane 0's farthest from it, so their top routes differ from lane to lane (see
 "Mattole-GRS floorplan", "Top"). Every link and credit fits its share in run
-r53. Lane 0's link wiring is the closest, 15.3 ps inside (7.0 ps in run
-r49). In run r32, with the link pins on the east edge, it was 0.4 ps inside
-the 30 ps larger share of the 490 ps budget. The tile fetch puts its link
-words on its ports 139.5 to 151.3 ps after its mean clock, the latest on
-lane 0's link, 48.7 ps inside its 200 ps at the least.
+r56. Lane 0's link wiring is the closest, 3.1 ps inside (15.3 ps in run
+r53, 7.0 ps in run r49); why its wiring grew by 14.2 ps over run r53 was
+not traced. In run r32, with the link pins on the east edge, it was 0.4 ps
+inside the 30 ps larger share of the 490 ps budget. The tile fetch puts its
+link words on its ports 139.2 to 151.2 ps after its mean clock, the latest
+on lane 0's link, 48.8 ps inside its 200 ps at the least.
 
 The top's own registers on paths to and from the partitions are timed
 directly against the partitions' views, so they need no budget of their
 own. Their part is held to the partitions' budgets at the partition pins.
 
-.. list-table:: Top's part on paths to and from its registers at SS, functional mode, run r53 (run r29)
+.. list-table:: Top's part on paths to and from its registers at SS, functional mode, run r56 (run r53)
    :header-rows: 1
 
    * - port group
@@ -601,18 +605,18 @@ own. Their part is held to the partitions' budgets at the partition pins.
      - limit
    * - lane inputs (``flow_advance``, ``flow_start``, ``rst_n``, lane 0's
        ``err_in_*``)
-     - data at the pin 356.8 ps after the lane's mean (lane 2,
-       ``flow_start``; 363.9 ps, the same pin)
+     - data at the pin 407.7 ps after the lane's mean (lane 3,
+       ``flow_advance``; 356.8 ps, lane 2's ``flow_start``)
      - 430 ps
    * - tile fetch inputs (``src_*``, ``cfg_*``, ``rst_n``)
-     - 254.9 ps after the tile fetch's mean (``src_*``; 249.7 ps)
+     - 249.5 ps after the tile fetch's mean (``src_*``; 254.9 ps)
      - 430 ps
    * - lane outputs (``flow_ready``, ``pix_data``, lane 3's ``err_out_*``)
-     - data needed at the pin 286.4 ps after the lane's mean (lane 0,
-       ``pix_data``; 315.7 ps)
+     - data needed at the pin 287.1 ps after the lane's mean (lane 3,
+       ``err_out_*``; 286.4 ps, lane 0's ``pix_data``)
      - at least 200 ps
    * - tile fetch outputs (``src_ready``, ``sts_*``)
-     - 210.3 ps after the tile fetch's mean (``src_ready``; 261.5 ps)
+     - 208.5 ps after the tile fetch's mean (``src_ready``; 210.3 ps)
      - at least 200 ps
 
 The figures are the port budget check's arrival at an input pin and the
@@ -679,7 +683,9 @@ setup at SS and 12.3 ps for hold at FF, and the far registers 3.4 ps at SS
 (``src_ready``) and 25.7 ps at FF. On run r53's layouts (release 1.1.1, the
 same partitions with the top laid out again) the sides keep 38.7 ps at SS and
 13.0 ps at FF, and the far registers 10.3 ps at SS (``src_ready``) and
-33.5 ps at FF.
+33.5 ps at FF. On run r56's (release 1.1.2, the top laid out again from its
+clock tree on) the sides keep 38.7 ps at SS and 12.8 ps at FF, and the far
+registers 8.5 ps at SS (``src_ready``) and 36.1 ps at FF.
 
 Exceptions
 ----------
