@@ -885,3 +885,51 @@ excerpts.
      - as above
      - 0
      - as above
+   * - r54
+     - 7e01b7b
+     - grs_top
+     - release 1.1.1's layout rebuilt (the same GDS digests as run r53):
+       the sign-off's slew items read 119.4 ps (SS) at ``htree_root/A``,
+       over the 80 ps clock-path limit; the own clock slew check of
+       abdec01 fails its open items on it
+     - +14.4
+     - 0
+     - +9.3
+     - 15 tracks
+     - 0
+     - 4,907.6
+   * - r55
+     - 02ab309
+     - grs_top
+     - the feed repeated, the top alone from its clock tree stage: the
+       root's input 26.8 ps (SS, open extraction); electrical and slack
+       groups PASS
+     - +9.8
+     - 0
+     - +8.7
+     - 10 tracks
+     - 0
+     - 4,916.6
+   * - r56
+     - abdec01
+     - grs_top
+     - release 1.1.2's build: SIGNOFF PASS at every level, own checks
+       (142), equivalence and the gating proof pass; the top as run r55,
+       the partitions with run r50's GDS and figures
+     - +9.8
+     - 0
+     - +8.7
+     - 10 tracks
+     - 0
+     - 4,916.6
+   * - r56
+     - abdec01
+     - all three
+     - make release on run r56's layouts: SIGNOFF PASS at every level, 29,
+       29 and 30 checks, record 16, 16 and 18 of as many
+     - as above
+     - 0
+     - as above
+     - as above
+     - 0
+     - as above

@@ -62,7 +62,8 @@ Sign-off figures
 
 Flat over both levels: setup +10.3 ps at SS, hold +10.2 ps at FF in both
 modes. Clock: tap spread 8.7 ps, skew 61.1 ps, insertion 419.1 ps, clock
-path slew at most 70.1 ps. Port budgets: 38.7 ps to spare at SS and
+path slew at most 70.1 ps on the flow's extraction but 119.4 ps at the
+H-tree root's input on the sign-off's (see "Known limits"). Port budgets: 38.7 ps to spare at SS and
 13.0 ps for hold at FF, the closest path between partitions 10.3 ps inside
 its share (``src_ready``), lane 0's link wiring 195.7 ps of 211.0 ps. The
 hub clock window moves with the top's new layout: stream registers 345.8 to
@@ -73,6 +74,15 @@ beside the sign-off run and in 15.4 minutes alone.
 Known limits
 ------------
 
+* ``grs_top:electrical:slew/func/SS``, ``slew/func/TT``, ``slew/func/FF``,
+  ``slew/shift/SS``, ``slew/shift/TT`` and ``slew/shift/FF``: the H-tree
+  root's input ``htree_root/A`` reads 119.4 ps at SS, 116.1 ps at TT and
+  115.8 ps at FF in both modes on the sign-off's extraction, over the
+  constraints' 80 ps clock-path limit (run r54, a rebuild of this release
+  with the same GDS digests). The sign-off command here (1.6d) passes
+  these items, giving Liberty's 0.32 ns as their limit, and this release's
+  own clock slew check read the flow's extraction alone (70.1 ps). The feed from the ``clk`` pin to the root is one wire of
+  215 um. Release 1.1.2 puts two repeaters on it.
 * Global routes overflow after the route stage's repair by 2 tracks in the
   tile fetch and 15 at the top (run r53), and detailed routing starts on
   them; it ends with 0 faults.

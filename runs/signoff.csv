@@ -29,17 +29,17 @@ grs_tile_fetch,timed_endpoints,15926
 grs_tile_fetch,wire_length_um,277840
 grs_top,bench_line_units,8
 grs_top,bench_pixels_per_cycle,31.4774
-grs_top,cell_area_um2,4907.61
+grs_top,cell_area_um2,4916.62
 grs_top,core_area_um2,42453.2
 grs_top,die_area_um2,73120.7
 grs_top,excepted_endpoints,1110
 grs_top,exceptions,12
-grs_top,hold_slack_ns,0.009322
+grs_top,hold_slack_ns,0.008749
 grs_top,max_delays_ns,2.68
 grs_top,period_ns,0.68
-grs_top,power_mw,194.985
-grs_top,setup_slack_ns,0.014402
+grs_top,power_mw,194.953
+grs_top,setup_slack_ns,0.009756
 grs_top,synth_cells,21387
 grs_top,throughput_ratio,0.999999
 grs_top,timed_endpoints,31782
-grs_top,wire_length_um,236999
+grs_top,wire_length_um,233472
