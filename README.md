@@ -130,8 +130,8 @@ Closed:
 - the H-tree's feed from the `clk` pin to its root in wires of at most
   80 um, with two repeaters at U = 8, so that the root's input reads
   26.8 ps at SS with the open extractor's parasitics (runs r55 and r56,
-  the same top; 119.4 ps on
-  release 1.1.1's single wire, run r54), and the own clock slew check with
+  the same top; 119.4 ps on release 1.1.1's single wire, run r54), and the
+  own clock slew check with
   both the flow's and the open extractor's parasitics, seen to fail on
   release 1.1.1's layout in both modes at every corner (run r54);
 - the tile fetch's row links on its north edge, each lane's group over one
