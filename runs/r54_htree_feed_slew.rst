@@ -193,6 +193,9 @@ CI
 
 ``.ci/run`` on a fresh clone of commit abdec01 with an empty ``HOME``,
 beside the sign-off run: 19 passed, 0 failed, in 1,216 s (20.3 minutes).
+Again on a fresh clone of commit 48398dc, which adds only documents,
+records and the sign-off record, with the machine otherwise idle: 19
+passed, 0 failed, in 1,177 s (19.6 minutes).
 A first attempt in another clone was started with an emptied environment
 and failed at synthesis, which could not find the kit (``FLOW_HOME``
 unset); its sign-off runs, still running, then wrote into a second clone
